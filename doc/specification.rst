@@ -1,0 +1,395 @@
+Kapuas-ISQ specification
+========================
+
+Kapuas-ISQ is the integer issue scheduler of an automotive safety core, built
+in ASAP7 for 850 MHz at the slow corner (SS, 0.63 V, 100 C). Two copies of a
+48-entry issue queue, the primary and the checker, run the same micro-op
+stream. The checker runs exactly two cycles behind the primary, and the shared
+logic between them compares both copies' grants every cycle. A mismatch kills
+the unchecked issues and both copies reissue them. A second mismatch of the
+same entry rolls the core back. The block is one flat level with about 50,000
+cells and 16 payload SRAM macros.
+
+What you see at the ports is given in the interface description. This page
+gives the structure behind it, the pipeline, the floorplan and clocking, and
+the budgets that the implementation is held to.
+
+Units
+-----
+
+==========================  =========  ===================================================
+Module                      Where      Function
+==========================  =========  ===================================================
+``kapuas_isq``              top        ports, dispatch handshake, shared logic
+``issue_queue``             each copy  one whole queue; ``LAG`` (0 or 2) sets the depth of
+                                       its input delay line
+``entry_array``             each copy  entry state, wakeup compare, dispatch window
+``age_matrix``              each copy  older-than bits, written at dispatch
+``select_port``             each copy  grants the oldest requesting entry of one port
+``allocator``               each copy  picks free entries, counts free entries per bank
+``payload_store``           each copy  eight ``payload_ram`` macros with their write and
+                                       read ports
+``issue_pipeline``          each copy  tag and payload read, parity check, issue registers
+``lockstep_compare``        shared     compares grants, tags and parity of both copies
+``rollback_control``        shared     kill and rollback decisions, ``rob_`` and
+                                       ``broadcast_`` outputs
+``divergence_counter``      shared     decayed divergence count, threshold, fault flag
+``config_registers``        shared     packet decode, registers, status responses
+``fault_report``            shared     ``fault_clk`` domain: synchronizer and outputs
+``payload_ram``             wrapper    ``fakeregfile_32x46`` (1R1W, 32 x 46)
+``clock_gate``              wrapper    ``ICGx1_ASAP7_75t_R``, test enable on ``scan_enable``
+``synchronizer``            wrapper    two-stage synchronizer
+==========================  =========  ===================================================
+
+Sizes
+-----
+
+======================  ==============  =============================================
+Item                    Value           Derivation
+======================  ==============  =============================================
+Entries per copy        48              ``ENTRIES``, even, 40 to 56, set by synthesis
+Banks per copy          2               one per dispatch lane
+Rows per bank           24              ``ENTRIES/2``, at most 32 (the macro's depth)
+Stored payload          92 bits         90 bits of payload and one parity bit per half
+Macros per copy         8               2 banks x 2 halves x 2 port replicas
+Own-grant history       8 cycles        longest catch-up window, below
+South-bus history       3 cycles        longest catch-up window, below
+======================  ==============  =============================================
+
+Each half of a stored payload row is ``{parity, payload[45*h+44 : 45*h]}``
+for half h, with even parity over the 46 bits.
+
+Copy pipeline
+-------------
+
+All cycles below are those of the copy. The checker's inputs pass through two
+register stages first, so each of its events happens exactly two cycles after
+the primary's. Inputs of a copy are the dispatch pins and the transfer strobe,
+the south buses, and the commands of the shared logic (flush, mask write,
+injection, kill, rollback). All of them are delayed alike.
+
+Dispatch
+~~~~~~~~
+
+A beat transferred in cycle c is registered at the end of c in the copy's
+input register. In cycle w = c+1 the allocator picks the entries, the entry
+array computes each source's ready state, and the entries, age bits and
+payload rows are written at the end of w. A beat that splits (see the
+interface description) keeps lane 1 in the input register and writes it at
+the end of w+1, into the same bank.
+
+The allocator keeps, per bank, the lowest-numbered entry that is free, and
+a registered count of free entries. A free entry is one whose valid bit is 0
+and whose mask bit is 0. The free count of the next cycle is formed from the
+next-state valid bits and the next-state mask, and also feeds the ready
+prediction described in the interface description. The primary's prediction
+drives the ``dispatch_ready`` flip-flop. The checker computes the same and
+leaves it unused.
+
+Entry state
+~~~~~~~~~~~
+
+=======================  ====  ========================================================
+Field                    Bits  Meaning
+=======================  ====  ========================================================
+valid                    1     entry holds a micro-op
+issued                   1     granted and not yet freed or killed
+age                      3     cycles left until the grant's check is final, 5 after
+                               the grant, 0 when not issued
+port                     1     issue port
+failed_once              1     a check of this entry has failed before
+dest tag, dest valid     9
+per source: tag, valid   9     x2
+per source: ready        1     x2, set by rename, the window or a wakeup
+per source: pending      3     x2, cycles until the waking grant is final; 0 when the
+                               ready bit is final
+per source: south        1     x2, set by a south-bus match
+=======================  ====  ========================================================
+
+Tags, valid bits and port are written only at dispatch, so their flip-flops
+sit behind one clock gate per entry. The age matrix row of an entry is
+written at the same time, behind the same gate.
+
+Wakeup and select
+~~~~~~~~~~~~~~~~~
+
+An entry requests port p when it is valid, not issued, bound to p, and each
+used source has its ready bit or its south bit set. Select is blocked in a
+cycle that carries a kill, a rollback or a flush clear. ``select_port`` grants
+the requesting entry that no other requesting entry is older than. The grant
+is registered, and in the same cycle the grant's destination tag is compared
+with every source of every entry.
+
+A match with the copy's own grant sets the source's ready bit and sets its
+pending count to 5. Each pending count falls by one per cycle. A kill clears
+the ready bit of every source whose pending count is not 0. So a kill undoes
+exactly the wakeups of the grants that it cancels, which are those of the
+last five cycles.
+
+A south-bus tag is compared with every source in the cycle in which it
+arrives, and a match sets the source's south bit at the end of that cycle.
+Nothing else feeds that flip-flop, so the path from the pins is a compare
+alone. The south bit is kept through kills.
+
+Catch-up window
+~~~~~~~~~~~~~~~
+
+Rename's flag covers the buses up to cycle c-2 for a beat transferred in c.
+The block catches the rest when it writes the entry in cycle w, which is
+c+1, or c+2 for the second half of a split beat:
+
+* south buses: the live buses in w and the three previous cycles, held in
+  flip-flops. A match sets the south bit;
+* own grants: the live grants in w and those of the eight previous cycles,
+  held with their tags. A grant of cycle g is dropped from the history when a
+  kill cancels it. A match with a grant of g in w-4 to w sets the ready bit
+  with pending count g+5-w. A match with an older grant sets the ready bit as
+  final.
+
+In a cycle with a kill, matches with grants of w-5 to w-1 are ignored,
+because the kill cancels those grants at the end of the cycle. Checked
+broadcasts are the own grants delayed, so the history covers them.
+Rename's flag sets the ready bit as final. The window reaches 16 cycles back
+at most, which is why a tag must not be reused within 16 cycles of its last
+wakeup (see the interface description).
+
+Grant, kill and free
+~~~~~~~~~~~~~~~~~~~~
+
+At a grant the entry's issued bit is set and its age count is set to 5. The
+age falls by one per cycle. An entry whose age is 1 in a cycle without a kill
+is freed at the end of that cycle, which is G+5.
+
+A kill in cycle K returns every entry whose age is not 0 to the waiting
+state. Those with age 1 were granted in K-5, the failing grant, and get their
+failed_once bit set. A rollback in cycle K clears every entry, the beat in the
+input register and the own-grant history. A flush clears every entry and the beat in the input
+register, but keeps the own-grant history, because checked grants from
+before the flush still wake later micro-ops.
+
+Fault injection
+~~~~~~~~~~~~~~~
+
+The shared logic passes an ``INJECT`` write to the chosen copy alone, which
+arms it at the end of that cycle. At that copy's next grant on the chosen
+port, bit 0 of the destination tag registered in G+1 is inverted, once. In
+``stored`` mode bit 0 of the entry's own destination tag is inverted at the
+end of G as well, so the tag registered in G+1 and every reissue carry the
+wrong tag. The grant's own wakeup in G uses the tag as it was. The injection
+then disarms. Only reset disarms a copy that has not fired.
+
+Issue pipeline
+~~~~~~~~~~~~~~
+
+===========  ===============================================================
+Cycle        Action
+===========  ===============================================================
+G            grant registered per port (one-hot vector)
+G+1          tags selected from the entry and registered; payload read
+             address applied to the port's macros in the granted entry's bank
+G+2          payload read data, parity check, issue registers loaded
+G+3          ``issue_`` outputs (primary only)
+===========  ===============================================================
+
+A kill or rollback in cycle K clears the pipeline's valid bits of grants K-1
+and K-2, so ``issue_valid`` is 0 in K+1, K+2 and K+3.
+
+A write and a read of one macro row never meet on one edge: a row is written
+only while its entry is free, and an entry stays occupied until G+5, three
+cycles after its last read. Select is blocked in the flush cycle for the same
+reason.
+
+Shared pipeline
+---------------
+
+========  =============================================  ==========================================
+Cycle     Primary's grant G                              Checker's grant of the same micro-ops
+========  =============================================  ==========================================
+G+1       grant vector, failed_once copied to record 1
+G+2       record 2; primary's parity registered           checker grants
+G+3       grant vectors compared, result registered       tags registered
+G+4       tags compared, checker parity, decision         payload read, parity checked
+          registered
+G+5       ``rob_kill`` or ``rob_rollback``, or
+          ``broadcast_`` and free
+========  =============================================  ==========================================
+
+A check of grant G is skipped when a kill or rollback was decided for a grant
+in G-4 to G-1, because that kill cancelled G. A skipped check neither fails
+nor broadcasts. The decision for grant G is:
+
+* fail: not skipped, and grant vectors, tags or either parity differ or fail;
+* rollback: fail, and the failed_once bit of an entry granted in G is set in
+  either copy;
+* kill: fail and not rollback;
+* broadcast per port: not skipped, not fail, the primary granted on the port
+  and its micro-op writes a register.
+
+The kill and rollback flip-flops drive ``rob_`` and both copies' command
+inputs. Discard (after a rollback) is held in the shared logic and gates the
+transfer strobe that the copies see. The divergence count takes one increment
+per fail.
+
+Copy ports
+~~~~~~~~~~
+
+``issue_queue`` is the boundary between a copy and the shared logic. Inputs
+are given in the primary's cycles and delayed by ``LAG`` inside the copy.
+
+==========================  ===  ==============================================================
+Port                        Dir  Function
+==========================  ===  ==============================================================
+``clk``, ``rst_n``          in   clock and raw reset (registered once inside)
+``scan_enable``             in   test enable of the clock gates
+``beat_transfer``           in   a micro-op beat is transferred (cycle c), discard applied
+``beat_*``                  in   the dispatch pins' lane fields (cycle c)
+``wakeup_*``                in   the south buses (live)
+``flush``                   in   clear every entry at the end of this cycle (c+1)
+``mask_write_low``,         in   write one half of the copy's mask register (c+1)
+``mask_write_high``,
+``mask_data``
+``inject_valid``,           in   arm the copy's injection
+``inject_port``,
+``inject_stored``
+``kill``, ``rollback``      in   decisions of the shared logic, in the cycle they act (K)
+``room_next``               out  the fits term of the ``dispatch_ready`` prediction
+``grant_vector``            out  per port, one-hot, registered at the end of G
+``grant_failed_once``       out  per port, failed_once of the granted entry, with the grant
+``issued_tags``             out  per port: src1, src2 and dest tags with valids, end of G+1
+``parity_error``            out  per port, combinational in G+2
+``read_rob_index``          out  per port, ROB index from the read payload, G+2
+``issue_*``                 out  the issue registers (used from the primary only)
+``mask``                    out  the copy's mask register (read back from the primary)
+==========================  ===  ==============================================================
+
+Fault state
+-----------
+
+The core's fault flag, its cause and two 5-bit timers live in
+``divergence_counter``. The level timer counts the cycles since the flag last
+changed, saturating at 24. A request to raise or clear the flag is held until
+the timer reaches 24, and a later request of the opposite kind cancels a held
+one. The cause register has no reset, so a core reset can't change it while
+``fault_clk`` samples it. It is loaded only when the flag rises. A
+``READ`` of ``FAULT`` returns the cause only while the flag is set, and 0
+otherwise. The count is updated first: a fault is raised when the count after
+the cycle's update is above ``THRESHOLD`` and above the count before it, so
+an increment that a decrement cancels raises nothing.
+
+``fault_report`` registers ``fault_rst_n`` once, passes the flag through a
+two-stage ``synchronizer`` and one more register to ``fault_report_flag``,
+and loads ``fault_report_cause`` from the core's cause in every ``fault_clk``
+cycle in which the synchronized flag is 1.
+
+Clocks, resets and scan
+-----------------------
+
+=============  ===========  ===================================================
+Clock          Period       Domain
+=============  ===========  ===================================================
+``clk``        1176 ps      everything but ``fault_report``
+``fault_clk``  5000 ps      ``fault_report`` only
+scan shift     10,000 ps    both clock ports, mode ``shift``
+=============  ===========  ===================================================
+
+``clk`` has one tree, which splits into a branch for each copy and one for the
+shared logic, so that no clock buffer serves both copies. The macros' clock
+pins hang on the register tree of their copy. ``fault_clk`` clocks only
+``fault_report``.
+
+Every reset is synchronous, because ASAP7's scan flip-flops have no
+asynchronous reset. ``rst_n`` is registered once in each copy and once in the
+shared logic, and each part resets from its own register. The
+``dispatch_ready`` flip-flop is cleared from ``rst_n`` itself, and the
+transfer strobe is gated by ``rst_n``, so no beat enters while the logic
+behind the port is in reset.
+
+Scan is full. Every flip-flop becomes a scan flip-flop after the floorplan,
+and chains are stitched by location after the first global placement. A
+chain stays inside one copy, the shared logic or the ``fault_clk`` domain, is
+about 600 flip-flops long, and never ends on a synchronizer's first stage.
+Clock gates take ``scan_enable`` as their test enable, so every register
+shifts in mode ``shift``.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 2:1 with the long side west to east,
+sized for 44% starting utilization: synthesized cell area plus the macros at
+their LEF outline (6.08 x 16.8 um, 102.1 um2), over the core area. The
+figures below come from the first synthesis and are fixed in the floorplan
+script.
+
+The primary lies in the south band, next to the ``wakeup_`` and
+``broadcast_`` pins, and the checker in the north band, mirrored about the
+gap. Each band is an exclusive region that stops about 3 um short of the die
+edges, so that the input buffers of shared ports can stand beside their pins.
+The regions are at least 10 um apart, and the shared logic sits in the gap
+between them. A buffer that repair or the tree inserts joins a copy's region
+when all its sinks are in that copy.
+
+In each band, dispatch enters at the west end, the entry array and select
+logic sit in the middle, and the eight macros stand at the east end with their
+pins, which are all on the left edge, facing the logic. In the primary the
+entry array is centred over the ``wakeup_`` pins in the middle of the south
+edge. The ``rob_`` and ``fault_report_`` pins lie in the middle of the north
+edge. West and east pins lie south of the strip that the narrowed revision
+gives up.
+
+Signals route on M1 to M7. M8 and M9 carry only power, and the block's supply
+pins are M9 straps.
+
+Timing budgets
+--------------
+
+Each port budget is the period less the outside delay and the 30 ps setup
+uncertainty. Sign-off lets a register on a port path clock up to 30 ps away
+from the mean arrival that the port delay counts from, so 30 ps more is set
+aside, and every delay inside is counted with the 5% late derate.
+
+==============================  ========================  ==================================
+Path                            Period less outside       Left for cells and wires
+                                delay and uncertainty
+==============================  ========================  ==================================
+Wakeup-select loop              1176 - 30 = 1146 ps       (1146 - clock-to-output - setup)
+                                                          / 1.05, about 1000 ps
+South pins to south bits        1176 - 765 - 30 = 381 ps  (381 - 30 - setup) / 1.05,
+                                                          about 310 ps
+Flip-flops to ``broadcast_``    381 ps                    (381 - 30) / 1.05, about 334 ps
+West pins to input registers    1176 - 530 - 30 = 616 ps  about 530 ps
+Flip-flops to ``issue_``        1176 - 590 - 30 = 556 ps  about 500 ps
+Flip-flops to ``rob_``          1176 - 470 - 30 = 676 ps  about 615 ps
+Flip-flops to ``fault_report_`` 5000 - 2200 - 30 = 2770   about 2600 ps
+==============================  ========================  ==================================
+
+The south input path is the tightest. Each tag bit fans out to every source
+of the primary's entry array, 96 comparators, through about three buffer
+levels, then an XNOR, an 8-bit match and the south flip-flop. Placed timing
+decides whether it fits. If it can't, the south tags are registered at the
+pins and ``SOUTH_LATENCY`` becomes 2 in this specification, the reference
+model and the testbench.
+
+A divergence reaches ``rob_`` in G+5, which meets the bound of five cycles
+after the primary's grant with no spare cycle.
+
+Verification
+------------
+
+The reference model (``model/``) is a cycle-level model of the ports, written
+from this page and the interface description. The testbench drives only the
+ports, compares every output with the model in every cycle, and uses the
+``INJECT`` register to create divergences. Its runs are listed in the
+testbench's own description. One run is a sustained workload without
+divergence that prints ``FIGURE issues_per_kcycle N``, which must reach 2000.
+
+References
+----------
+
+* "Handling of transient and permanent faults in dynamically scheduled
+  superscalar processors", section 2: roll-back after a detected error as
+  after a mispredicted branch, and the retirement of defective table entries
+  by marking them occupied, which the entry mask does here. Section 3: the
+  reorder buffer and the clearing of the scheduling tables.
+* "Fault Tolerance in Super-Scalar and VLIW Processors", section 3.2:
+  mismatch counters that are reset periodically so that transient faults do
+  not build up. This design decays its count by one instead.
