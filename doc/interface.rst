@@ -385,8 +385,8 @@ the second rolls back. A second write before the first fires replaces it.
 Divergence count and fault flag
 -------------------------------
 
-Every failed check, kill or rollback, adds one to the divergence count. The
-count saturates at 255. It falls by one every ``DECAY`` cycles and stops at
+Every failed check, kill or rollback, adds one to the divergence count at the
+end of the cycle in which ``rob_`` shows it. The count saturates at 255. It falls by one every ``DECAY`` cycles and stops at
 0. An increment and a decrement in the same cycle cancel. The decay timer
 restarts when ``DECAY`` is written.
 
@@ -394,23 +394,30 @@ The fault is raised when an increment takes the count above ``THRESHOLD``.
 With ``THRESHOLD`` = 255 it is never raised. The cause records which
 compares failed in that divergence:
 
-====  =========================================
+====  ==========================================================
 Bit   Cause
-====  =========================================
+====  ==========================================================
 0     grant vectors differ
-1     issued tags differ
+1     issued tags differ on a port where both copies issued
 2     primary payload parity
 3     checker payload parity
-====  =========================================
+====  ==========================================================
 
 While the fault flag is set its cause stays fixed. Every level of the flag
 lasts at least 24 ``clk`` cycles, so that the 200 MHz side sees each change:
 
 * A clear (``FAULT`` write with bit 0 set) that comes less than 24 cycles
   after the flag rose takes effect 24 cycles after the rise.
-* A fault that comes less than 24 cycles after the flag fell is held, and
-  raises the flag 24 cycles after the fall, with its own cause.
+* A fault that comes less than 24 cycles after the flag fell, or after
+  ``rst_n``, is held, and raises the flag 24 cycles after the fall. When
+  several come, the latest one's cause is shown. A clear cancels a held
+  fault.
+* A fault that comes while the flag is set, including in the cycle of a
+  clear, is counted but raises nothing. The next increment above the
+  threshold raises the flag again.
 * Clearing the flag does not change the count.
+* A ``DECAY`` write in the cycle of a decrement keeps that decrement, then
+  restarts the timer.
 
 ``fault_report_flag`` follows the core's flag through a two-stage
 synchronizer and one output register, 2 to 4 ``fault_clk`` cycles later.
