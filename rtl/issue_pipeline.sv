@@ -1,7 +1,8 @@
 // Issue pipeline
 
 module issue_pipeline #(
-  parameter int ENTRIES = 48
+  parameter int ENTRIES = 48,
+  parameter bit ISSUE_REGISTERS = 1
 ) (
   input  logic                 clk,
   input  logic                 reset,
@@ -157,23 +158,35 @@ module issue_pipeline #(
     assign read_rob_index[7*port +: 7] = {7{issued_valid[port]}} & read_payload[port][6:0];
   end
 
-  // Load the issue registers (G+2), dropping the grant of K-2
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      issue_valid <= 2'b00;
-    end else begin
-      issue_valid <= issued_valid & ~{2{cancel}};
+  // Load the issue registers (G+2), dropping the grant of K-2. Only the
+  // primary drives the issue pins, so the checker builds none.
+  if (ISSUE_REGISTERS) begin : g_issue
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        issue_valid <= 2'b00;
+      end else begin
+        issue_valid <= issued_valid & ~{2{cancel}};
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    issue_payload <= read_payload;
-    issue_src1_tag <= issued_src1_tag;
-    issue_src1_valid <= issued_src1_valid;
-    issue_src2_tag <= issued_src2_tag;
-    issue_src2_valid <= issued_src2_valid;
-    issue_dest_tag <= issued_dest_tag;
-    issue_dest_valid <= issued_dest_valid;
+    always_ff @(posedge clk) begin
+      issue_payload <= read_payload;
+      issue_src1_tag <= issued_src1_tag;
+      issue_src1_valid <= issued_src1_valid;
+      issue_src2_tag <= issued_src2_tag;
+      issue_src2_valid <= issued_src2_valid;
+      issue_dest_tag <= issued_dest_tag;
+      issue_dest_valid <= issued_dest_valid;
+    end
+  end else begin : g_no_issue
+    assign issue_valid = '0;
+    assign issue_payload = '0;
+    assign issue_src1_tag = '0;
+    assign issue_src1_valid = '0;
+    assign issue_src2_tag = '0;
+    assign issue_src2_valid = '0;
+    assign issue_dest_tag = '0;
+    assign issue_dest_valid = '0;
   end
 
 endmodule

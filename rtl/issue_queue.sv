@@ -291,7 +291,8 @@ module issue_queue #(
 
   // Issue
   issue_pipeline #(
-    .ENTRIES (ENTRIES)
+    .ENTRIES         (ENTRIES),
+    .ISSUE_REGISTERS (LAG == 0)
   ) u_issue_pipeline (
     .clk               (clk),
     .reset             (reset),

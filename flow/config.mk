@@ -1,0 +1,91 @@
+# Kapuas-ISQ place and route settings
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = kapuas_isq
+export DESIGN_NICKNAME  = kapuas_isq
+export FLOW_VARIANT    ?= base
+
+FLOW_SCRIPTS := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+
+# Netlist and constraints
+export SDC_FILE        ?= $(FLOW_SCRIPTS)../build/synth/kapuas_isq.sdc
+export VERILOG_FILES    = $(FLOW_SCRIPTS)../build/synth/kapuas_isq.v
+
+# Libraries
+export CORNER           = WC
+export ASAP7_USE_VT    ?= LVT RVT SLVT
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+export GDS_ALLOW_EMPTY  = fake.*
+
+# Outline
+#
+# The core is sized from the first synthesis (51,109 cells) at 44% starting
+# utilization, counting each payload macro at its LEF outline:
+#   standard cells                        7146.50 um2
+#   16 macros of 6.08 x 16.8 um           1634.30 um2
+#   core area = 8780.80 / 0.44          19956.4 um2
+#   height = sqrt(19956.4 / 2) = 99.89, rounded to 370 rows of 0.27 um
+#   width = 19956.4 / 99.90 = 199.76, rounded to 3699 sites of 0.054 um
+# That gives a core of 199.746 x 99.900 um (aspect 1.9995) at 44.00%, with a
+# 1.08 um margin to the die on every side.
+export OUTLINE_CELL_AREA   = 7146.50
+export OUTLINE_UTILIZATION = 44
+export CORE_AREA           = 1.080 1.080 200.826 100.980
+export DIE_AREA            = 0 0 201.906 102.060
+
+# The narrowed revision gives up the north strip that takes the core
+# height to 44/48 of this one. West and east pins stay south of it.
+export NARROW_UTILIZATION  = 48
+
+# Regions
+#
+# Each copy owns a band that stops 3 um short of the die edges. The gap
+# between the bands is rounded up to whole rows and an even split, which
+# gives 10.8 um for the 10 um separation rule.
+export REGION_EDGE_MARGIN  = 3.0
+export REGION_GAP          = 10.5
+
+# The wakeup-select loop of each copy is fenced in the middle of its band,
+# centred on the wakeup pins, so that the loop stays short and the south
+# tags reach the entry array directly. The fence is sized from the
+# synthesized area of these units at LOOP_DENSITY; the scan flops add about
+# 9%, which brings it to the placement density.
+export LOOP_UNITS          = u_entry_array u_age_matrix g_select u_allocator
+export LOOP_DENSITY        = 0.55
+
+# Floorplan
+export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)regions.tcl
+# Remove the synthesis buffers instead of repairing timing without wires
+export REMOVE_ABC_BUFFERS  = 1
+
+# Macros
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)macros.tcl
+export MACRO_CHANNEL       = 5.4
+export MACRO_PLACE_HALO    = 0.54 0.54
+export MACRO_ROWS_HALO_X   = 0.54
+export MACRO_ROWS_HALO_Y   = 0.54
+
+# Taps and power grid
+export TAPCELL_TCL         = $(FLOW_SCRIPTS)tapcell.tcl
+export TAP_DISTANCE        = 25
+export PDN_TCL             = $(FLOW_SCRIPTS)pdn.tcl
+export POST_PDN_TCL        = $(FLOW_SCRIPTS)pdn_check.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)layer_rc.tcl
+
+# Scan
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_SCRIPTS)scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)scan_stitch.tcl
+export SCAN_CHAINS         = 16
+
+# Placement
+export PLACE_DENSITY       = 0.62
+export GPL_TIMING_DRIVEN   = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)scan_enable_tree.tcl
+export POST_RESIZE_TCL     = $(FLOW_SCRIPTS)buffer_regions.tcl
+
+# Routing
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
