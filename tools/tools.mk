@@ -15,4 +15,5 @@ OPENROAD_EXE = /usr/local/bin/laypnr
 
 # Simulation
 SIMULATE = poppy sim
+SIMULATE_BENCH_OPTIONS = --top $(BENCH_TOP) --timescale 1ns/1ps --seed $(BENCH_SEED) --cache $(abspath $(BENCH_DIR))/four_state
 VERILATE = poppy verilate
