@@ -183,7 +183,8 @@ writes of cycle c, plus the entries freed or cleared at the end of cycle c,
 under the mask that holds in cycle c+1. Take from them the micro-ops that
 will be written in cycle c+1, placed by the rule above: those of the beat
 transferred in cycle c, or the second half of a beat that is being split.
-``dispatch_ready`` is 1 in cycle c+1 when ``rst_n`` is 1 in cycle c and one of these holds:
+``dispatch_ready`` is 1 in cycle c+1 when ``rst_n`` is 1 in cycles c-1 and c,
+and one of these holds:
 
 * a packet is presented and refused in cycle c;
 * no ``WRITE`` to ``MASK_LOW`` or ``MASK_HIGH`` is transferred in cycle c,
@@ -435,8 +436,11 @@ Each reset resets only its own domain.
   is synchronous to ``clk``. A beat is never transferred in a cycle in which
   ``rst_n`` is 0, and ``dispatch_ready`` is 0 in the cycle after. Each copy
   and the shared logic register ``rst_n`` once and reset their logic from
-  that register. With ``rst_n`` 1 again in cycle s, ``dispatch_ready`` can
-  be 1 from cycle s+1, and a beat transferred then is kept. Reset clears the
+  that register. With ``rst_n`` 1 again in cycle s, the logic leaves reset
+  at the end of s, and ``dispatch_ready`` can be 1 from cycle s+2. A beat
+  transferred then is kept. Ready stays 0 in s+1 because a tag shown on the
+  buses in cycle s finds the block still in reset, and rename's flags of a
+  beat transferred in s+1 need not cover it. Reset clears the
   queue, the checks in flight, the count, the fault flag and the registers
   to their reset values. It does not touch the fault cause, which keeps its
   value, or ``fault_report_``. While ``rst_n`` is 0, ``issue_valid``,

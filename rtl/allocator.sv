@@ -13,7 +13,7 @@ module allocator #(
   input  logic               mask_write_high,
   input  logic [31:0]        mask_data,
   input  logic [ENTRIES-1:0] valid,
-  input  logic [ENTRIES-1:0] valid_next,
+  input  logic [ENTRIES-1:0] valid_kept,
   output logic [ENTRIES-1:0] write,
   output logic [1:0]         bank_write,
   output logic [1:0]         bank_lane,
@@ -125,20 +125,27 @@ module allocator #(
     mask <= mask_next;
   end
 
-  // Count the free entries of the next cycle
-  logic [ENTRIES-1:0] free_next;
+  // Count the free entries of the next cycle. The count of the entries kept
+  // or freed does not wait for allocation, and this cycle's writes are taken
+  // off at the end. A mask write never meets an entry write, because the
+  // ready rule refuses the beat that could collide with it.
+  logic [ENTRIES-1:0] free_kept;
+  logic [1:0][4:0]    free_count_kept;
   logic [1:0][4:0]    free_count_next;
 
-  assign free_next = ~valid_next & ~mask_next;
+  assign free_kept = ~valid_kept & ~mask_next;
 
   always_comb begin
-    free_count_next = '0;
+    free_count_kept = '0;
     for (int bank = 0; bank < 2; bank++) begin
       for (int index = 0; index < BANK_ENTRIES; index++) begin
-        free_count_next[bank] = free_count_next[bank] + {4'd0, free_next[BANK_ENTRIES*bank+index]};
+        free_count_kept[bank] = free_count_kept[bank] + {4'd0, free_kept[BANK_ENTRIES*bank+index]};
       end
     end
   end
+
+  assign free_count_next[0] = free_count_kept[0] - {4'd0, bank_write[0]};
+  assign free_count_next[1] = free_count_kept[1] - {4'd0, bank_write[1]};
 
   always_ff @(posedge clk) begin
     free_count <= free_count_next;

@@ -31,7 +31,7 @@ module entry_array #(
   output logic [2*ENTRIES-1:0] request,
   output logic [1:0]           inject_once,
   output logic [ENTRIES-1:0]   valid,
-  output logic [ENTRIES-1:0]   valid_next,
+  output logic [ENTRIES-1:0]   valid_kept,
   output logic [ENTRIES-1:0]   failed_once,
   output logic [8*ENTRIES-1:0] src1_tag,
   output logic [ENTRIES-1:0]   src1_valid,
@@ -137,8 +137,7 @@ module entry_array #(
     end
   end
 
-  // Catch-up window over the held bus history. The live buses of the write
-  // cycle are compared in the entry itself.
+  // Catch-up window over the live buses and their held history
   logic [1:0][1:0]      window_ready;
   logic [1:0][1:0][2:0] window_pending;
   logic [1:0][1:0]      window_south;
@@ -146,12 +145,18 @@ module entry_array #(
   for (genvar bank = 0; bank < 2; bank++) begin : g_window_bank
     for (genvar source = 0; source < 2; source++) begin : g_window_source
       logic [7:0]             tag;
+      logic                   live_match;
+      logic                   live_south_match;
       logic [HISTORY:1]       history_match;
       logic [HISTORY:1]       history_usable;
       logic [SOUTH_HISTORY:1] south_match;
       logic [2:0]             pending;
 
       assign tag = bank_source_tag[bank][source];
+      assign live_match = (grant_tag_valid[0] & (tag == grant_tag[0]))
+                        | (grant_tag_valid[1] & (tag == grant_tag[1]));
+      assign live_south_match = (wakeup_load_valid & (tag == wakeup_load_tag))
+                              | (wakeup_remote_valid & (tag == wakeup_remote_tag));
 
       // Ignore grants that a kill in this cycle cancels
       always_comb begin
@@ -181,14 +186,17 @@ module entry_array #(
             pending = 3'(UNCHECKED - age);
           end
         end
+        if (live_match) begin
+          pending = 3'(UNCHECKED);
+        end
         if (bank_rename_ready[bank][source]) begin
           pending = 3'd0;
         end
       end
 
-      assign window_ready[bank][source] = bank_rename_ready[bank][source] | (|history_usable);
+      assign window_ready[bank][source] = bank_rename_ready[bank][source] | live_match | (|history_usable);
       assign window_pending[bank][source] = pending;
-      assign window_south[bank][source] = |south_match;
+      assign window_south[bank][source] = live_south_match | (|south_match);
     end
   end
 
@@ -269,21 +277,13 @@ module entry_array #(
       end
     end
 
-    // Compute the next valid bit
-    always_comb begin
-      if (clear) begin
-        valid_next[entry] = 1'b0;
-      end else if (write[entry]) begin
-        valid_next[entry] = 1'b1;
-      end else if (free) begin
-        valid_next[entry] = 1'b0;
-      end else begin
-        valid_next[entry] = valid[entry];
-      end
-    end
+    // Keep the valid bit unless the entry is freed or cleared. The allocator
+    // counts free entries from this, ahead of its own writes, to keep the
+    // count off the allocation path.
+    assign valid_kept[entry] = valid[entry] & ~free & ~clear;
 
     always_ff @(posedge clk) begin
-      valid[entry] <= valid_next[entry];
+      valid[entry] <= valid_kept[entry] | (write[entry] & ~clear);
     end
 
     // Track the grant until its check is final
@@ -308,11 +308,11 @@ module entry_array #(
       end
     end
 
-    // Compare each source with the live buses. An entry being written
-    // compares its new tag, chosen early, so that the late grant tags and
-    // south pins pass through one compare and one gate only.
+    // Compare each stored source with the live buses. An entry being
+    // written takes its whole state from the catch-up window instead, which
+    // compares the new tags with the live buses too. This keeps the late
+    // write strobe out of the compare and on the flip-flops' last mux.
     for (genvar source = 0; source < 2; source++) begin : g_source
-      logic [7:0] compare_tag;
       logic       ready;
       logic [2:0] pending;
       logic       south;
@@ -320,21 +320,16 @@ module entry_array #(
       logic       south_match;
       logic       ready_kept;
       logic [2:0] pending_kept;
-      logic       south_kept;
 
-      assign compare_tag = write[entry] ? bank_source_tag[BANK][source] : source_tag[source];
-      assign own_match = (grant_tag_valid[0] & (compare_tag == grant_tag[0]))
-                       | (grant_tag_valid[1] & (compare_tag == grant_tag[1]));
-      assign south_match = (wakeup_load_valid & (compare_tag == wakeup_load_tag))
-                         | (wakeup_remote_valid & (compare_tag == wakeup_remote_tag));
+      assign own_match = (grant_tag_valid[0] & (source_tag[source] == grant_tag[0]))
+                       | (grant_tag_valid[1] & (source_tag[source] == grant_tag[1]));
+      assign south_match = (wakeup_load_valid & (source_tag[source] == wakeup_load_tag))
+                         | (wakeup_remote_valid & (source_tag[source] == wakeup_remote_tag));
       assign operand_ready[source] = ~source_valid[source] | ready | south;
 
       // Undo on a kill only the wakeups whose grant is still unchecked
       always_comb begin
-        if (write[entry]) begin
-          ready_kept = window_ready[BANK][source];
-          pending_kept = window_pending[BANK][source];
-        end else if (kill) begin
+        if (kill) begin
           ready_kept = ready & (pending == 3'd0);
           pending_kept = 3'd0;
         end else if (pending != 3'd0) begin
@@ -346,14 +341,18 @@ module entry_array #(
         end
       end
 
-      assign south_kept = write[entry] ? window_south[BANK][source] : south;
-
       // Apply the late matches in the last gate. A kill blocks select, so
       // it never meets an own match.
       always_ff @(posedge clk) begin
-        ready <= ready_kept | own_match;
-        pending <= own_match ? 3'(UNCHECKED) : pending_kept;
-        south <= south_kept | south_match;
+        if (write[entry]) begin
+          ready <= window_ready[BANK][source];
+          pending <= window_pending[BANK][source];
+          south <= window_south[BANK][source];
+        end else begin
+          ready <= ready_kept | own_match;
+          pending <= own_match ? 3'(UNCHECKED) : pending_kept;
+          south <= south | south_match;
+        end
       end
     end
 

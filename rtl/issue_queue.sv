@@ -175,7 +175,7 @@ module issue_queue #(
   logic [1:0]         bank_lane;
   logic [9:0]         bank_row;
   logic [ENTRIES-1:0] valid;
-  logic [ENTRIES-1:0] valid_next;
+  logic [ENTRIES-1:0] valid_kept;
 
   allocator #(
     .ENTRIES (ENTRIES)
@@ -190,7 +190,7 @@ module issue_queue #(
     .mask_write_high (delayed_mask_write_high),
     .mask_data       (delayed_mask_data),
     .valid           (valid),
-    .valid_next      (valid_next),
+    .valid_kept      (valid_kept),
     .write           (write),
     .bank_write      (bank_write),
     .bank_lane       (bank_lane),
@@ -243,7 +243,7 @@ module issue_queue #(
     .request             (request),
     .inject_once         (inject_once),
     .valid               (valid),
-    .valid_next          (valid_next),
+    .valid_kept          (valid_kept),
     .failed_once         (failed_once),
     .src1_tag            (src1_tag),
     .src1_valid          (src1_valid),

@@ -82,12 +82,14 @@ module kapuas_isq #(
   assign packet_refused = dispatch_valid && dispatch_packet && !dispatch_ready;
 
   // Clear ready from the raw pin, so that it is already 0 in the cycle in
-  // which the registered resets act.
+  // which the registered resets act. It rises only once they have released,
+  // because the bus histories are still held in reset in the cycle in which
+  // rst_n returns, and rename's flags do not yet cover that cycle's tags.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dispatch_ready <= 1'b0;
     end else begin
-      dispatch_ready <= packet_refused || (!mask_write_transfer && primary_room_next);
+      dispatch_ready <= shared_rst_n && (packet_refused || (!mask_write_transfer && primary_room_next));
     end
   end
 

@@ -14,15 +14,23 @@ module payload_store (
 
   logic [1:0][1:0][45:0]      write_data;
   logic [1:0][1:0][1:0][45:0] macro_data;
+  logic [1:0][1:0]            lane_parity;
+
+  // Form the even parity of each lane's halves ahead of the bank select,
+  // which arrives late from the allocator
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      assign lane_parity[lane][half] = ^lane_payload[90*lane + 45*half +: 45];
+    end
+  end
 
   // Write both halves of a bank in both port replicas
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     for (genvar half = 0; half < 2; half++) begin : g_half
       logic [44:0] payload_half;
 
-      // Append even parity over the stored row half
       assign payload_half = lane_payload[90*bank_lane[bank] + 45*half +: 45];
-      assign write_data[bank][half] = {^payload_half, payload_half};
+      assign write_data[bank][half] = {lane_parity[bank_lane[bank]][half], payload_half};
 
       for (genvar port = 0; port < 2; port++) begin : g_port
         payload_ram u_payload_ram (
