@@ -1,0 +1,255 @@
+Kapuas-ISQ testbench
+====================
+
+The testbench ``kapuas_isq_tb`` checks the issue scheduler at its ports. It
+places the block once as ``dut`` and a cycle-level reference model beside it.
+Both see the same inputs, and every output of the block is compared with the
+model's in every cycle. Around them the bench runs a model of rename, the load
+unit and the other cluster, and a set of checks that do not depend on the
+reference model. The model and the bench were written from the interface
+description and the specification alone, without the RTL.
+
+Running the bench
+-----------------
+
+``make bench`` builds the bench with the simulator and runs every run in
+turn. It prints ``PASS`` or ``FAIL`` for each run, the workload's throughput
+figure, and the total time. ``make bench-four-state`` runs the same runs in the
+team's four-state simulator. Logs are written to ``build/tb/NAME.log``, and
+to ``build/tb/NAME.four_state.log`` for the four-state runs.
+
+To repeat one run by hand, start the built bench from the repository root:
+
+.. code-block:: sh
+
+   build/tb/verilator/Vkapuas_isq_tb +test=random +seed=3 +period_ns=1.176
+
+=====================  ===================================================
+Plusarg                Meaning
+=====================  ===================================================
+``+test=NAME``         run to execute (see the table of runs below)
+``+seed=N``            seed of the stimulus, 1 by default
+``+period_ns=T``       period of ``clk``, 1.176 ns by default
+``+trace_from=C``      print the pins and every transfer from cycle C on,
+                       for 60 cycles
+``+trace_to=C``        last traced cycle
+=====================  ===================================================
+
+A run ends with ``BENCH PASS`` as its last line, or with ``BENCH FAIL`` and
+an error. The first 20 failures are printed with their cycle. Every run has a
+watchdog of 20,000 cycles, and a run fails when micro-ops wait in the queue
+for 400 cycles with no issue. All runs together take about 4 seconds in the
+simulator.
+
+Timing of the bench
+~~~~~~~~~~~~~~~~~~~
+
+``clk`` runs at ``+period_ns`` and ``fault_clk`` at 5 ns, offset so that
+their edges are always at least 2 ps apart. The bench does all its work on
+the falling edge of ``clk``. It first compares the outputs of the cycle that
+has just started, then updates its records, then drives the inputs of that
+cycle. The cycle counter in the messages counts falling edges. Nothing is
+compared before the first reset has acted, so you can also run the bench on
+a netlist that starts from random or unknown state.
+
+The reference model
+-------------------
+
+``kapuas_isq_model`` has the ports of the block without the scan and
+``fault_report_`` ports. It follows the structure of the specification. Two
+copies of the queue hold the entry state, the own-grant history of eight
+cycles, the south-bus history of three cycles, the input register and the
+issue pipeline, and the checker copy sees all its inputs two cycles late. The
+shared part holds the grant records, the check of each grant cycle, the
+discard state, the registers, the divergence count and the fault flag.
+
+=================================  ==============================================================
+Function                           What the model predicts
+=================================  ==============================================================
+``dispatch_ready``                 the ready rule, computed from the primary's next state, with
+                                   packets refused and mask writes
+Placement                          bank per lane, the lone micro-op in the bank with more free
+                                   entries, split beats, lowest free entry, masked entries
+Select                             oldest requesting entry per port, blocked in kill, rollback
+                                   and flush cycles
+Wakeup                             own grants back to back, south buses with ``SOUTH_LATENCY``,
+                                   rename's flag, the catch-up window with pending counts
+Kill                               cancelled grants, wakeups undone, history entries dropped,
+                                   failed once, ``issue_valid`` gaps
+Rollback                           queue and history cleared, beat being written dropped,
+                                   discard until ``RESTART``, a ``RESTART`` in cycle K dropped
+Flush                              select blocked, queue and split half cleared, open checks
+                                   finished
+Check                              grant vectors and issued tags of both copies, skips after a
+                                   kill, ``rob_index``, ``broadcast_`` at G+5, frees at G+5
+Registers                          every register, ``READ`` data two cycles after the packet
+Fault                              count with saturation, decay and cancelling, threshold,
+                                   24-cycle levels, held raise and clear, cause, injection
+=================================  ==============================================================
+
+``SOUTH_LATENCY`` is a named constant in the model and in the bench. If the
+south tags are registered at the pins, set it to 2 in both.
+
+The model assumes that payload parity always passes, because no port can
+corrupt a stored payload. ``fault_report_flag`` and ``fault_report_cause``
+are not predicted cycle by cycle. The bench checks them in a window instead
+(see below).
+
+Choices the model makes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Where the specification leaves the exact cycle open, the model takes the
+reading below. The RTL agrees with every one of them.
+
+* The divergence count and ``EVENTS`` change at the end of cycle K, the cycle
+  of ``rob_kill`` or ``rob_rollback``, and a fault raised by that increment
+  shows in cycle K+1.
+* The decay timer is 0 after a reset or a ``DECAY`` write, counts one per
+  cycle, and decrements the count when it reaches ``DECAY`` - 1. An
+  increment and a decay in one cycle leave the count unchanged, also at 0.
+* An ``INJECT`` packet of cycle c arms the copy at the end of cycle c+1
+  (c+3 for the checker), so the first grant that it can hit is in c+2.
+* The level timer of the fault flag is 0 after reset, and a level lasts
+  exactly 24 cycles when a change is held.
+* A rollback also drops the beat that is being written in cycle K. A reset
+  clears the south-bus history and the own-grant history.
+
+The rename model
+----------------
+
+The bench sends micro-ops as rename would. Each beat has one or two lanes
+(or none), and a refused beat is held unchanged, except that a ready flag may
+rise or the beat is replaced by a packet. Packets wait in a queue and replace
+a refused micro-op beat. Ports are balanced per beat or random.
+
+Tags come from a free list of 256. A tag goes back to the list only when its
+value has appeared on a bus (or its producer was cancelled), when no
+micro-op that names it is still waiting, and when it has not appeared for 16
+cycles. A ready flag is set for every tag that appeared two or more cycles
+before the transfer, and at random for tags of the last two cycles.
+
+Load micro-ops carry their result tag in the payload with ``dest_valid`` at
+0, so their consumers depend on ``wakeup_load`` alone. The load unit returns
+the tag three or more cycles after an issue that survived. The other cluster
+returns tags of its own after a random latency, and can echo tags from
+``broadcast_``.
+
+After ``rob_rollback`` in cycle K, rename keeps sending beats until K+2,
+sends ``RESTART`` in K+3 (and, in some episodes, a ``RESTART`` in K itself),
+and then sends again every micro-op that did not survive, oldest first. A
+flush or a reset of the block cancels every micro-op that has not survived.
+
+The payload of each micro-op is laid out as follows:
+
+==============  ==========================================
+Bits            Field
+==============  ==========================================
+``[6:0]``       ROB index, the low bits of the instance
+``[31:8]``      instance number, unique per transfer
+``[39:32]``     result tag of a load micro-op
+``[40]``        load micro-op
+``[89:41]``     random
+==============  ==========================================
+
+Checks independent of the model
+-------------------------------
+
+=========================================  ==================================================
+Check                                      Rule
+=========================================  ==================================================
+Issue once                                 every micro-op survives exactly one issue, unless a
+                                           flush or reset cancels it, and is sent again after
+                                           a rollback
+Issued fields                              port, payload and tags equal what was sent; only
+                                           an injection may change the destination tag
+Producer first                             a surviving issue comes after its producer's
+                                           surviving issue, and at least four cycles after
+                                           the south tag it waits for
+Kill bound                                 ``rob_index`` names a micro-op issued two cycles
+                                           earlier, and an issue with an injected tag never
+                                           survives
+Oldest first                               no port grants a micro-op while an older one of
+                                           that port is surely ready
+Broadcast                                  each ``broadcast_`` tag is the destination of a
+                                           surviving issue two cycles earlier, and each
+                                           surviving issue that writes a register is shown
+Discard                                    a beat dropped after a rollback never issues
+Reset                                      ``dispatch_ready`` is 0 in the cycle after
+                                           ``rst_n`` is 0, and no beat enters while it is 0
+Fault report                               ``fault_report_flag`` equals the core's flag of 2
+                                           or 3 ``fault_clk`` edges earlier, is 0 while
+                                           ``fault_rst_n`` acts, and the cause equals the
+                                           core's cause whenever the flag is 1
+=========================================  ==================================================
+
+The bench never arms both copies for one micro-op, and it waits for the
+rollback that a ``stored`` injection causes before it injects again. Both
+copies would otherwise corrupt the micro-op alike, which no check can see.
+
+Runs
+----
+
+==================  =====================================================================
+Run                 What it shows
+==================  =====================================================================
+``workload``        The queue is filled behind a late value and drained six times, so
+                    that every entry is used with parity on. Then two micro-ops a cycle
+                    flow for 3000 cycles, and ``FIGURE issues_per_kcycle`` must be 2000.
+``chains``          Dependent micro-ops at full rate, at distances of 1 to 12 cycles, so
+                    that each producer is granted, broadcast or returned on each bus in
+                    every cycle of its consumer's dispatch window; then single lanes.
+``inject_consumer`` An injection on a producer while its consumer arrives at distances
+                    of 1 to 10 cycles, for each copy and port. The consumer never
+                    survives before the producer's surviving reissue.
+``full_flush``      A full queue waiting for a tag that never comes, a flush that
+                    replaces the refused beat, status reads behind the full queue, and
+                    flushes under traffic, some back to back.
+``stored``          ``stored`` injections on each copy and port: a kill, a rollback, two
+                    dropped beats, a ``RESTART``, and the resent micro-ops. Also a second
+                    ``INJECT`` that replaces the first before it fires.
+``mask``            Bank 0, then bank 1, masked under traffic so that beats split, random
+                    masks, one or two free entries, and every entry masked.
+``resets``          ``rst_n`` alone for one and three cycles in traffic, ``fault_rst_n``
+                    alone, both while the fault is raised, and a transfer in the first
+                    cycle after each reset.
+``flush_offsets``   A flush at offsets from -5 to +5 cycles around the grant of an
+                    injected producer and of an ordinary one, flushes in successive
+                    cycles with checks open, and flushes around a rollback.
+``fault``           Thresholds 0, 3 and 255, a clear within 24 cycles of the rise, a
+                    clear followed at once by a new fault, a new fault while a clear is
+                    held, saturation at 255 and decay from the top down to 0.
+``south_kill``      Loads and echoed broadcasts on the south buses while injections kill
+                    grants, so that south wakeups race the kills.
+``random``          Three rounds of random traffic, injections, flushes, register
+                    writes, masks and resets.
+==================  =====================================================================
+
+The workload run also prints ``FIGURE workload_start_ns`` and
+``FIGURE workload_end_ns``, the window in which the throughput is measured,
+for use as the power window.
+
+Known failure
+-------------
+
+The ``resets`` run fails on the RTL, and so does ``random`` for some seeds.
+A tag that appears on ``wakeup_remote`` or ``wakeup_load`` in the cycle in
+which ``rst_n`` returns to 1 is lost, because the block is still in reset.
+The first beat after the reset may omit that tag from its ready flag, since
+the tag came in cycle c-1, so its micro-op waits for ever. The model does the
+same, so the run shows it through the bench's own checks. The interface
+description must either let the block catch that tag or require rename to
+flag it.
+
+What is not covered
+-------------------
+
+* Parity errors, and a divergence whose first difference is the grant vector,
+  cannot be caused from the ports.
+* An ``INJECT`` for one copy that replaces an armed ``INJECT`` for the other
+  copy, and an injection on a micro-op that writes no register, are never
+  sent.
+* A fault raised in the cycle in which a ``FAULT`` clear takes effect is
+  avoided. A fault within 24 cycles after a reset, and a ``DECAY`` write in
+  the cycle of a decay step, are not aimed at.
+* ``scan_out`` is not checked, and scan shift is covered by its own test.
+* ``SOUTH_LATENCY`` = 2 has not been run.

@@ -1,0 +1,702 @@
+// Kapuas-ISQ testbench runs
+
+  // Two armed copies could corrupt one micro-op alike, which no check can see
+  function automatic bit injection_idle();
+    bit queued = 0;
+    foreach (packet_queue[i])
+      if (packet_queue[i].opcode == OP_WRITE && packet_queue[i].address == REG_INJECT)
+        queued = 1;
+    if (held && held_packet && held_opcode == OP_WRITE && held_address == REG_INJECT)
+      queued = 1;
+    if (stored_pending_since != NONE && cycle - stored_pending_since < 300)
+      return 0;
+    return !queued && !model.injection_armed && cycle - last_injection > 6;
+  endfunction
+
+  // Wait until no injection is armed and no failing check can still come
+  task automatic wait_quiet(int limit = 200);
+    for (; limit > 0 && (model.injection_armed || cycle - last_injection < 12 ||
+                           packet_queue.size() > 0 || (held && held_packet)); limit--)
+      tick();
+    run(12);
+  endtask
+
+  // Present one op in the next cycle and return the cycle of its transfer
+  task automatic send_op(input int op, output int transferred);
+    pending_ops.push_back(op);
+    transferred = NONE;
+    for (int limit = 0; limit < 100 && transferred == NONE; limit++) begin
+      tick();
+      if (op_instance[op] != NONE && inst_state[op_instance[op]] == INST_TRANSFERRED)
+        transferred = inst_transfer_cycle[op_instance[op]];
+    end
+    if (transferred == NONE)
+      fail($sformatf("op %0d was never taken", op));
+  endtask
+
+  // Send a packet in the next cycle that takes it
+  task automatic send_packet_now(logic [2:0] opcode, logic [3:0] address, logic [31:0] data);
+    send_packet(opcode, address, data);
+    wait_packets();
+  endtask
+
+  function automatic int ready_value();
+    void'(make_remote(0, 0));
+    return remote_pending[$];
+  endfunction
+
+  task automatic episode_profile();
+    reset_profile();
+    two_lane_chance = 0;
+    lane1_chance = 0;
+    beat_chance = 100;
+  endtask
+
+  task automatic test_workload();
+    int hold;
+    int window_start, survivors_start, window, figure;
+    reset_profile();
+    source_chance = 70;
+    recent_chance = 70;
+    recent_depth = 6;
+    dest_chance = 80;
+    same_beat_sources = 0;
+    generate_ops = 1;
+
+    // Fill the queue behind one late value and drain it, to use every entry
+    for (int round = 0; round < 6; round++) begin
+      $display("BENCH workload: fill %0d", round);
+      hold = make_remote(50, 0);
+      hold_producer = hold;
+      generate_ops = 1;
+      run(35);
+      hold_producer = NONE;
+      generate_ops = 0;
+      drain();
+    end
+    generate_ops = 1;
+    run(50);
+
+    // Measure the steady state
+    $display("BENCH workload: steady state");
+    window_start = cycle;
+    survivors_start = survivors_total;
+    $display("FIGURE workload_start_ns %0d", $rtoi($realtime));
+    report_gaps = 1;
+    run(3000);
+    report_gaps = 0;
+    $display("FIGURE workload_end_ns %0d", $rtoi($realtime));
+    window = cycle - window_start;
+    figure = (survivors_total - survivors_start) * 1000 / window;
+    $display("FIGURE issues_per_kcycle %0d", figure);
+    if (figure < 2000)
+      fail($sformatf("workload reached %0d issues per kcycle, goal 2000", figure));
+
+    drain();
+    check_all_survived();
+  endtask
+
+  task automatic test_chains();
+    reset_profile();
+    source_chance = 90;
+    recent_chance = 80;
+    recent_depth = 24;
+    dest_chance = 80;
+    load_chance = 15;
+    new_remote_chance = 40;
+    remote_source_chance = 25;
+    remote_latency_max = 6;
+    early_flag_chance = 50;
+    generate_ops = 1;
+    $display("BENCH chains: two lanes");
+    run(2000);
+    $display("BENCH chains: single lanes and gaps");
+    two_lane_chance = 60;
+    beat_chance = 85;
+    empty_chance = 5;
+    run(800);
+    drain();
+    check_all_survived();
+    check_window();
+  endtask
+
+  // A consumer sent in each cycle of its producer's window while the producer's check fails
+  task automatic test_inject_consumer();
+    for (int copy = 0; copy < 2; copy++)
+      for (int port = 0; port < 2; port++)
+        for (int distance = 1; distance <= 10; distance++) begin
+          int producer, consumer, bystander, follower, value;
+          int sent, at;
+          episode_profile();
+          value = ready_value();
+          run(3);
+          inject(copy, port, 0);
+          wait_packets();
+          run(2);
+          producer = make_op(port, value, NONE, 1, 0);
+          send_op(producer, sent);
+          bystander = make_op(1 - port, value, NONE, 1, 0);
+          pending_ops.push_back(bystander);
+          for (int d = 1; d < distance; d++)
+            tick();
+          consumer = make_op((distance % 2) ? port : 1 - port, op_result[producer], value, 1, 0);
+          send_op(consumer, at);
+          follower = make_op(port, op_result[consumer], NONE, 1, 0);
+          pending_ops.push_back(follower);
+          run(30);
+          if (op_state[producer] != OP_SURVIVED || op_state[consumer] != OP_SURVIVED)
+            fail($sformatf("episode copy %0d port %0d distance %0d did not finish", copy, port, distance));
+          else if (op_survive_cycle[consumer] <= op_survive_cycle[producer])
+            fail($sformatf("consumer issued in %0d, producer survived in %0d",
+                           op_survive_cycle[consumer], op_survive_cycle[producer]));
+        end
+    $display("BENCH inject_consumer: %0d kills", kills_seen);
+    if (kills_seen < 40)
+      fail("fewer kills than injections");
+    drain();
+    check_all_survived();
+  endtask
+
+  task automatic fill_behind_missing_value();
+    int missing = make_remote(0, 1);
+    reset_profile();
+    source_chance = 100;
+    generate_ops = 1;
+    hold_producer = missing;
+    for (int limit = 0; limit < 100 && !(dispatch_ready === 1'b0 && held && !held_packet); limit++)
+      tick();
+    run(6);
+    if (dispatch_ready !== 1'b0)
+      fail("the queue did not fill");
+  endtask
+
+  task automatic test_full_flush();
+    // A flush replaces the refused micro-op beat
+    $display("BENCH full_flush: flush replacing a refused beat");
+    fill_behind_missing_value();
+    send_packet(OP_FLUSH, 4'($urandom), $urandom);
+    read_register(REG_COUNT);
+    read_register(REG_EVENTS);
+    wait_packets();
+    hold_producer = NONE;
+    run(60);
+
+    // A packet behind a full queue with no beat held
+    $display("BENCH full_flush: packets behind a full queue");
+    fill_behind_missing_value();
+    generate_ops = 0;
+    replace_refused = 1;
+    read_register(REG_THRESHOLD);
+    read_register(REG_MASK_LOW);
+    send_packet(OP_FLUSH, 4'($urandom), $urandom);
+    read_register(REG_DECAY);
+    wait_packets();
+    hold_producer = NONE;
+    reset_profile();
+    generate_ops = 1;
+    run(60);
+
+    // Flushes in mid-traffic
+    $display("BENCH full_flush: flushes under traffic");
+    load_chance = 10;
+    new_remote_chance = 20;
+    remote_source_chance = 20;
+    for (int i = 0; i < 12; i++) begin
+      run(pick(5, 40));
+      send_packet(OP_FLUSH, 4'($urandom), $urandom);
+      if (i % 4 == 3)
+        send_packet(OP_FLUSH, 4'($urandom), $urandom);
+      if (i % 3 == 1)
+        read_register(REG_COUNT);
+      wait_packets();
+    end
+    run(40);
+    drain();
+  endtask
+
+  task automatic test_stored();
+    for (int copy = 0; copy < 2; copy++)
+      for (int port = 0; port < 2; port++)
+        for (int variant = 0; variant < 2; variant++) begin
+          int rollbacks_before = rollbacks_seen;
+          int kills_before = kills_seen;
+          $display("BENCH stored: copy %0d port %0d variant %0d", copy, port, variant);
+          reset_profile();
+          dest_chance = 100;
+          generate_ops = 1;
+          restart_in_rollback_cycle = variant;
+          restart_delay = 3 + variant;
+          run(30);
+          inject(copy, port, 1);
+          for (int limit = 0; limit < 120 && rollbacks_seen == rollbacks_before; limit++)
+            tick();
+          if (rollbacks_seen == rollbacks_before || kills_seen == kills_before)
+            fail("stored injection gave no kill and rollback");
+          run(60);
+          read_register(REG_EVENTS);
+          read_register(REG_COUNT);
+          wait_packets();
+        end
+
+    // A second write before the first fires replaces it
+    $display("BENCH stored: replaced injection");
+    drain();
+    begin
+      int value, first, second, sent;
+      int kills_before, rollbacks_before;
+      episode_profile();
+      value = ready_value();
+      run(3);
+      inject(0, 0, 1);
+      inject(0, 1, 0);
+      wait_packets();
+      run(2);
+      kills_before = kills_seen;
+      rollbacks_before = rollbacks_seen;
+      first = make_op(0, value, NONE, 1, 0);
+      send_op(first, sent);
+      run(12);
+      if (kills_seen != kills_before)
+        fail("the replaced injection still fired on port 0");
+      second = make_op(1, value, NONE, 1, 0);
+      send_op(second, sent);
+      run(20);
+      if (kills_seen != kills_before + 1 || rollbacks_seen != rollbacks_before)
+        fail("the replacing injection did not kill once on port 1");
+    end
+    drain();
+    check_all_survived();
+  endtask
+
+  task automatic test_mask();
+    reset_profile();
+    source_chance = 60;
+    dest_chance = 80;
+    generate_ops = 1;
+    run(60);
+
+    // One whole bank masked under traffic, against occupied entries
+    $display("BENCH mask: bank 0 masked");
+    write_register(REG_MASK_LOW, 32'h00ff_ffff);
+    run(400);
+    read_register(REG_MASK_LOW);
+    $display("BENCH mask: bank 1 masked");
+    write_register(REG_MASK_LOW, 32'hff00_0000);
+    write_register(REG_MASK_HIGH, 32'hffff_ffff);
+    run(400);
+    read_register(REG_MASK_HIGH);
+
+    // Random masks with single lanes
+    $display("BENCH mask: random masks");
+    two_lane_chance = 50;
+    for (int i = 0; i < 4; i++) begin
+      write_register(REG_MASK_LOW, $urandom & $urandom);
+      write_register(REG_MASK_HIGH, $urandom & $urandom);
+      run(200);
+    end
+
+    // One free entry in each bank, then one bank with two
+    write_register(REG_MASK_LOW, 32'hfeff_fffe);
+    write_register(REG_MASK_HIGH, 32'hffff_ffff);
+    run(150);
+    write_register(REG_MASK_LOW, 32'hfeff_fffc);
+    run(150);
+    write_register(REG_MASK_LOW, 32'hffff_ffff);
+    write_register(REG_MASK_HIGH, 32'hffff_fffc);
+    run(150);
+
+    // Every entry masked: only packets get through
+    $display("BENCH mask: every entry masked");
+    write_register(REG_MASK_LOW, 32'hffff_ffff);
+    write_register(REG_MASK_HIGH, 32'hffff_ffff);
+    run(60);
+    if (dispatch_ready !== 1'b0)
+      fail("micro-ops are accepted with every entry masked");
+    read_register(REG_MASK_LOW);
+    write_register(REG_MASK_LOW, 32'd0);
+    write_register(REG_MASK_HIGH, 32'd0);
+    read_register(REG_MASK_HIGH);
+    run(200);
+    drain();
+    check_all_survived();
+  endtask
+
+  task automatic test_resets();
+    reset_profile();
+    dest_chance = 100;
+    load_chance = 10;
+    load_only_port = 1;
+    plain_port = 0;
+    generate_ops = 1;
+    run(150);
+
+    // rst_n alone in mid-traffic, one cycle and three
+    $display("BENCH resets: rst_n for one cycle");
+    core_reset(1);
+    run(120);
+    $display("BENCH resets: rst_n for three cycles");
+    core_reset(3);
+    run(120);
+
+    // fault_rst_n alone in mid-traffic
+    $display("BENCH resets: fault_rst_n alone");
+    fault_rst_request = 1'b0;
+    run(15);
+    fault_rst_request = 1'b1;
+    run(60);
+
+    // Raise the fault, then reset the report while it is raised
+    $display("BENCH resets: fault_rst_n while the fault is raised");
+    write_register(REG_THRESHOLD, 32'd0);
+    inject(0, 0, 0);
+    wait_quiet();
+    run(40);
+    read_register(REG_FAULT);
+    if (model.fault_flag !== 1'b1)
+      fail("the fault was not raised");
+    fault_rst_request = 1'b0;
+    run(20);
+    fault_rst_request = 1'b1;
+    run(60);
+
+    // rst_n alone while the fault is raised
+    $display("BENCH resets: rst_n while the fault is raised");
+    core_reset(2);
+    run(60);
+    read_register(REG_FAULT);
+    write_register(REG_THRESHOLD, 32'd0);
+    run(20);
+    inject(1, 0, 0);
+    wait_quiet();
+    run(60);
+    read_register(REG_FAULT);
+    write_register(REG_FAULT, 32'd1);
+    run(60);
+
+    // Both resets together, then traffic at once
+    fault_rst_request = 1'b0;
+    core_reset(2);
+    run(10);
+    fault_rst_request = 1'b1;
+    run(100);
+    drain();
+
+    // A wakeup in the cycle in which rst_n returns, for the first beat after
+    // the reset, which the block takes two cycles later
+    $display("BENCH resets: wakeup in the last cycle of reset");
+    for (int length = 1; length <= 3; length += 2) begin
+      int value, consumer, sent;
+      episode_profile();
+      early_flag_chance = 0;
+      value = make_remote(length + 1, 0);
+      rst_request = 1'b0;
+      run(length);
+      consumer = make_op(0, value, NONE, 1, 0);
+      rst_request = 1'b1;
+      send_op(consumer, sent);
+      if (producer_appear[value] != sent - 2)
+        fail($sformatf("setup: tag came in cycle %0d, consumer sent in %0d", producer_appear[value], sent));
+      run(30);
+      if (op_state[consumer] != OP_SURVIVED) begin
+        fail($sformatf("consumer sent in the first ready cycle after a %0d-cycle reset missed the wakeup of cycle %0d",
+                       length, producer_appear[value]));
+        send_packet_now(OP_FLUSH, 4'd0, 32'd0);
+        last_progress = cycle;
+      end
+      drain();
+    end
+  endtask
+
+  // Flushes at offsets from the grant of an injected or an ordinary producer
+  task automatic test_flush_offsets();
+    for (int injected = 1; injected >= 0; injected--)
+      for (int offset = -5; offset <= 5; offset++) begin
+        int producer, consumer, other, value, sent, copy, port;
+        // A flush two cycles before the grant would need both in one cycle
+        if (offset == -2)
+          continue;
+        copy = (offset + 5) % 2;
+        port = ((offset + 5) / 2) % 2;
+        episode_profile();
+        value = ready_value();
+        run(3);
+        if (injected) begin
+          inject(copy, port, 0);
+          wait_packets();
+        end
+        run(2);
+        if (offset < -2) begin
+          send_packet(OP_FLUSH, 4'($urandom), $urandom);
+          tick();
+          for (int d = 0; d < -offset - 3; d++)
+            tick();
+          producer = make_op(port, value, NONE, 1, 0);
+          send_op(producer, sent);
+        end else begin
+          producer = make_op(port, value, NONE, 1, 0);
+          send_op(producer, sent);
+          other = make_op(1 - port, value, NONE, 1, 0);
+          pending_ops.push_back(other);
+          consumer = make_op(port, op_result[producer], NONE, 1, 0);
+          pending_ops.push_back(consumer);
+          for (int d = 0; d < offset + 1; d++)
+            tick();
+          send_packet(OP_FLUSH, 4'($urandom), $urandom);
+          tick();
+        end
+        if (last_flush_cycle - (sent + 2) != offset)
+          fail($sformatf("setup: flush in cycle %0d, producer sent in %0d, offset %0d wanted",
+                         last_flush_cycle, sent, offset));
+        run(20);
+        generate_ops = 1;
+        dest_chance = 100;
+        run(10);
+        generate_ops = 0;
+        wait_quiet();
+        drain();
+      end
+
+    // Two flushes in successive cycles with checks open
+    $display("BENCH flush_offsets: back-to-back flushes");
+    reset_profile();
+    dest_chance = 100;
+    generate_ops = 1;
+    for (int i = 0; i < 6; i++) begin
+      run(pick(8, 20));
+      if (i % 2 == 0)
+        inject(i % 4 / 2, 0, 0);
+      run(pick(0, 6));
+      send_packet(OP_FLUSH, 4'($urandom), $urandom);
+      send_packet(OP_FLUSH, 4'($urandom), $urandom);
+      wait_packets();
+    end
+
+    // Flush around a rollback, found from the failing reissue on issue_
+    $display("BENCH flush_offsets: flush around a rollback");
+    for (int offset = -1; offset <= 1; offset++) begin
+      int rollbacks_before = rollbacks_seen;
+      int corrupt_before;
+      run(20);
+      corrupt_before = corrupt_issues;
+      inject(0, 1, 1);
+      for (int limit = 0; limit < 100 && corrupt_issues < corrupt_before + 2; limit++)
+        tick();
+      for (int d = -1; d < offset; d++)
+        tick();
+      send_packet(OP_FLUSH, 4'($urandom), $urandom);
+      for (int limit = 0; limit < 100 && rollbacks_seen == rollbacks_before; limit++)
+        tick();
+      wait_packets();
+      if (rollbacks_seen == rollbacks_before)
+        fail("no rollback around the flush");
+      else if (last_flush_cycle - rollback_cycle != offset)
+        fail($sformatf("setup: flush in cycle %0d, rollback in %0d", last_flush_cycle, rollback_cycle));
+      run(40);
+    end
+    drain();
+  endtask
+
+  task automatic count_to_zero();
+    write_register(REG_DECAY, 32'd1);
+    run(300);
+    write_register(REG_DECAY, 32'd0);
+    read_register(REG_COUNT);
+    wait_packets();
+  endtask
+
+  task automatic inject_and_wait(int copy, int port);
+    inject(copy, port, 0);
+    wait_quiet(100);
+  endtask
+
+  task automatic test_fault();
+    reset_profile();
+    dest_chance = 100;
+    beat_chance = 80;
+    generate_ops = 1;
+    run(40);
+
+    // Threshold 0: the first divergence raises the fault
+    $display("BENCH fault: threshold 0");
+    write_register(REG_DECAY, 32'd0);
+    write_register(REG_THRESHOLD, 32'd0);
+    read_register(REG_THRESHOLD);
+    inject_and_wait(0, 0);
+    read_register(REG_FAULT);
+    read_register(REG_COUNT);
+
+    // A clear within 24 cycles of the rise waits for the level
+    for (int limit = 0; limit < 100 && model.fault_flag !== 1'b1; limit++)
+      tick();
+    write_register(REG_FAULT, 32'd1);
+    for (int i = 0; i < 8; i++) begin
+      read_register(REG_FAULT);
+      run(4);
+    end
+    run(20);
+
+    // A clear followed at once by a new fault
+    $display("BENCH fault: clear then a new fault");
+    inject_and_wait(1, 1);
+    for (int limit = 0; limit < 100 && model.fault_flag !== 1'b1; limit++)
+      tick();
+    run(30);
+    write_register(REG_FAULT, 32'd1);
+    inject(0, 1, 0);
+    for (int i = 0; i < 16; i++) begin
+      read_register(REG_FAULT);
+      run(3);
+    end
+    run(40);
+
+    // A new fault while a clear is held keeps the flag
+    write_register(REG_FAULT, 32'd1);
+    wait_packets();
+    run(40);
+    inject_and_wait(0, 0);
+    for (int limit = 0; limit < 100 && model.fault_flag !== 1'b1; limit++)
+      tick();
+    run(3);
+    write_register(REG_FAULT, 32'd1);
+    inject(1, 0, 0);
+    for (int i = 0; i < 12; i++) begin
+      read_register(REG_FAULT);
+      run(4);
+    end
+    write_register(REG_FAULT, 32'd1);
+    run(60);
+
+    // Threshold 3: the fourth divergence raises the fault
+    $display("BENCH fault: threshold 3");
+    count_to_zero();
+    write_register(REG_THRESHOLD, 32'd3);
+    write_register(REG_FAULT, 32'd1);
+    run(40);
+    for (int i = 0; i < 4; i++) begin
+      inject_and_wait(i % 2, (i / 2) % 2);
+      read_register(REG_COUNT);
+      read_register(REG_FAULT);
+      wait_packets();
+    end
+    write_register(REG_FAULT, 32'd1);
+    run(40);
+
+    // Threshold 255: the count saturates and no fault rises
+    $display("BENCH fault: threshold 255 and saturation");
+    write_register(REG_THRESHOLD, 32'd255);
+    for (int i = 0; i < 262; i++) begin
+      inject(i % 2, (i / 2) % 2, 0);
+      wait_packets();
+      for (int limit = 0; limit < 60 && !injection_idle(); limit++)
+        tick();
+      if (i % 64 == 0)
+        read_register(REG_COUNT);
+    end
+    wait_quiet();
+    read_register(REG_COUNT);
+    read_register(REG_FAULT);
+    read_register(REG_EVENTS);
+    wait_packets();
+
+    // Decay from the top of the count, with divergences between
+    $display("BENCH fault: decay");
+    write_register(REG_DECAY, 32'd7);
+    for (int i = 0; i < 20; i++) begin
+      inject_and_wait(i % 2, 0);
+      read_register(REG_COUNT);
+    end
+    write_register(REG_DECAY, 32'd2);
+    run(400);
+    read_register(REG_COUNT);
+    run(20);
+    read_register(REG_COUNT);
+    write_register(REG_DECAY, 32'd1024);
+    read_register(REG_DECAY);
+    wait_packets();
+    drain();
+  endtask
+
+  task automatic test_south_kill();
+    reset_profile();
+    source_chance = 80;
+    recent_chance = 70;
+    recent_depth = 12;
+    dest_chance = 85;
+    load_chance = 30;
+    load_only_port = 1;
+    plain_port = 0;
+    load_latency_max = 2;
+    echo_chance = 70;
+    new_remote_chance = 20;
+    remote_source_chance = 15;
+    generate_ops = 1;
+    for (int i = 0; i < 120; i++) begin
+      run(pick(6, 20));
+      if (injection_idle())
+        inject(pick(0, 1), 0, 0);
+    end
+    drain();
+    check_all_survived();
+    $display("BENCH south_kill: %0d load wakeups within two cycles of a kill", load_kill_races);
+    if (load_kill_races < 10)
+      fail("too few load wakeups near kills");
+  endtask
+
+  task automatic random_profile();
+    reset_profile();
+    beat_chance = pick(60, 100);
+    two_lane_chance = pick(40, 100);
+    empty_chance = pick(0, 5);
+    balanced_ports = pick(0, 1);
+    source_chance = pick(30, 95);
+    recent_chance = pick(30, 90);
+    recent_depth = pick(2, 24);
+    dest_chance = pick(60, 100);
+    load_chance = pick(0, 30);
+    load_only_port = 1;
+    plain_port = 0;
+    new_remote_chance = pick(0, 40);
+    remote_source_chance = pick(0, 30);
+    early_flag_chance = pick(0, 100);
+    echo_chance = pick(0, 50);
+    generate_ops = 1;
+  endtask
+
+  task automatic test_random();
+    for (int round = 0; round < 3; round++) begin
+      $display("BENCH random: round %0d", round);
+      void'($urandom(seed * 7 + round));
+      random_profile();
+      for (int i = 0; i < 2200; i++) begin
+        int event_draw = pick(0, 999);
+        tick();
+        if (event_draw < 12 && injection_idle())
+          inject(pick(0, 1), 0, chance(20));
+        else if (event_draw < 15)
+          send_packet(OP_FLUSH, 4'($urandom), $urandom);
+        else if (event_draw < 20)
+          read_register(4'(pick(0, 8)));
+        else if (event_draw < 22)
+          write_register(REG_THRESHOLD, pick(0, 12));
+        else if (event_draw < 24)
+          write_register(REG_DECAY, chance(30) ? 0 : pick(60, 3000));
+        else if (event_draw < 26) begin
+          write_register(REG_MASK_LOW, $urandom & $urandom & $urandom);
+          write_register(REG_MASK_HIGH, $urandom & $urandom & $urandom);
+        end else if (event_draw < 27 && injection_idle() && cycle - last_injection > 40)
+          write_register(REG_FAULT, 32'd1);
+        else if (event_draw < 28 && i % 500 > 100)
+          core_reset(pick(1, 3));
+        else if (event_draw < 29) begin
+          fault_rst_request = 1'b0;
+          run(pick(5, 15));
+          fault_rst_request = 1'b1;
+        end else if (event_draw < 35)
+          random_profile();
+      end
+      write_register(REG_MASK_LOW, 32'd0);
+      write_register(REG_MASK_HIGH, 32'd0);
+      drain(1000);
+    end
+    check_all_survived();
+  endtask
