@@ -115,3 +115,10 @@ clean-equiv:
 	rm -rf $(EQUIV_DIR)
 
 -include flow/flow.mk
+-include tb/bench.mk
+-include model/murphi/model.mk
+
+# Integration checks, as CI runs them
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

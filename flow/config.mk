@@ -20,19 +20,19 @@ export GDS_ALLOW_EMPTY  = fake.*
 
 # Outline
 #
-# The core is sized from the first synthesis (51,109 cells) at 44% starting
-# utilization, counting each payload macro at its LEF outline:
-#   standard cells                        7146.50 um2
-#   16 macros of 6.08 x 16.8 um           1634.30 um2
-#   core area = 8780.80 / 0.44          19956.4 um2
-#   height = sqrt(19956.4 / 2) = 99.89, rounded to 370 rows of 0.27 um
-#   width = 19956.4 / 99.90 = 199.76, rounded to 3699 sites of 0.054 um
-# That gives a core of 199.746 x 99.900 um (aspect 1.9995) at 44.00%, with a
+# The core is sized from the synthesized netlist (50,661 cells) at 44%
+# starting utilization, with every cell and macro at its LEF outline:
+#   standard cells                        6797.5 um2
+#   16 macros of 6.08 x 16.8 um           1634.3 um2
+#   core area = 8431.8 / 0.44           19163 um2
+#   height = sqrt(19163 / 2) = 97.88, rounded to 362 rows of 0.27 um
+#   width = 19163 / 97.74 = 196.06, rounded to 3631 sites of 0.054 um
+# That gives a core of 196.074 x 97.740 um (aspect 2.006) at 44.00%, with a
 # 1.08 um margin to the die on every side.
-export OUTLINE_CELL_AREA   = 7146.50
+export OUTLINE_CELL_AREA   = 6797.5
 export OUTLINE_UTILIZATION = 44
-export CORE_AREA           = 1.080 1.080 200.826 100.980
-export DIE_AREA            = 0 0 201.906 102.060
+export CORE_AREA           = 1.080 1.080 197.154 98.820
+export DIE_AREA            = 0 0 198.234 99.900
 
 # The narrowed revision gives up the north strip that takes the core
 # height to 44/48 of this one. West and east pins stay south of it.
@@ -85,6 +85,7 @@ export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)scan_enable_tree.tcl
 export POST_RESIZE_TCL     = $(FLOW_SCRIPTS)buffer_regions.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)repair_regions.tcl
 
 # Routing
 export MIN_ROUTING_LAYER   = M2

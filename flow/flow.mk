@@ -5,6 +5,7 @@ FLOW_WORK    ?= $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/kapuas_isq/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/kapuas_isq/base
 FLOW_PLACED  := $(FLOW_WORK)/base/placed.def
+FLOW_PLACED_NETLIST := $(FLOW_WORK)/base/placed.v
 FLOW_NETLIST ?= $(CURDIR)/build/synth/kapuas_isq.v
 FLOW_SDC     ?= $(CURDIR)/build/synth/kapuas_isq.sdc
 FLOW_THREADS ?= 6
@@ -27,7 +28,7 @@ FLOW_TO_DEF = FLOW_ODB=$< FLOW_DEF=$@ $(OPENROAD_EXE) -no_init -no_splash -exit 
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
 
-place: $(FLOW_RESULTS)/2_floorplan.def $(FLOW_PLACED) $(FLOW_REPORTS)/placed_timing.rpt
+place: $(FLOW_RESULTS)/2_floorplan.def $(FLOW_PLACED) $(FLOW_PLACED_NETLIST) $(FLOW_REPORTS)/placed_timing.rpt
 
 picture: $(FLOW_REPORTS)/placed.png
 
@@ -86,12 +87,20 @@ $(FLOW_RESULTS)/3_5_place_dp.odb: $(FLOW_RESULTS)/3_4_place_resized.odb
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_5_place_dp.odb
 	$(FLOW_MAKE) do-3_place do-3_place.sdc
 
-$(FLOW_PLACED): $(FLOW_RESULTS)/3_place.odb flow/write_def.tcl
+# Repair setup at placement, so that placed timing is read on buffered nets
+$(FLOW_RESULTS)/3_6_place_repair_timing.odb: $(FLOW_RESULTS)/3_place.odb flow/repair_regions.tcl flow/buffer_regions.tcl
+	$(FLOW_MAKE) do-3_6_place_repair_timing
+
+$(FLOW_PLACED): $(FLOW_RESULTS)/3_6_place_repair_timing.odb flow/write_def.tcl
 	mkdir -p $(@D)
 	$(FLOW_TO_DEF)
 
+$(FLOW_PLACED_NETLIST): $(FLOW_RESULTS)/3_6_place_repair_timing.odb flow/write_netlist.tcl
+	mkdir -p $(@D)
+	FLOW_ODB=$< FLOW_NETLIST_OUT=$@ $(OPENROAD_EXE) -no_init -no_splash -exit $(CURDIR)/flow/write_netlist.tcl
+
 # Placed timing at the slow corner
-$(FLOW_REPORTS)/placed_timing.rpt: $(FLOW_RESULTS)/3_place.odb flow/report_placed.tcl
+$(FLOW_REPORTS)/placed_timing.rpt: $(FLOW_RESULTS)/3_6_place_repair_timing.odb flow/report_placed.tcl
 	mkdir -p $(@D)
 	REPORT_ODB=$< REPORT_SDC=$(FLOW_RESULTS)/3_place.sdc REPORT_FILE=$@ \
 	  $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl
@@ -121,3 +130,28 @@ check-floorplan-test: $(FLOW_PLACED)
 	  echo "check_floorplan passed a design with a moved pin"; exit 1; fi
 	grep 'FAIL pins_off_planned_edge' $(FLOW_WORK)/cases/check_floorplan_moved_pin.log
 	echo "check_floorplan failed on the moved pin, as it must"
+
+# Guards on the placed design: unconstrained endpoints, names that match
+# nothing, illegal macros and unconnected supplies
+CHECK_CONSTRAINTS ?= $(FLOW_SDC)
+CHECK_LOG ?= $(FLOW_REPORTS)/check_placed.log
+
+.PHONY: check-placed check-placed-test
+
+check-placed: $(FLOW_RESULTS)/3_6_place_repair_timing.odb flow/check_placed.tcl
+	mkdir -p $(dir $(CHECK_LOG))
+	CHECK_ODB=$< CHECK_SDC=$(FLOW_RESULTS)/3_place.sdc CHECK_CONSTRAINTS=$(abspath $(CHECK_CONSTRAINTS)) \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl > $(CHECK_LOG) 2>&1 || { tail -n 30 $(CHECK_LOG); exit 1; }
+	@unmatched=$$(grep -c -E 'STA-0(366|367|368|369|370|371|372|373|375)|not found' $(CHECK_LOG) || true); \
+	  echo "names that match nothing: $$unmatched"; \
+	  grep -E 'CHECK (PASS|FAIL)' $(CHECK_LOG); \
+	  test "$$unmatched" = 0
+
+# Show that the guard fails on constraints that name a missing port
+check-placed-test: $(FLOW_RESULTS)/3_6_place_repair_timing.odb
+	@if $(MAKE) --no-print-directory check-placed CHECK_CONSTRAINTS=tests/cases/unmatched_port.sdc \
+	    CHECK_LOG=$(FLOW_REPORTS)/check_placed_test.log > /dev/null 2>&1; then \
+	  echo "FAIL check-placed passed on tests/cases/unmatched_port.sdc"; exit 1; \
+	else \
+	  echo "PASS check-placed fails on tests/cases/unmatched_port.sdc"; \
+	fi

@@ -7,7 +7,7 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 read_def $::env(PICTURE_DEF)
 
 # Show cells, macros, regions and pins, without the power grid
-save_image -resolution 0.1 \
+save_image -resolution 0.25 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Layers/M8 false} \

@@ -92,6 +92,7 @@ close $wakeup
 
 # Write the full paths
 set paths [file rootname $::env(REPORT_FILE)]_paths.rpt
+file delete -force $paths
 foreach port $ports {
   report_checks -from [get_ports $port] -path_delay max -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 1 >> $paths

@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Integration checks
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${CI_THREADS:-8}
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+
+# Run one step, keep its log, and count its verdict
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    echo "== $name: $*"
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 25 "$log"
+    fi
+}
+
+# Show the verdict lines of a sign-off run
+verdicts() {
+    grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' "build/ci/$1.log" || true
+}
+
+step signoff_function signoff run signoff/kapuas_isq.toml --only lock,design,bench,mutants \
+    --out build/signoff/ci_function -j "$threads"
+verdicts signoff_function
+
+step unit_tests bash -c 'bash tests/unit/run_loop.sh build/ci/unit_loop && BUILD_DIR=build/ci/unit_shared bash tests/unit/run_shared.sh'
+step synthesis make synth
+step own_checks make test
+step placement make place FLOW_THREADS="$threads"
+step placed_guards make check-placed
+step placed_guards_test make check-placed-test
+step floorplan make check-floorplan
+step floorplan_test make check-floorplan-test
+step equivalence make equiv NETLIST=build/flow/base/placed.v
+step signoff_early signoff run signoff/kapuas_isq.toml --early build/flow/base/placed.def \
+    --out build/signoff/ci_early -j "$threads"
+verdicts signoff_early
+
+echo "CI: $passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+    echo "failed steps: ${failures[*]}"
+    exit 1
+fi

@@ -1,0 +1,67 @@
+include = "signoff/kapuas_isq.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/kapuas_isq.v"
+def = "build/flow/base/final.def"
+gds = "build/flow/base/final.gds"
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sim/fakeregfile_32x46.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Budgets of the ports that the specification leaves to the block
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.53]
+
+[[timing.port]]
+name = "fault_rst_n"
+modes = ["func"]
+input_ns = [0.0, 2.2]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.53]
+output_ns = [0.0, 0.53]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# Fault flag into the report clock
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_divergence_counter.fault_flag*"]
+reason = "the core's fault flag enters the fault_clk domain through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_divergence_counter.fault_cause*"]
+reason = "the cause is held for 24 clk cycles around every flag change and loaded only while the synchronized flag is set"
+
+[[crossing]]
+scheme = "reset"
+from = ["fault_rst_n"]
+modes = ["func"]
+reason = "fault_rst_n is synchronous to fault_clk and registered once in its domain"
