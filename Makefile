@@ -117,6 +117,7 @@ clean-equiv:
 -include flow/flow.mk
 -include tb/bench.mk
 -include model/murphi/model.mk
+-include tests/tests.mk
 
 # Integration checks, as CI runs them
 .PHONY: ci

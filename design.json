@@ -67,7 +67,8 @@
       "+test=flush_offsets",
       "+test=fault",
       "+test=south_kill",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=age"
     ]
   },
   "spec": "doc/specification.rst",

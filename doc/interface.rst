@@ -448,6 +448,11 @@ Each reset resets only its own domain.
   ``dispatch_status_valid`` are 0 from the cycle after the registered reset
   acts.
 
+``rst_n`` must be held at 0 for at least two ``clk`` cycles, because the
+logic resets from a registered copy. After power-up both resets must be
+applied, ``rst_n`` first or together, because the synchronizer that carries
+the fault flag has no reset and takes its value from the core.
+
 ``fault_rst_n``
   is synchronous to ``fault_clk``. It clears ``fault_report_flag`` and
   ``fault_report_cause``. The core runs on. Once ``fault_rst_n`` is 1 again,

@@ -120,7 +120,9 @@ The rename model
 The bench sends micro-ops as rename would. Each beat has one or two lanes
 (or none), and a refused beat is held unchanged, except that a ready flag may
 rise or the beat is replaced by a packet. Packets wait in a queue and replace
-a refused micro-op beat. Ports are balanced per beat or random.
+a refused micro-op beat. Ports are balanced per beat or random. The lane
+fields of a packet beat, ``dispatch_lane_valid`` included, carry random
+values, since the block must ignore them.
 
 Tags come from a free list of 256. A tag goes back to the list only when its
 value has appeared on a bus (or its producer was cancelled), when no
@@ -222,23 +224,24 @@ Run                 What it shows
                     grants, so that south wakeups race the kills.
 ``random``          Three rounds of random traffic, injections, flushes, register
                     writes, masks and resets.
+``age``             Eight rounds in which allocation first leaves entry order and age
+                    order apart, then the queue fills behind one late value, which wakes
+                    every entry at once, so that select orders many requesters per port.
 ==================  =====================================================================
 
 The workload run also prints ``FIGURE workload_start_ns`` and
 ``FIGURE workload_end_ns``, the window in which the throughput is measured,
 for use as the power window.
 
-Known failure
--------------
+Reset directed case
+-------------------
 
-The ``resets`` run fails on the RTL, and so does ``random`` for some seeds.
-A tag that appears on ``wakeup_remote`` or ``wakeup_load`` in the cycle in
-which ``rst_n`` returns to 1 is lost, because the block is still in reset.
-The first beat after the reset may omit that tag from its ready flag, since
-the tag came in cycle c-1, so its micro-op waits for ever. The model does the
-same, so the run shows it through the bench's own checks. The interface
-description must either let the block catch that tag or require rename to
-flag it.
+The ``resets`` run once failed on the RTL. A tag that appeared on
+``wakeup_remote`` or ``wakeup_load`` in the cycle in which ``rst_n`` returns
+to 1 was lost, because the block was still in reset, while the first beat
+after the reset could omit that tag from its ready flag. The interface
+description now keeps ``dispatch_ready`` at 0 for one more cycle, so rename's
+flag covers that tag. The directed case stays in the run.
 
 What is not covered
 -------------------
@@ -253,3 +256,27 @@ What is not covered
   the cycle of a decay step, are not aimed at.
 * ``scan_out`` is not checked, and scan shift is covered by its own test.
 * ``SOUTH_LATENCY`` = 2 has not been run.
+
+Mutant survivors
+----------------
+
+The sign-off mutant draw over the RTL is caught at 26 of 30 and at 18 of 20
+in control logic or better. Two survivors of the first draw (an age-matrix
+bit stuck in the checker's select, and packets taken as micro-op beats)
+led to the ``age`` run and to random lane fields on packet beats. These
+remain:
+
+=====================================================  ==========================================================
+Survivor                                               Why the bench does not see it
+=====================================================  ==========================================================
+checker allocator row code, bit 1 inverted for one     The checker's payload content is never compared, only its
+entry                                                  parity, and a row written to the wrong address keeps good
+                                                       parity. This is a limit of the design's compare.
+``u_primary.lane_payload[86]`` stuck at 1 on the hold  Lane 0 is never written from a held input register, so
+path of the input register                             the bit reaches no output.
+read enable of one primary macro stuck at 1            An idle read changes only the macro's output while no
+                                                       issue uses it.
+``rollback_events[11]`` stuck at 0                     It needs more than 2047 rollbacks in one run.
+stored injection into checker entry 22 stuck at 0      No run injects into the checker while entry 22 is the
+                                                       granted one.
+=====================================================  ==========================================================

@@ -3,6 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 threads=${CI_THREADS:-8}
 passed=0
 failed=0
@@ -44,6 +45,12 @@ step placed_guards make check-placed
 step placed_guards_test make check-placed-test
 step floorplan make check-floorplan
 step floorplan_test make check-floorplan-test
+step scan_shift make scan-shift SCAN_NETLIST=build/flow/base/placed.v
+step scan_shift_test make scan-shift-test
+step reset_known make reset-known
+step reset_known_test make reset-known-test
+step upset make upset
+step upset_test make upset-test
 step equivalence make equiv NETLIST=build/flow/base/placed.v
 step signoff_early signoff run signoff/kapuas_isq.toml --early build/flow/base/placed.def \
     --out build/signoff/ci_early -j "$threads"

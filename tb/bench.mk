@@ -3,7 +3,7 @@
 BUILD ?= build
 BENCH_DIR ?= $(BUILD)/tb
 BENCH_TOP := kapuas_isq_tb
-BENCH_RUNS ?= workload chains inject_consumer full_flush stored mask resets flush_offsets fault south_kill random
+BENCH_RUNS ?= workload chains inject_consumer full_flush stored mask resets flush_offsets fault south_kill random age
 BENCH_SEED ?= 1
 BENCH_PERIOD_NS ?= 1.176
 BENCH_THREADS ?= 3

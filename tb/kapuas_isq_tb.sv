@@ -627,7 +627,7 @@ module kapuas_isq_tb;
   endfunction
 
   task automatic present_junk();
-    dispatch_lane_valid = 2'b00;
+    dispatch_lane_valid = 2'($urandom);
     dispatch_port = 2'($urandom);
     dispatch_src1_tag = 16'($urandom);
     dispatch_src2_tag = 16'($urandom);
@@ -1443,6 +1443,7 @@ module kapuas_isq_tb;
       "fault":           test_fault();
       "south_kill":      test_south_kill();
       "random":          test_random();
+      "age":             test_age();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     finish();

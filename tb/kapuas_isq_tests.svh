@@ -662,6 +662,30 @@
     generate_ops = 1;
   endtask
 
+  // Wake a whole queue at once, after allocation has left entry order and
+  // age order apart, so that select has to order many requesters per port
+  task automatic test_age();
+    for (int round = 0; round < 8; round++) begin
+      int value;
+      $display("BENCH age: round %0d", round);
+      reset_profile();
+      source_chance = 0;
+      generate_ops = 1;
+      run(pick(3, 24));
+      generate_ops = 0;
+      run(pick(0, 6));
+      value = make_remote(70, 0);
+      source_chance = 100;
+      hold_producer = value;
+      generate_ops = 1;
+      run(50);
+      generate_ops = 0;
+      hold_producer = NONE;
+      run(80);
+      drain();
+    end
+  endtask
+
   task automatic test_random();
     for (int round = 0; round < 3; round++) begin
       $display("BENCH random: round %0d", round);
