@@ -40,7 +40,7 @@ verdicts signoff_function
 step unit_tests bash -c 'bash tests/unit/run_loop.sh build/ci/unit_loop && BUILD_DIR=build/ci/unit_shared bash tests/unit/run_shared.sh'
 step synthesis make synth
 step own_checks make test
-step placement make place FLOW_THREADS="$threads"
+step placement make place
 step placed_guards make check-placed
 step placed_guards_test make check-placed-test
 step floorplan make check-floorplan

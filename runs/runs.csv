@@ -1,0 +1,7 @@
+run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,notes
+synth_1,1fc9a81,synthesis,+29,0,,,,7146.5,"first synthesis, 51,093 cells, estimate with ideal clocks and a 10% late derate"
+place_1,171cb9d,placement,-95.9,-436.7,,,,,"before repair; worst path allocator free count; wakeup +30.1"
+place_2,between 171cb9d and f511e3a,placement,-55.2,-554.7,,,,,"before repair; free count fixed; worst path parity after the bank select"
+place_3,between 171cb9d and f511e3a,placement,-156.7,-2562.6,,,,,"before repair; parity fixed; worst path write strobe into the window compare, unbuffered nets"
+place_4,f511e3a,placement repair,+50.0,0,,,,,"setup repair at placement added; first outline (199.746 x 99.900 um), utilization 42.3% by LEF area"
+place_5,dab0af1,placement repair,+74.6,0,,,,9730,"outline derived again (196.074 x 97.740 um, 44.00%); before repair -12.8 ps over 14 endpoints; wakeup +74.6; area includes macros and taps"
