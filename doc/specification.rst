@@ -317,8 +317,29 @@ Floorplan
 The outline is a rectangle of about 2:1 with the long side west to east,
 sized for 44% starting utilization: synthesized cell area plus the macros at
 their LEF outline (6.08 x 16.8 um, 102.1 um2), over the core area. The
-figures below come from the first synthesis and are fixed in the floorplan
-script.
+figures below come from the synthesis of 50,661 cells and are fixed in the
+floorplan settings.
+
+==============================  ==========================================================
+Item                            Value
+==============================  ==========================================================
+Cells at their LEF footprint    6797.5 um2
+Macros at their LEF outline     16 x 102.1 = 1634.3 um2
+Core                            8431.8 / 0.44 = 19,163 um2: 362 rows (97.740 um) by
+                                3631 sites (196.074 um), aspect 2.006, 44.00%
+Die                             198.234 x 99.900 um, 1.08 um around the core
+Copy bands                      each about 41 um high, 3 um inside the die edges,
+                                10.8 um apart
+Loop fence                      entry array, age matrix, select and allocator of each
+                                copy in the middle of its band, over the ``wakeup_`` pins
+Macros                          four columns of two at the east end of each band,
+                                5.4 um channels, R0 in the primary and MX in the checker
+Strip of the narrowed revision  core height x 44/48: west and east pins below 89.6 um
+                                of core height
+Pins                            west on M4, east on M6, south and north on M5
+Power grid                      M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 at
+                                5.4 um, M8 and M9 1.6 um wide at 10.8 um; supply pins on M9
+==============================  ==========================================================
 
 The primary lies in the south band, next to the ``wakeup_`` and
 ``broadcast_`` pins, and the checker in the north band, mirrored about the
