@@ -163,8 +163,12 @@ Because ``broadcast_`` shows only issues whose check has passed, rename's flag
 never rests on an issue that a kill can still cancel.
 
 A physical tag that appeared on any of the three buses must not be given to a
-new producer within the next 16 cycles. The block's own catch-up window
-reaches that far back.
+new producer in that cycle or the next 16. The block's own catch-up window
+reaches that far back. A tag whose producer a ``FLUSH`` transferred in cycle
+c cancelled must not be given to a new producer before cycle c+6: a grant of
+the old producer that was open at the flush can still wake consumers until
+its check ends, five cycles after the flush takes effect. Rename's ready
+flag counts only appearances since the tag was last given to a producer.
 
 When the block takes a beat
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -298,7 +302,8 @@ has failed before, ``rob_kill`` is 1 in cycle K = G+5, for one cycle.
   of grants G+1 to G+4 are not made. They are checked again when reissued.
 * ``rob_index`` gives the ROB index of the micro-op granted in G on the
   lowest-numbered port whose compare failed, as read by a copy whose parity
-  passed (the primary when both passed).
+  passed (the primary when both passed). When the primary granted nothing
+  on that port, the checker's index is given.
 
 Rollback
 ~~~~~~~~
@@ -380,8 +385,9 @@ A write to ``INJECT`` arms the chosen copy. At that copy's next grant on the
 chosen port, the destination tag that the grant issues has bit 0 inverted.
 In ``once`` mode only that grant is affected, so the check fails, the grant
 is killed, and the reissue passes. In ``stored`` mode the tag stored in the
-entry is inverted as well, so every reissue fails: the first failure kills,
-the second rolls back. A second write before the first fires replaces it.
+entry is inverted instead, and the grant issues it as stored, so every
+reissue fails: the first failure kills, the second rolls back. In both modes
+the issued tag differs from the written one in bit 0 alone. A second write before the first fires replaces it.
 
 Divergence count and fault flag
 -------------------------------

@@ -172,10 +172,10 @@ Fault injection
 
 The shared logic passes an ``INJECT`` write to the chosen copy alone, which
 arms it at the end of that cycle. At that copy's next grant on the chosen
-port, bit 0 of the destination tag registered in G+1 is inverted, once. In
-``stored`` mode bit 0 of the entry's own destination tag is inverted at the
-end of G as well, so the tag registered in G+1 and every reissue carry the
-wrong tag. The grant's own wakeup in G uses the tag as it was. The injection
+port, in ``once`` mode, bit 0 of the destination tag is inverted as it is
+registered in G+1. In ``stored`` mode bit 0 of the entry's own destination
+tag is inverted at the end of G instead, and the tag register in G+1 takes it
+unchanged, so the first issue and every reissue carry the wrong tag. The grant's own wakeup in G uses the tag as it was. The injection
 then disarms. Only reset disarms a copy that has not fired.
 
 Issue pipeline
