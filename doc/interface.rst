@@ -102,15 +102,15 @@ Port                           Dir  Width  Function
 North: ROB and fault report
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=============================  ===  =====  ===========  =============================================
-Port                           Dir  Width  Clock        Function
-=============================  ===  =====  ===========  =============================================
-``rob_kill``                   out  1      ``clk``      cancel the issues of the last three cycles
-``rob_rollback``               out  1      ``clk``      cancel as a kill, then restart dispatch
-``rob_index``                  out  7      ``clk``      ROB index of the micro-op whose check failed
-``fault_report_flag``          out  1      ``fault_clk`` the divergence count crossed its threshold
-``fault_report_cause``         out  4      ``fault_clk`` what the divergence that raised it was
-=============================  ===  =====  ===========  =============================================
+=============================  ===  =====  =============  =============================================
+Port                           Dir  Width  Clock          Function
+=============================  ===  =====  =============  =============================================
+``rob_kill``                   out  1      ``clk``        cancel the issues of the last three cycles
+``rob_rollback``               out  1      ``clk``        cancel as a kill, then restart dispatch
+``rob_index``                  out  7      ``clk``        ROB index of the micro-op whose check failed
+``fault_report_flag``          out  1      ``fault_clk``  the divergence count crossed its threshold
+``fault_report_cause``         out  4      ``fault_clk``  what the divergence that raised it was
+=============================  ===  =====  =============  =============================================
 
 Clocks, resets and scan
 ~~~~~~~~~~~~~~~~~~~~~~~

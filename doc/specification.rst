@@ -368,20 +368,20 @@ uncertainty. Sign-off lets a register on a port path clock up to 30 ps away
 from the mean arrival that the port delay counts from, so 30 ps more is set
 aside, and every delay inside is counted with the 5% late derate.
 
-==============================  ========================  ==================================
-Path                            Period less outside       Left for cells and wires
-                                delay and uncertainty
-==============================  ========================  ==================================
-Wakeup-select loop              1176 - 30 = 1146 ps       (1146 - clock-to-output - setup)
-                                                          / 1.05, about 1000 ps
-South pins to south bits        1176 - 765 - 30 = 381 ps  (381 - 30 - setup) / 1.05,
-                                                          about 310 ps
-Flip-flops to ``broadcast_``    381 ps                    (381 - 30) / 1.05, about 334 ps
-West pins to input registers    1176 - 530 - 30 = 616 ps  about 530 ps
-Flip-flops to ``issue_``        1176 - 590 - 30 = 556 ps  about 500 ps
-Flip-flops to ``rob_``          1176 - 470 - 30 = 676 ps  about 615 ps
-Flip-flops to ``fault_report_`` 5000 - 2200 - 30 = 2770   about 2600 ps
-==============================  ========================  ==================================
+================================  ============================  ==================================
+Path                              Period less outside           Left for cells and wires
+                                  delay and uncertainty
+================================  ============================  ==================================
+Wakeup-select loop                1176 - 30 = 1146 ps           (1146 - clock-to-output - setup)
+                                                                / 1.05, about 1000 ps
+South pins to south bits          1176 - 765 - 30 = 381 ps      (381 - 30 - setup) / 1.05,
+                                                                about 310 ps
+Flip-flops to ``broadcast_``      381 ps                        (381 - 30) / 1.05, about 334 ps
+West pins to input registers      1176 - 530 - 30 = 616 ps      about 530 ps
+Flip-flops to ``issue_``          1176 - 590 - 30 = 556 ps      about 500 ps
+Flip-flops to ``rob_``            1176 - 470 - 30 = 676 ps      about 615 ps
+Flip-flops to ``fault_report_``   5000 - 2200 - 30 = 2770 ps    about 2600 ps
+================================  ============================  ==================================
 
 The south input path is the tightest. Each tag bit fans out to every source
 of the primary's entry array, 96 comparators, through about three buffer
