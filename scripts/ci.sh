@@ -33,7 +33,7 @@ verdicts() {
     grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' "build/ci/$1.log" || true
 }
 
-step signoff_function signoff run signoff/kapuas_isq.toml --only lock,design,bench,mutants \
+step signoff_function signoff run signoff/kapuas_isq.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci_function -j "$threads"
 verdicts signoff_function
 

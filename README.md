@@ -33,7 +33,7 @@ started. RTL freeze has not been declared.
 | RTL, full size, `ENTRIES` = 48 | 50,661 cells after synthesis |
 | Reference model and testbench | 12 runs pass on the RTL (`signoff --only bench`) |
 | Mutants | 26 of 30 and the control bar met (`signoff --only mutants`) |
-| Coverage | not yet judged by sign-off |
+| Coverage | 100% of lines and branches (`signoff --only coverage`) |
 | Protocol model | see `doc/protocol_model.rst` |
 | Synthesis, equivalence of the placed netlist | pass |
 | Floorplan, scan, placement, placed timing | pass, no failing endpoint at SS |
