@@ -33,6 +33,8 @@ Plusarg                Meaning
 ``+trace_from=C``      print the pins and every transfer from cycle C on,
                        for 60 cycles
 ``+trace_to=C``        last traced cycle
+``+flush_tag_hold=N``  cycles for which rename holds a flushed tag in the
+                       TB-A case, 6 by default (see "Directed cases")
 =====================  ===================================================
 
 A run ends with ``BENCH PASS`` as its last line, or with ``BENCH FAIL`` and
@@ -124,11 +126,26 @@ a refused micro-op beat. Ports are balanced per beat or random. The lane
 fields of a packet beat, ``dispatch_lane_valid`` included, carry random
 values, since the block must ignore them.
 
-Tags come from a free list of 256. A tag goes back to the list only when its
-value has appeared on a bus (or its producer was cancelled), when no
-micro-op that names it is still waiting, and when it has not appeared for 16
-cycles. A ready flag is set for every tag that appeared two or more cycles
-before the transfer, and at random for tags of the last two cycles.
+Tags come from a free list of 256. A tag goes back to the list only when no
+micro-op that names it as a source is still waiting, and then as follows:
+
+* A tag that appeared on a bus returns 17 cycles after its last appearance
+  at the earliest, and never sooner than 48 cycles after its first, so that
+  it can serve as a ready source for a while.
+* A ``FLUSH`` transferred in cycle c leaves the micro-ops in flight open
+  until cycle c+6, because a check that was open at the flush can still pass
+  and broadcast. Those that have not survived by then are cancelled, and
+  their tags return in c+6, the first cycle that the interface allows. A
+  reset is handled the same way.
+* A tag whose producer was never transferred returns as soon as the producer
+  is cancelled.
+
+A ready flag counts only appearances since the tag was given to its current
+producer. It is set for every tag that appeared two or more cycles before
+the transfer, and at random for tags of the last two cycles. Each time a tag
+is given out, the bench checks it against the tag's last appearance and the
+last flush that cancelled a producer of it, and fails if either reuse rule
+is broken.
 
 Load micro-ops carry their result tag in the payload with ``dest_valid`` at
 0, so their consumers depend on ``wakeup_load`` alone. The load unit returns
@@ -163,19 +180,23 @@ Issue once                                 every micro-op survives exactly one i
                                            flush or reset cancels it, and is sent again after
                                            a rollback
 Issued fields                              port, payload and tags equal what was sent; only
-                                           an injection may change the destination tag
+                                           an injection may change the destination tag,
+                                           and only in bit 0
 Producer first                             a surviving issue comes after its producer's
                                            surviving issue, and at least four cycles after
                                            the south tag it waits for
 Kill bound                                 ``rob_index`` names a micro-op issued two cycles
-                                           earlier, and an issue with an injected tag never
-                                           survives
+                                           earlier, or a waiting micro-op of a port on
+                                           which the primary issued nothing. An issue with
+                                           an injected tag never survives
 Oldest first                               no port grants a micro-op while an older one of
                                            that port is surely ready
 Broadcast                                  each ``broadcast_`` tag is the destination of a
                                            surviving issue two cycles earlier, and each
                                            surviving issue that writes a register is shown
-Discard                                    a beat dropped after a rollback never issues
+Discard                                    a beat dropped after a rollback never issues,
+                                           and nothing is granted after the flush or
+                                           rollback that cleared it
 Reset                                      ``dispatch_ready`` is 0 in the cycle after
                                            ``rst_n`` is 0, and no beat enters while it is 0
 Fault report                               ``fault_report_flag`` equals the core's flag of 2
@@ -191,47 +212,113 @@ copies would otherwise corrupt the micro-op alike, which no check can see.
 Runs
 ----
 
-==================  =====================================================================
-Run                 What it shows
-==================  =====================================================================
-``workload``        The queue is filled behind a late value and drained six times, so
-                    that every entry is used with parity on. Then two micro-ops a cycle
-                    flow for 3000 cycles, and ``FIGURE issues_per_kcycle`` must be 2000.
-``chains``          Dependent micro-ops at full rate, at distances of 1 to 12 cycles, so
-                    that each producer is granted, broadcast or returned on each bus in
-                    every cycle of its consumer's dispatch window; then single lanes.
-``inject_consumer`` An injection on a producer while its consumer arrives at distances
-                    of 1 to 10 cycles, for each copy and port. The consumer never
-                    survives before the producer's surviving reissue.
-``full_flush``      A full queue waiting for a tag that never comes, a flush that
-                    replaces the refused beat, status reads behind the full queue, and
-                    flushes under traffic, some back to back.
-``stored``          ``stored`` injections on each copy and port: a kill, a rollback, two
-                    dropped beats, a ``RESTART``, and the resent micro-ops. Also a second
-                    ``INJECT`` that replaces the first before it fires.
-``mask``            Bank 0, then bank 1, masked under traffic so that beats split, random
-                    masks, one or two free entries, and every entry masked.
-``resets``          ``rst_n`` alone for one and three cycles in traffic, ``fault_rst_n``
-                    alone, both while the fault is raised, and a transfer in the first
-                    cycle after each reset.
-``flush_offsets``   A flush at offsets from -5 to +5 cycles around the grant of an
-                    injected producer and of an ordinary one, flushes in successive
-                    cycles with checks open, and flushes around a rollback.
-``fault``           Thresholds 0, 3 and 255, a clear within 24 cycles of the rise, a
-                    clear followed at once by a new fault, a new fault while a clear is
-                    held, saturation at 255 and decay from the top down to 0.
-``south_kill``      Loads and echoed broadcasts on the south buses while injections kill
-                    grants, so that south wakeups race the kills.
-``random``          Three rounds of random traffic, injections, flushes, register
-                    writes, masks and resets.
-``age``             Eight rounds in which allocation first leaves entry order and age
-                    order apart, then the queue fills behind one late value, which wakes
-                    every entry at once, so that select orders many requesters per port.
-==================  =====================================================================
+====================  =====================================================================
+Run                   What it shows
+====================  =====================================================================
+``workload``          The queue is filled behind a late value and drained six times, so
+                      that every entry is used with parity on. Then two micro-ops a cycle
+                      flow for 3000 cycles, and ``FIGURE issues_per_kcycle`` must be 2000.
+``chains``            Dependent micro-ops at full rate, at distances of 1 to 12 cycles, so
+                      that each producer is granted, broadcast or returned on each bus in
+                      every cycle of its consumer's dispatch window; then single lanes.
+``inject_consumer``   An injection on a producer while its consumer arrives at distances
+                      of 1 to 10 cycles, for each copy and port. The consumer never
+                      survives before the producer's surviving reissue.
+``full_flush``        A full queue waiting for a tag that never comes, a flush that
+                      replaces the refused beat, status reads behind the full queue, and
+                      flushes under traffic, some back to back. Then the TB-A case ten
+                      times.
+``stored``            ``stored`` injections on each copy and port: a kill, a rollback, two
+                      dropped beats, a ``RESTART``, and the resent micro-ops. Also a second
+                      ``INJECT`` that replaces the first before it fires, and the TB-B and
+                      TB-C cases.
+``mask``              Bank 0, then bank 1, masked under traffic so that beats split, random
+                      masks, one or two free entries, and every entry masked.
+``resets``            ``rst_n`` alone for one and three cycles in traffic, ``fault_rst_n``
+                      alone, both while the fault is raised, and a transfer in the first
+                      cycle after each reset.
+``flush_offsets``     A flush at offsets from -5 to +5 cycles around the grant of an
+                      injected producer and of an ordinary one, flushes in successive
+                      cycles with checks open, and flushes around a rollback.
+``fault``             Thresholds 0, 3 and 255, a clear within 24 cycles of the rise, a
+                      clear followed at once by a new fault, a new fault while a clear is
+                      held, saturation at 255 and decay from the top down to 0.
+``south_kill``        Loads and echoed broadcasts on the south buses while injections kill
+                      grants, so that south wakeups race the kills.
+``random``            Three rounds of random traffic, injections, flushes, register
+                      writes, masks and resets.
+``age``               Eight rounds in which allocation first leaves entry order and age
+                      order apart, then the queue fills behind one late value, which wakes
+                      every entry at once, so that select orders many requesters per port.
+====================  =====================================================================
 
 The workload run also prints ``FIGURE workload_start_ns`` and
 ``FIGURE workload_end_ns``, the window in which the throughput is measured,
 for use as the power window.
+
+Directed cases
+--------------
+
+Three counterexamples of the protocol model (Kapuas-ISQ protocol model,
+section "Counterexamples") are directed cases inside existing runs. Each
+prints a ``BENCH`` line with its name when it starts, and each of its
+failures begins with that name. Cycles below are those of the block.
+
+Flush tag reuse (TB-A)
+~~~~~~~~~~~~~~~~~~~~~~
+
+P waits on a load value L, and Q (no sources, destination T1) is granted in
+cycle G, both on port 0. A ``FLUSH`` is transferred in cycle c, from G to
+G+4, while Q's check is open. Rename then gives T1 to P' (source L) in the
+first cycle that its free list returns it, and sends Q' (source T1, ready
+flag clear) in lane 1 of the same beat. L comes back on ``wakeup_load`` 12
+cycles later. Q' must not issue before P', and both must survive.
+
+The case runs for each flush offset, first with Q's check passing and then
+with Q killed by a ``once`` injection. When Q is killed, T1 never appears on
+a bus, and the case checks that rename gives it out in exactly c+6. When Q's
+check passes, T1 appears on ``broadcast_`` in G+5 and is held under the
+16-cycle rule instead.
+
+The flush rule is what keeps this case safe. A flush keeps the own-grant
+history, so Q's grant of cycle G can still wake a consumer that is written
+within eight cycles of it. If T1 came back before c+6 and Q's check then
+passed, Q' would find Q's grant in its catch-up window and issue while P'
+still waits for L. You can see this hazard by shortening rename's hold with
+``+flush_tag_hold=N``, which breaks the interface rule and is used by no
+run. With N = 4, in the case where Q's check passes and the flush comes in
+Q's grant cycle, the block and the model both issue Q' early, and the run
+fails with:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 626: TB-A: Q' issued in cycle 619 while P' waited for the load value of cycle 627
+
+Each smaller N adds one more flush offset that fails (offsets 0 to 4-N).
+With N = 5 the hazard does not show, as in the protocol model, and only the
+bench's own reuse check reports the broken rule. The killed variant never
+shows it, because the kill drops Q's grant from the history.
+
+Beat in the rollback's K-1 (TB-B)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An ``INJECT`` arms checker port 0 in ``stored`` mode, and P (no sources) is
+sent alone and granted in G. The checker's grant of P carries the inverted
+tag, so ``rob_kill`` comes in G+5, P is granted again in G+6, and
+``rob_rollback`` comes in K = G+11. A two-lane beat, one micro-op for each
+port, is transferred in K-1, so it would be written on the rollback's edge.
+Neither micro-op may issue from that transfer. Both must be sent again after
+the ``RESTART`` and then survive.
+
+Stored injection into the primary (TB-C)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An ``INJECT`` arms primary port 0 in ``stored`` mode, and P (no sources) is
+sent alone and granted in G. P must issue in G+3 and G+9, both times with
+bit 0 of ``issue_dest_tag`` inverted. ``rob_kill`` must come in G+5 and
+``rob_rollback`` in G+11, each once. The model predicts the same cycles, so
+the cycle compare checks them as well. After the ``RESTART``, P must survive
+with its own tag.
 
 Reset directed case
 -------------------

@@ -7,6 +7,7 @@ module kapuas_isq_tb;
   localparam int MAX_OPS = 65536;
   localparam int SOUTH_LATENCY = 1;
   localparam int TAG_REUSE_CYCLES = 16;
+  localparam int FLUSH_TAG_HOLD = 6;
   localparam int NONE = -1;
 
   localparam logic [2:0] OP_FLUSH = 3'd0;
@@ -251,6 +252,15 @@ module kapuas_isq_tb;
   int      beat_number = 0;
   bit      restart_in_rollback_cycle = 0;
   int      restart_delay = 3;
+  int      flush_tag_hold = FLUSH_TAG_HOLD;
+  int      reuse_hold = FLUSH_TAG_HOLD;
+
+  // Directed pair that waits for one tag to come back to the free list
+  int      claim_tag = NONE;
+  int      claim_source = NONE;
+  int      claim_producer = NONE;
+  int      claim_consumer = NONE;
+  int      claim_cycle = NONE;
 
   // Micro-op records
 
@@ -292,6 +302,8 @@ module kapuas_isq_tb;
   int          producer_retire [MAX_OPS];
   int          producer_beat [MAX_OPS];
   int          tag_producer [256];
+  int          tag_last_appear [256];
+  int          tag_hold_until [256];
   int          recent_producers [$];
   int          pool_producers [$];
   int          remote_pending [$];
@@ -355,6 +367,7 @@ module kapuas_isq_tb;
   int          last_load_cycle = -1000;
   int          load_kill_races = 0;
   int          last_flush_cycle = NONE;
+  int          last_restart_cycle = NONE;
   int          last_injection = -1000;
   bit          report_gaps = 0;
   int          trace_from = -1;
@@ -375,16 +388,23 @@ module kapuas_isq_tb;
 
   // Tag allocation
 
-  function automatic int allocate_producer(int kind, int op);
+  function automatic int allocate_producer(int kind, int op, int wanted = NONE);
     int free_tags [$];
     int tag;
     int p;
     for (int t = 0; t < 256; t++)
-      if (tag_producer[t] == NONE)
+      if (tag_producer[t] == NONE && (wanted == NONE || t == wanted))
         free_tags.push_back(t);
     if (free_tags.size() == 0)
       return NONE;
     tag = free_tags[pick(0, free_tags.size() - 1)];
+
+    // Check the free list against the interface's reuse rules
+    if (cycle <= tag_last_appear[tag] + TAG_REUSE_CYCLES)
+      fail($sformatf("rename gave tag %0d out %0d cycles after it was on a bus", tag, cycle - tag_last_appear[tag]));
+    if (cycle < tag_hold_until[tag])
+      fail($sformatf("rename gave tag %0d out before cycle %0d, the end of its hold after a flush",
+                     tag, tag_hold_until[tag]));
     p = producer_count++;
     producer_tag[p] = tag;
     producer_kind[p] = kind;
@@ -400,14 +420,19 @@ module kapuas_isq_tb;
     return p;
   endfunction
 
+  // A tag that never appeared returns as soon as its producer is cancelled. A
+  // flush cancels the micro-ops in flight only flush_tag_hold cycles later.
   function automatic void release_tags();
     for (int t = 0; t < 256; t++) begin
       int p = tag_producer[t];
-      if (p == NONE)
+      if (p == NONE || producer_refs[p] != 0)
         continue;
-      if ((producer_appear[p] != NONE || producer_dead[p]) && producer_refs[p] == 0 &&
-          cycle > producer_last_event[p] + TAG_REUSE_CYCLES && cycle >= producer_retire[p])
+      if (producer_appear[p] != NONE) begin
+        if (cycle > producer_last_event[p] + TAG_REUSE_CYCLES && cycle >= producer_retire[p])
+          tag_producer[t] = NONE;
+      end else if (producer_dead[p]) begin
         tag_producer[t] = NONE;
+      end
     end
   endfunction
 
@@ -425,6 +450,7 @@ module kapuas_isq_tb;
       pool_producers.push_back(p);
     end
     producer_last_event[p] = cycle;
+    tag_last_appear[tag] = cycle;
   endfunction
 
   function automatic void kill_producer(int p);
@@ -477,7 +503,7 @@ module kapuas_isq_tb;
   endfunction
 
   // Make one micro-op
-  function automatic int make_op(int port, int source1, int source2, bit dest, bit load);
+  function automatic int make_op(int port, int source1, int source2, bit dest, bit load, int dest_tag = NONE);
     int op = op_count++;
     if (op_count >= MAX_OPS)
       $fatal(1, "BENCH FAIL: op table full");
@@ -496,7 +522,7 @@ module kapuas_isq_tb;
     op_dest_tag[op] = 8'($urandom);
     op_result[op] = NONE;
     if (dest || load) begin
-      int p = allocate_producer(load ? KIND_LOAD : KIND_OWN, op);
+      int p = allocate_producer(load ? KIND_LOAD : KIND_OWN, op, dest_tag);
       if (p != NONE) begin
         op_result[op] = p;
         op_load[op] = load;
@@ -877,6 +903,14 @@ module kapuas_isq_tb;
       for (int p = 0; p < 2; p++)
         if (issued_at(cycle - 2, p) != NONE && 7'(issued_at(cycle - 2, p)) == rob_index)
           named = 1;
+
+      // Where the primary issued nothing on a port, the checker's index may be given
+      for (int p = 0; p < 2; p++)
+        if (issued_at(cycle - 2, p) == NONE)
+          foreach (live_instances[i])
+            if (7'(live_instances[i]) == rob_index && op_port[inst_op[live_instances[i]]] == p[0] &&
+                inst_state[live_instances[i]] == INST_TRANSFERRED)
+              named = 1;
       if (!named)
         fail($sformatf("rob_index %0d names no micro-op issued two cycles earlier", rob_index));
       for (int c = cycle - 2; c < cycle; c++)
@@ -916,6 +950,12 @@ module kapuas_isq_tb;
       inst_issue_corrupt[inst] = issue_dest_tag[8*p +: 8] !== op_dest_tag[op];
       if (inst_issue_corrupt[inst])
         corrupt_issues++;
+      if ((issue_dest_tag[8*p +: 8] ^ op_dest_tag[op]) > 8'd1)
+        fail($sformatf("instance %0d issued destination tag %0d for %0d, not bit 0 alone inverted",
+                       inst, issue_dest_tag[8*p +: 8], op_dest_tag[op]));
+      if (inst_clear_cycle[inst] != NONE && cycle - 3 >= inst_clear_cycle[inst])
+        fail($sformatf("instance %0d issued in cycle %0d after a flush or rollback cleared it in cycle %0d",
+                       inst, cycle, inst_clear_cycle[inst]));
       if (inst_issue_corrupt[inst] && cycle - last_injection > 200)
         fail($sformatf("instance %0d issued with a wrong destination tag and no injection", inst));
       if (inst_issue_cycle[inst] != NONE && inst_issue_cancel[inst] == NONE)
@@ -1008,7 +1048,9 @@ module kapuas_isq_tb;
         op_state[op] = OP_PENDING;
       end else begin
         op_state[op] = OP_LIMBO;
-        op_limbo_until[op] = clear_cycle + 6;
+        op_limbo_until[op] = clear_cycle - 1 + flush_tag_hold;
+        if (op_result[op] != NONE)
+          tag_hold_until[producer_tag[op_result[op]]] = clear_cycle - 1 + FLUSH_TAG_HOLD;
       end
     end
   endtask
@@ -1058,6 +1100,7 @@ module kapuas_isq_tb;
       end else if (held_opcode == OP_RESTART && awaiting_restart && cycle > rollback_cycle) begin
         int resend [$];
         awaiting_restart = 0;
+        last_restart_cycle = cycle;
         for (int op = 0; op < op_count; op++)
           if (op_state[op] == OP_PENDING)
             resend.push_back(op);
@@ -1170,6 +1213,16 @@ module kapuas_isq_tb;
     // New remote producers
     if (new_remote_chance > 0 && chance(new_remote_chance))
       void'(make_remote(pick(0, remote_latency_max), 0));
+
+    // Give a claimed tag to the directed pair as soon as the free list returns it
+    if (claim_tag != NONE && !held && tag_producer[claim_tag] == NONE) begin
+      claim_producer = make_op(0, claim_source, NONE, 1, 0, claim_tag);
+      claim_consumer = make_op(1, op_result[claim_producer], NONE, 1, 0);
+      pending_ops.push_front(claim_consumer);
+      pending_ops.push_front(claim_producer);
+      claim_cycle = cycle;
+      claim_tag = NONE;
+    end
 
     // Choose the beat
     if (held && !held_packet && dispatch_valid) begin
@@ -1341,8 +1394,11 @@ module kapuas_isq_tb;
   endtask
 
   task automatic start();
-    for (int t = 0; t < 256; t++)
+    for (int t = 0; t < 256; t++) begin
       tag_producer[t] = NONE;
+      tag_last_appear[t] = -1000;
+      tag_hold_until[t] = 0;
+    end
     for (int i = 0; i < 16; i++) begin
       issue_ring_cycle[i] = NONE;
       window_count[WINDOW_GRANT + 0][i] = 0;
@@ -1428,6 +1484,7 @@ module kapuas_isq_tb;
     if ($value$plusargs("trace_from=%d", trace_from))
       trace_to = trace_from + 60;
     void'($value$plusargs("trace_to=%d", trace_to));
+    void'($value$plusargs("flush_tag_hold=%d", reuse_hold));
     void'($urandom(seed));
     $display("BENCH start test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     start();

@@ -170,6 +170,102 @@
       fail("the queue did not fill");
   endtask
 
+  // Record the first issue of an op's current instance
+  task automatic note_issue(input int op, inout int issued);
+    if (issued == NONE && op != NONE && op_instance[op] != NONE && inst_issue_cycle[op_instance[op]] != NONE)
+      issued = inst_issue_cycle[op_instance[op]];
+  endtask
+
+  // TB-A: a flushed destination tag given to a new producer whose consumer
+  // must then wait, although the old producer's grant was open at the flush
+  task automatic flush_tag_reuse(bit kill, int offset);
+    int load_value, waiting, granted, sent, grant_cycle, flush_cycle, appeared;
+    int old_tag, consumer_issue, producer_issue, load_cycle;
+    south_item_t item;
+    string outcome = kill ? "killed" : "checked";
+    $display("BENCH full_flush: TB-A flush tag reuse, %s grant, flush %0d cycles after it, hold %0d",
+             outcome, offset, reuse_hold);
+    episode_profile();
+    flush_tag_hold = reuse_hold;
+    two_lane_chance = 100;
+    load_value = allocate_producer(KIND_REMOTE, NONE);
+    if (kill) begin
+      inject(0, 0, 0);
+      wait_packets();
+      run(2);
+    end
+
+    // P waits on the load value, Q is granted with the flush close behind
+    waiting = make_op(0, load_value, NONE, 1, 0);
+    send_op(waiting, sent);
+    granted = make_op(0, NONE, NONE, 1, 0);
+    send_op(granted, sent);
+    old_tag = producer_tag[op_result[granted]];
+    grant_cycle = sent + 2;
+    while (cycle < grant_cycle + offset - 1)
+      tick();
+    send_packet(OP_FLUSH, 4'($urandom), $urandom);
+    tick();
+    flush_cycle = last_flush_cycle;
+    if (flush_cycle != grant_cycle + offset)
+      fail($sformatf("TB-A setup: flush in cycle %0d, Q granted in %0d, offset %0d wanted",
+                     flush_cycle, grant_cycle, offset));
+
+    // P' takes Q's tag as soon as rename may give it out, Q' reads it
+    claim_tag = old_tag;
+    claim_source = load_value;
+    claim_cycle = NONE;
+    for (int limit = 0; limit < 80 && claim_cycle == NONE; limit++)
+      tick();
+    appeared = tag_last_appear[old_tag];
+    if (claim_cycle == NONE) begin
+      fail($sformatf("TB-A: tag %0d never came back to the free list", old_tag));
+      claim_tag = NONE;
+      flush_tag_hold = FLUSH_TAG_HOLD;
+      drain();
+      return;
+    end
+    flush_tag_hold = FLUSH_TAG_HOLD;
+    if (kill && claim_cycle != flush_cycle + FLUSH_TAG_HOLD)
+      fail($sformatf("TB-A: rename gave the flushed tag out in cycle %0d, the rule allows %0d",
+                     claim_cycle, flush_cycle + FLUSH_TAG_HOLD));
+    if (!kill && claim_cycle > grant_cycle + 5 && appeared != grant_cycle + 5)
+      fail($sformatf("TB-A: Q's tag was last on a bus in cycle %0d, its broadcast was due in %0d",
+                     appeared, grant_cycle + 5));
+
+    // The load value comes back well after Q' is written
+    consumer_issue = NONE;
+    producer_issue = NONE;
+    for (int limit = 0; limit < 12; limit++) begin
+      tick();
+      note_issue(claim_consumer, consumer_issue);
+    end
+    item.tag = producer_tag[load_value];
+    item.due = cycle + 1;
+    item.producer = load_value;
+    load_queue.push_back(item);
+    load_cycle = item.due;
+    for (int limit = 0; limit < 40 && op_state[claim_consumer] != OP_SURVIVED; limit++) begin
+      tick();
+      note_issue(claim_consumer, consumer_issue);
+      note_issue(claim_producer, producer_issue);
+    end
+    if (consumer_issue != NONE && producer_issue == NONE)
+      fail($sformatf("TB-A: Q' issued in cycle %0d while P' waited for the load value of cycle %0d",
+                     consumer_issue, load_cycle));
+    else if (consumer_issue != NONE && consumer_issue <= producer_issue)
+      fail($sformatf("TB-A: Q' issued in cycle %0d, not after P' in %0d", consumer_issue, producer_issue));
+    else if (op_state[claim_producer] != OP_SURVIVED || op_state[claim_consumer] != OP_SURVIVED)
+      fail("TB-A: P' and Q' did not both survive after the load value came back");
+    else if (op_survive_cycle[claim_consumer] <= op_survive_cycle[claim_producer])
+      fail($sformatf("TB-A: Q' survived in cycle %0d, P' in %0d",
+                     op_survive_cycle[claim_consumer], op_survive_cycle[claim_producer]));
+    if (inst_issue_cycle[op_instance[granted]] != grant_cycle + 3)
+      fail($sformatf("TB-A setup: Q issued in cycle %0d, expected %0d",
+                     inst_issue_cycle[op_instance[granted]], grant_cycle + 3));
+    drain();
+  endtask
+
   task automatic test_full_flush();
     // A flush replaces the refused micro-op beat
     $display("BENCH full_flush: flush replacing a refused beat");
@@ -212,6 +308,10 @@
     end
     run(40);
     drain();
+
+    for (int kill = 0; kill <= 1; kill++)
+      for (int offset = 0; offset <= 4; offset++)
+        flush_tag_reuse(kill, offset);
   endtask
 
   task automatic test_stored();
@@ -265,7 +365,111 @@
         fail("the replacing injection did not kill once on port 1");
     end
     drain();
+
+    beat_before_rollback();
+    drain();
+    stored_primary();
+    drain();
     check_all_survived();
+  endtask
+
+  // TB-B: a beat transferred in K-1 is written on the rollback's edge and
+  // must be dropped with the rest, then resent after the RESTART
+  task automatic beat_before_rollback();
+    int producer, sent, rollback_expected, rollbacks_before;
+    int late [2];
+    int late_instance [2];
+    $display("BENCH stored: TB-B beat transferred in the cycle before a rollback");
+    episode_profile();
+    inject(1, 0, 1);
+    wait_packets();
+    run(4);
+    rollbacks_before = rollbacks_seen;
+    producer = make_op(0, NONE, NONE, 1, 0);
+    send_op(producer, sent);
+    rollback_expected = sent + 13;
+
+    // Present a two-lane beat for transfer in K-1
+    while (cycle < rollback_expected - 2)
+      tick();
+    two_lane_chance = 100;
+    late[0] = make_op(0, NONE, NONE, 1, 0);
+    late[1] = make_op(1, NONE, NONE, 1, 0);
+    pending_ops.push_back(late[0]);
+    pending_ops.push_back(late[1]);
+    tick();
+    two_lane_chance = 0;
+    for (int l = 0; l < 2; l++)
+      late_instance[l] = op_instance[late[l]];
+    if (late_instance[0] == NONE || late_instance[1] == NONE ||
+        inst_state[late_instance[0]] != INST_TRANSFERRED || inst_transfer_cycle[late_instance[0]] != rollback_expected - 1) begin
+      fail($sformatf("TB-B setup: the late beat was not transferred in cycle %0d", rollback_expected - 1));
+      return;
+    end
+    for (int limit = 0; limit < 20 && rollbacks_seen == rollbacks_before; limit++)
+      tick();
+    if (rollbacks_seen == rollbacks_before || rollback_cycle != rollback_expected)
+      fail($sformatf("TB-B: rollback in cycle %0d, expected %0d from a grant in %0d",
+                     rollbacks_seen == rollbacks_before ? NONE : rollback_cycle, rollback_expected, sent + 2));
+
+    // The old instances stay silent, the resent ones issue after the RESTART
+    for (int limit = 0; limit < 80 && !(op_state[late[0]] == OP_SURVIVED && op_state[late[1]] == OP_SURVIVED); limit++)
+      tick();
+    for (int l = 0; l < 2; l++) begin
+      int again = op_instance[late[l]];
+      if (inst_issue_cycle[late_instance[l]] != NONE)
+        fail($sformatf("TB-B: lane %0d of the beat of cycle %0d issued in cycle %0d, after the rollback cleared it",
+                       l, rollback_expected - 1, inst_issue_cycle[late_instance[l]]));
+      if (op_state[late[l]] != OP_SURVIVED || again == late_instance[l])
+        fail($sformatf("TB-B: lane %0d of the beat of cycle %0d was not resent and issued", l, rollback_expected - 1));
+      else if (inst_transfer_cycle[again] <= last_restart_cycle)
+        fail($sformatf("TB-B: lane %0d was resent in cycle %0d, before the RESTART of cycle %0d",
+                       l, inst_transfer_cycle[again], last_restart_cycle));
+    end
+  endtask
+
+  // TB-C: a stored injection into the primary issues bit 0 inverted twice,
+  // kills at G+5 and rolls back at G+11
+  task automatic stored_primary();
+    int producer, sent, grant_cycle, inst;
+    logic [7:0] wrong_tag;
+    int issues [$];
+    int kills [$];
+    int rollbacks [$];
+    $display("BENCH stored: TB-C stored injection into the primary");
+    episode_profile();
+    inject(0, 0, 1);
+    wait_packets();
+    run(2);
+    producer = make_op(0, NONE, NONE, 1, 0);
+    send_op(producer, sent);
+    grant_cycle = sent + 2;
+    wrong_tag = op_dest_tag[producer] ^ 8'd1;
+    inst = op_instance[producer];
+    while (cycle < grant_cycle + 14) begin
+      tick();
+      if (issue_valid[0] === 1'b1 && int'(issue_payload[31:8]) == inst) begin
+        issues.push_back(cycle);
+        if (issue_dest_tag[7:0] !== wrong_tag)
+          fail($sformatf("TB-C: issue in cycle %0d carried destination tag %0d, expected %0d",
+                         cycle, issue_dest_tag[7:0], wrong_tag));
+      end
+      if (rob_kill === 1'b1)
+        kills.push_back(cycle);
+      if (rob_rollback === 1'b1)
+        rollbacks.push_back(cycle);
+    end
+    if (issues.size() != 2 || issues[0] != grant_cycle + 3 || issues[1] != grant_cycle + 9)
+      fail($sformatf("TB-C: P issued %0d times (%p), expected in cycles %0d and %0d",
+                     issues.size(), issues, grant_cycle + 3, grant_cycle + 9));
+    if (kills.size() != 1 || kills[0] != grant_cycle + 5)
+      fail($sformatf("TB-C: rob_kill in cycles %p, expected %0d", kills, grant_cycle + 5));
+    if (rollbacks.size() != 1 || rollbacks[0] != grant_cycle + 11)
+      fail($sformatf("TB-C: rob_rollback in cycles %p, expected %0d", rollbacks, grant_cycle + 11));
+    for (int limit = 0; limit < 40 && op_state[producer] != OP_SURVIVED; limit++)
+      tick();
+    if (op_state[producer] != OP_SURVIVED)
+      fail("TB-C: P did not survive after the RESTART");
   endtask
 
   task automatic test_mask();
