@@ -317,7 +317,7 @@ Floorplan
 The outline is a rectangle of about 2:1 with the long side west to east,
 sized for 44% starting utilization: synthesized cell area plus the macros at
 their LEF outline (6.08 x 16.8 um, 102.1 um2), over the core area. The
-figures below come from the synthesis of 50,661 cells and are fixed in the
+figures below come from the synthesis of 48,630 cells and are fixed in the
 floorplan settings.
 
 ==============================  ==========================================================

@@ -23,7 +23,11 @@ total               51,093  9,435      7,146.5
 Each entry costs about 1,200 cells over both copies, so 46 entries would give
 about 48,700 cells. 48 comes nearest the planned 50,000 and stays. The
 checker's issue registers, which nothing reads, were then taken out of the
-RTL (236 flip-flops), which gives 50,661 cells.
+RTL (236 flip-flops), and the long-path fixes below took the entry compare
+muxes out, which gives 48,630 cells (6797.5 um2, 9,199 registers). At that
+count 50 entries would come nearer 50,000 (about 51,000 cells). The entry
+count stays 48, which the first synthesis chose and which the floorplan,
+the bank depth and the reviews are built on.
 
 Floorplan
 ---------

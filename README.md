@@ -30,7 +30,7 @@ started. RTL freeze has not been declared.
 | Item | State |
 | --- | --- |
 | Specification, interface, design review | written; `doc/` |
-| RTL, full size, `ENTRIES` = 48 | 50,661 cells after synthesis |
+| RTL, full size, `ENTRIES` = 48 | 48,630 cells after synthesis (51,093 at the first) |
 | Reference model and testbench | 12 runs pass on the RTL (`signoff --only bench`) |
 | Mutants | 26 of 30 and the control bar met (`signoff --only mutants`) |
 | Coverage | 100% of lines and branches (`signoff --only coverage`) |
@@ -57,7 +57,7 @@ started. RTL freeze has not been declared.
 | Copy regions | at least 10 um apart | 10.8 um | `place_5` |
 | Signal routing | M1 to M7 | M7 at most (placement settings) | `place_5` |
 | Static IR drop | under 2% per rail | not measured by sign-off yet | |
-| Size | about 50,000 cells | 50,661 | synthesis at `dab0af1` |
+| Size | about 50,000 cells | 48,630 | synthesis at `dab0af1` |
 
 
 ## Building
