@@ -449,7 +449,10 @@ Each reset resets only its own domain.
   beat transferred in s+1 need not cover it. Reset clears the
   queue, the checks in flight, the count, the fault flag and the registers
   to their reset values. It does not touch the fault cause, which keeps its
-  value, or ``fault_report_``. While ``rst_n`` is 0, ``issue_valid``,
+  value, or ``fault_report_``. The flag falls at once, whatever its age,
+  so a fault raised less than about 15 cycles before ``rst_n`` may never
+  reach ``fault_report_flag``. A new fault can raise the flag 24 cycles
+  after the registered reset releases. While ``rst_n`` is 0, ``issue_valid``,
   ``broadcast_valid``, ``rob_kill``, ``rob_rollback`` and
   ``dispatch_status_valid`` are 0 from the cycle after the registered reset
   acts.
