@@ -20,7 +20,7 @@ export GDS_ALLOW_EMPTY  = fake.*
 
 # Outline
 #
-# The core is sized from the synthesized netlist (50,661 cells) at 44%
+# The core is sized from the synthesized netlist (48,630 cells) at 44%
 # starting utilization, with every cell and macro at its LEF outline:
 #   standard cells                        6797.5 um2
 #   16 macros of 6.08 x 16.8 um           1634.3 um2
@@ -90,3 +90,56 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)repair_regions.tcl
 # Routing
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
+
+# Corners
+#
+# Placement repairs at the slow corner alone. From the clock tree on, every
+# stage loads both corners (flow.mk gives them CORNERS), each with the
+# macro's typical view, which the constraints derate by 10%.
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Clock tree
+#
+# clk splits at the port into three branches with a head buffer each, so
+# that no clock buffer serves both copies. At sign-off a register on a
+# port path may clock at most 30 ps from the mean arrival of clk
+# (CTS_PORT_WINDOW), so each branch may spread over twice that around a
+# common mean, and the tree builder aims at 30 ps. Insertion delay is held
+# to 300 ps at the slow corner, because the branches share no buffer and
+# the 5% early and late derates cost 10% of it on every path between them,
+# which at 300 ps uses up the same 30 ps. SLVT buffers keep the tree short.
+export CTS_CLOCK           = clk
+
+export CTS_HEAD_BUFFER     = BUFx12f_ASAP7_75t_SL
+export CTS_BUF_LIST        = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CTS_MAX_SKEW        = 30
+export CTS_MAX_LATENCY     = 300
+export CTS_PORT_WINDOW     = 30
+export CTS_NDR             = none
+export CTS_WIRE_LAYER      = M5
+export CTS_SMALL_CLOCKS    = fault_clk
+export CTS_SMALL_CLOCK_BUFFER = BUFx4_ASAP7_75t_SL
+export CTS_MACRO_BUFFER    = BUFx12f_ASAP7_75t_SL
+export CTS_MACRO_BUFFER_OFFSET = 1.0
+export CTS_DELAY_BUFFER    = BUFx2_ASAP7_75t_L
+export CTS_MAX_DELAY_BUFFERS = 8
+
+# Repair after the tree
+#
+# Hold is repaired to 15 ps beyond the 8 ps uncertainty: routing moves the
+# clock arrivals by up to about 10 ps from the placement estimate, and the
+# block reads 4 to 6 ps worse in flat timing at the top than alone.
+export SETUP_SLACK_MARGIN  = 0
+export HOLD_SLACK_MARGIN   = 15
+
+# Global route
+#
+# Repair on global routes runs in a hook, which keeps the new buffers in
+# their copy's region. The clock nets get no wider spacing (CTS_NDR),
+# because the horizontal tracks at the west end are the scarce ones.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)global_route_layers.tcl
+export GRT_M2_ADJUSTMENT   = 0.10
+export GRT_UPPER_ADJUSTMENT = 0.0
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)global_route_repair.tcl

@@ -155,3 +155,156 @@ check-placed-test: $(FLOW_RESULTS)/3_6_place_repair_timing.odb
 	else \
 	  echo "PASS check-placed fails on tests/cases/unmatched_port.sdc"; \
 	fi
+
+# Stages after placement time and repair at both corners, and read the
+# constraints again once the clock tree stands
+FLOW_MAKE_CORNERS = $(FLOW_MAKE) CORNERS='slow fast' CTS_SDC_FILE=$(FLOW_SDC)
+
+.PHONY: cts
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+# Clock tree, then setup and hold repair
+$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_CONFIG) \
+    flow/clock_tree.tcl flow/buffer_regions.tcl flow/repair_regions.tcl
+	$(FLOW_MAKE_CORNERS) run RUN_SCRIPT=$(CURDIR)/flow/clock_tree.tcl RUN_LOG_NAME_STEM=4_1_cts
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb
+	$(FLOW_MAKE_CORNERS) do-4_cts
+
+$(FLOW_WORK)/base/cts.def: $(FLOW_RESULTS)/4_cts.odb flow/write_def.tcl
+	mkdir -p $(@D)
+	$(FLOW_TO_DEF)
+
+# Clock skew and insertion delay by branch, at both corners, in the open
+# OpenROAD from DEF. The limits are the tree's targets unless SKEW_LIMIT or
+# SKEW_LATENCY_LIMIT is given.
+FLOW_SKEW = $(FLOW_MAKE_CORNERS) run OPENROAD_EXE=$(FLOW_VIEWER) RUN_SCRIPT=$(CURDIR)/flow/clock_skew.tcl \
+  SKEW_SDC=$(FLOW_SDC) $(if $(SKEW_LIMIT),SKEW_LIMIT=$(SKEW_LIMIT)) \
+  $(if $(SKEW_LATENCY_LIMIT),SKEW_LATENCY_LIMIT=$(SKEW_LATENCY_LIMIT))
+
+.PHONY: clock-skew-cts clock-skew clock-skew-test
+
+# A run that ends without its verdict fails too
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/kapuas_isq/base
+
+clock-skew-cts: $(FLOW_WORK)/base/cts.def flow/clock_skew.tcl
+	mkdir -p $(FLOW_REPORTS)
+	rm -f $(FLOW_REPORTS)/clock_skew_cts.rpt
+	$(FLOW_SKEW) SKEW_DEF=$< SKEW_PARASITICS=estimated SKEW_REPORT=$(FLOW_REPORTS)/clock_skew_cts.rpt \
+	  RUN_LOG_NAME_STEM=clock_skew_cts
+	grep 'clock skew: PASS' $(FLOW_LOGS)/clock_skew_cts.log
+
+clock-skew: $(FLOW_WORK)/base/final.def flow/clock_skew.tcl
+	mkdir -p $(FLOW_REPORTS)
+	rm -f $(FLOW_REPORTS)/clock_skew_routed.rpt
+	$(FLOW_SKEW) SKEW_DEF=$< SKEW_PARASITICS=extracted SKEW_REPORT=$(FLOW_REPORTS)/clock_skew_routed.rpt \
+	  RUN_LOG_NAME_STEM=clock_skew_routed
+	grep 'clock skew: PASS' $(FLOW_LOGS)/clock_skew_routed.log
+
+.PHONY: grt route final
+
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+final: $(FLOW_WORK)/base/final.def $(FLOW_WORK)/base/final.gds $(FLOW_REPORTS)/final.png
+
+# Global route, with repair and antenna repair on its parasitics
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route_layers.tcl flow/global_route_repair.tcl \
+    flow/buffer_regions.tcl
+	$(FLOW_MAKE_CORNERS) do-5_1_grt
+
+# Detailed route, antenna repair and filler cells
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_MAKE_CORNERS) do-5_2_route
+
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_route.odb
+	$(FLOW_MAKE_CORNERS) do-5_3_fillcell
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb
+	$(FLOW_MAKE_CORNERS) do-5_route do-5_route.sdc
+
+# Metal fill, where the platform has rules for it, and the final database
+# and DEF, written before extraction
+$(FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/5_route.odb
+	$(FLOW_MAKE_CORNERS) do-6_1_fill do-6_1_fill.sdc
+
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/6_1_fill.odb flow/layer_rc.tcl
+	$(FLOW_MAKE_CORNERS) do-6_final.sdc do-6_report
+
+# GDS merge with the macros as empty cells
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+	$(FLOW_MAKE_CORNERS) do-gds
+
+# The paths that sign-off reads
+$(FLOW_WORK)/base/final.def: $(FLOW_RESULTS)/6_final.def
+	mkdir -p $(@D)
+	cp $< $@
+
+$(FLOW_WORK)/base/final.gds: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# Layout picture of the routed design
+$(FLOW_REPORTS)/final.png: $(FLOW_WORK)/base/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(FLOW_MAKE) run OPENROAD_EXE=$(FLOW_VIEWER) RUN_SCRIPT=$(CURDIR)/flow/picture.tcl
+
+# The check must fail on a primary macro clocked from the checker's tree,
+# and on a skew limit below the tree's skew
+SKEW_CASE_DEF = $(FLOW_WORK)/cases/clock_skew_crossed_macro.def
+SKEW_CASE_LOG = $(FLOW_WORK)/cases/clock_skew_crossed_macro.log
+
+clock-skew-test: $(FLOW_WORK)/base/cts.def flow/clock_skew.tcl tests/cases/clock_skew_crossed_macro.tcl
+	mkdir -p $(dir $(SKEW_CASE_DEF))
+	CASE_SOURCE_DEF=$< CASE_DEF=$(SKEW_CASE_DEF) \
+	  $(FLOW_MAKE) run OPENROAD_EXE=$(FLOW_VIEWER) RUN_SCRIPT=$(CURDIR)/tests/cases/clock_skew_crossed_macro.tcl
+	if $(FLOW_SKEW) SKEW_DEF=$(SKEW_CASE_DEF) SKEW_PARASITICS=estimated SKEW_LIMIT=5 \
+	    SKEW_REPORT=$(FLOW_WORK)/cases/clock_skew_crossed_macro.rpt > $(SKEW_CASE_LOG) 2>&1; then \
+	  echo "clock skew passed a crossed macro and a 5 ps limit"; exit 1; fi
+	grep 'FAIL macro clock pins are not on their copy' $(SKEW_CASE_LOG)
+	grep -E 'FAIL (primary|checker|shared) skew .* over the limit of 5 ps' $(SKEW_CASE_LOG) | head -n 1
+	echo "clock skew failed on the crossed macro and the 5 ps limit, as it must"
+
+# Timing at each corner, area and utilization after each stage, one corner
+# loaded at a time as at sign-off
+.PHONY: stage-report
+
+STAGE_REPORT = $(FLOW_MAKE) CORNERS=$* run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl REPORT_FILE=$@
+
+$(FLOW_REPORTS)/stage_cts_%.txt: $(FLOW_RESULTS)/4_cts.odb flow/report_stage.tcl
+	$(STAGE_REPORT) REPORT_STAGE=cts REPORT_ODB=$< REPORT_SDC=$(FLOW_SDC) REPORT_PARASITICS=placement \
+	  RUN_LOG_NAME_STEM=stage_cts_$*
+
+$(FLOW_REPORTS)/stage_grt_%.txt: $(FLOW_RESULTS)/5_1_grt.odb flow/report_stage.tcl
+	$(STAGE_REPORT) REPORT_STAGE=grt REPORT_ODB=$< REPORT_SDC=$(FLOW_SDC) REPORT_PARASITICS=global_routing \
+	  RUN_LOG_NAME_STEM=stage_grt_$*
+
+$(FLOW_REPORTS)/stage_route_%.txt: $(FLOW_RESULTS)/5_route.odb flow/report_stage.tcl
+	$(STAGE_REPORT) REPORT_STAGE=route REPORT_ODB=$< REPORT_SDC=$(FLOW_SDC) REPORT_PARASITICS=extracted \
+	  RUN_LOG_NAME_STEM=stage_route_$*
+
+# List the stages that exist, then summarize them
+STAGE_NAMES = $(if $(wildcard $(FLOW_RESULTS)/4_cts.odb),cts) $(if $(wildcard $(FLOW_RESULTS)/5_1_grt.odb),grt) \
+  $(if $(wildcard $(FLOW_RESULTS)/5_route.odb),route)
+
+stage-report: $(foreach stage,$(STAGE_NAMES),$(FLOW_REPORTS)/stage_$(stage)_slow.txt $(FLOW_REPORTS)/stage_$(stage)_fast.txt)
+	tclsh flow/stage_summary.tcl $(FLOW_REPORTS) $(FLOW_WORK)/logs/asap7/kapuas_isq/base $(FLOW_REPORTS)/stages.rpt
+
+# Congestion map and layout picture at global route, to judge before
+# detailed routing
+.PHONY: grt-pictures
+
+$(FLOW_WORK)/base/grt.def: $(FLOW_RESULTS)/5_1_grt.odb flow/write_def.tcl
+	mkdir -p $(@D)
+	$(FLOW_TO_DEF)
+
+$(FLOW_REPORTS)/grt_congestion.png: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_WORK)/base/grt.def flow/congestion_map.py
+	python3 flow/congestion_map.py $(FLOW_REPORTS)/congestion_post_repair.rpt $@ --def $(FLOW_WORK)/base/grt.def
+
+$(FLOW_REPORTS)/grt.png: $(FLOW_WORK)/base/grt.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(FLOW_MAKE) run OPENROAD_EXE=$(FLOW_VIEWER) RUN_SCRIPT=$(CURDIR)/flow/picture.tcl
+
+grt-pictures: $(FLOW_REPORTS)/grt_congestion.png $(FLOW_REPORTS)/grt.png

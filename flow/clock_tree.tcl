@@ -1,0 +1,319 @@
+# Clock tree
+
+set start [clock seconds]
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_6_place_repair_timing.odb 3_place.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set branches {primary checker shared}
+
+# Return the branch of an instance by its region, as for the buffers
+proc branch_of {inst} {
+  set group [$inst getGroup]
+  if {$group eq "NULL"} {
+    return shared
+  }
+  return [lindex [split [$group getName] _] 0]
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Price clock wires on M5, where the trunks are routed, instead of the
+# platform's 51 ohm/um
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+# Take the macros' clock pins off the clock, so that the tree builder does
+# not give them a tree of their own. They join their copy's tree below.
+set clock_port [$block findBTerm $::env(CTS_CLOCK)]
+set clock_net [$clock_port getNet]
+set macro_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend macro_pins $iterm
+  }
+}
+foreach iterm $macro_pins {
+  $iterm disconnect
+}
+utl::info FLW 1001 "Took [llength $macro_pins] macro clock pins off $::env(CTS_CLOCK)."
+
+# Split the clock at the port into one branch for each copy and one for
+# the shared logic. Each branch starts at a head buffer on the point of its
+# sinks' bounding box nearest to the port.
+set sinks [dict create]
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm getIoType] eq "INPUT"} {
+    dict lappend sinks [branch_of [$iterm getInst]] $iterm
+  }
+}
+set port_box [$clock_port getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set head_master [$db findMaster $::env(CTS_HEAD_BUFFER)]
+set branch_nets {}
+foreach branch $branches {
+  set pins [dict get $sinks $branch]
+  set x_min 1e12
+  set x_max -1e12
+  set y_min 1e12
+  set y_max -1e12
+  foreach iterm $pins {
+    lassign [centre_of [$iterm getInst]] x y
+    set x_min [expr {min($x_min, $x)}]
+    set x_max [expr {max($x_max, $x)}]
+    set y_min [expr {min($y_min, $y)}]
+    set y_max [expr {max($y_max, $y)}]
+  }
+  set head_x [expr {int(min(max($port_x, $x_min), $x_max))}]
+  set head_y [expr {int(min(max($port_y, $y_min), $y_max))}]
+
+  set net [odb::dbNet_create $block ${::env(CTS_CLOCK)}_$branch]
+  $net setSigType CLOCK
+  set head [odb::dbInst_create $block $head_master ${::env(CTS_CLOCK)}_${branch}_head]
+  $head setLocation $head_x $head_y
+  $head setPlacementStatus PLACED
+  [$head findITerm A] connect $clock_net
+  [$head findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend branch_nets [$net getName]
+  utl::info FLW 1002 [format "Branch %s: %d sinks, head at (%.2f %.2f) um." $branch [llength $pins] \
+    [ord::dbu_to_microns $head_x] [ord::dbu_to_microns $head_y]]
+}
+global_connect
+
+# Let the tree builder place its buffers inside the copies' regions. They
+# join their copy's region once the tree stands.
+foreach region [$block getRegions] {
+  $region setRegionType INCLUSIVE
+}
+
+# Build the trees of the gated nets and the small clocks first, then the
+# branches on top of them. The builder then balances each branch against
+# the gated trees below it, and the port net keeps only the three heads.
+set cts_args [list -buf_list $::env(CTS_BUF_LIST) -max_skew $::env(CTS_MAX_SKEW) -apply_ndr $::env(CTS_NDR)]
+set gated {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+foreach port $::env(CTS_SMALL_CLOCKS) {
+  lappend gated [[[$block findBTerm $port] getNet] getName]
+}
+clock_tree_synthesis {*}$cts_args -clk_nets $gated
+clock_tree_synthesis {*}$cts_args -clk_nets $branch_nets
+foreach region [$block getRegions] {
+  $region setRegionType EXCLUSIVE
+}
+
+# A clock of a few registers can be left without a tree, which sign-off
+# fails, so such a clock gets one buffer at the centre of its registers
+foreach port $::env(CTS_SMALL_CLOCKS) {
+  set net [[$block findBTerm $port] getNet]
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && ![regexp {^(BUF|INV|CLKBUF)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $registers] == 0} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach iterm $registers {
+    lassign [centre_of [$iterm getInst]] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  set x [ord::dbu_to_microns [expr {$x / [llength $registers]}]]
+  set y [ord::dbu_to_microns [expr {$y / [llength $registers]}]]
+  insert_buffer -buffer_cell $::env(CTS_SMALL_CLOCK_BUFFER) -net [$net getName] -location [list $x $y] \
+    -buffer_name ${port}_buffer -net_name ${port}_tree
+  utl::info FLW 1003 "Clock $port: [llength $registers] registers behind one new buffer."
+}
+
+# Give each macro a clock buffer of its own beside its pins, fed from the
+# net above the nearest leaf buffer of its copy. A macro clock pin loads
+# 25 fF, so the pins on a leaf net would clock that net's registers late.
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^SDF} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm getIoType] eq "OUTPUT" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+      dict set leaves [branch_of $inst] $driver 1
+    }
+  }
+}
+set macro_buffer [$db findMaster $::env(CTS_MACRO_BUFFER)]
+set macro_pins_by_inst [dict create]
+foreach iterm $macro_pins {
+  dict lappend macro_pins_by_inst [$iterm getInst] $iterm
+}
+set index 0
+dict for {macro pins} $macro_pins_by_inst {
+  set branch [branch_of $macro]
+  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+  set best ""
+  foreach leaf [dict keys [dict get $leaves $branch]] {
+    lassign [centre_of $leaf] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  set parent [[$nearest findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  $buffer setLocation [expr {$pin_x - [ord::microns_to_dbu $::env(CTS_MACRO_BUFFER_OFFSET)]}] $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  utl::info FLW 1004 [format "%s clocks from %s, beside leaf %s." [$macro getName] [$buffer getName] [$nearest getName]]
+  incr index
+}
+global_connect
+
+# Put the clock buffers into their copy's region and legalize
+source [file join [file dirname [info script]] buffer_regions.tcl]
+detailed_placement
+estimate_parasitics -placement
+
+# Return the mean latency of a branch's registers at the slow corner, from
+# a sample of their clock pins
+proc mean_latency {branch} {
+  set block [ord::get_db_block]
+  set total 0.0
+  set count 0
+  set step 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^SDF} [[$inst getMaster] getName]] || [branch_of $inst] ne $branch} {
+      continue
+    }
+    if {[incr step] % 7} {
+      continue
+    }
+    set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      set total [expr {$total + ($early + $late) / 2.0}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+# Take a buffer out, joining its loads to its input net
+proc remove_buffer {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $buffer
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
+# Balance the branches: put buffers in series ahead of each early branch's
+# head, one at a time, and keep the count that brings its mean latency
+# closest to the latest branch
+set means [dict create]
+foreach branch $branches {
+  dict set means $branch [mean_latency $branch]
+}
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+set delay_master [$db findMaster $::env(CTS_DELAY_BUFFER)]
+foreach branch $branches {
+  set head [$block findInst ${::env(CTS_CLOCK)}_${branch}_head]
+  lassign [$head getLocation] x y
+  set added 0
+  while {$added < $::env(CTS_MAX_DELAY_BUFFERS)} {
+    set gap [expr {$latest - [dict get $means $branch]}]
+    if {$gap <= 0} {
+      break
+    }
+    set input [[$head findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $delay_master ${::env(CTS_CLOCK)}_${branch}_delay_$added]
+    set net [odb::dbNet_create $block ${::env(CTS_CLOCK)}_${branch}_delay_$added]
+    $net setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$head findITerm A] disconnect
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    [$head findITerm A] connect $net
+    estimate_parasitics -placement
+    set mean [mean_latency $branch]
+    if {abs($latest - $mean) >= $gap} {
+      remove_buffer $buffer
+      estimate_parasitics -placement
+      break
+    }
+    dict set means $branch $mean
+    incr added
+  }
+  utl::info FLW 1005 [format "Branch %s: mean latency %.1f ps after %d delay buffers, latest branch %.1f ps." \
+    $branch [dict get $means $branch] $added $latest]
+}
+global_connect
+source [file join [file dirname [info script]] buffer_regions.tcl]
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew
+report_clock_skew -hold
+
+# Count port budgets from the built tree, as sign-off does. The scan
+# enable is left free for repair, so that shift paths get their hold
+# buffers too.
+set ::clock_tree_built 1
+source $::env(CTS_SDC_FILE)
+unset_case_analysis [get_ports scan_enable]
+
+# The scan enable is constant in functional mode and shifts at 10 ns, so
+# its paths need no setup repair at the functional period
+set_false_path -setup -from [get_ports scan_enable]
+estimate_parasitics -placement
+
+# Repair setup and hold at both corners. The last gasp is left out,
+# because it moves clock arrivals, which the port window bounds.
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -repair_tns 100 -skip_last_gasp -verbose
+
+# Put the repair buffers into their copy's region and legalize
+source [file join [file dirname [info script]] repair_regions.tcl]
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew
+report_clock_skew -hold
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc
+puts "Elapsed time: [clock format [expr {[clock seconds] - $start}] -format %M:%S -gmt 1]"
+
