@@ -5,3 +5,6 @@ place_2,between 171cb9d and f511e3a,placement,-55.2,-554.7,,,,,"before repair; f
 place_3,between 171cb9d and f511e3a,placement,-156.7,-2562.6,,,,,"before repair; parity fixed; worst path write strobe into the window compare, unbuffered nets"
 place_4,f511e3a,placement repair,+50.0,0,,,,,"setup repair at placement added; first outline (199.746 x 99.900 um), utilization 42.3% by LEF area"
 place_5,dab0af1,placement repair,+74.6,0,,,,9730,"outline derived again (196.074 x 97.740 um, 44.00%); before repair -12.8 ps over 14 endpoints; wakeup +74.6; area includes macros and taps"
+cts_1,d910917,clock tree,-9.4,-29.9,+14.8,,,10142,"slow setup, fast hold; one corner per reading; 2,242 hold buffers; checker insertion 304 ps"
+grt_1,d910917,global route,-7.0,-13.1,+13.9,9,,10403,"9 tracks over in one column at x = 39 um; 2,275 setup and 1,259 hold buffers from repair"
+drt_1,d910917,detailed route (stopped),,,,,3167,,"router stopped after 25 min 46 s: 141,844 -> 2,597 -> 3,167 violations, at the west end of the loop fences"

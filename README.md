@@ -23,9 +23,10 @@ testbench (`doc/testbench.rst`), the protocol model
 The base revision is synthesized and placed on its designed floorplan at
 the real clock. Figures below come from commit `dab0af1` (placement, run
 `place_5`) and from the sign-off function checks at commit `a504e05`.
-The design is **not signed off**: the clock tree, routing, GDS and the whole
-`signoff run` have not been run yet, and the narrowed revision has not been
-started. RTL freeze has not been declared.
+The design is **not signed off**. The clock tree and global route stages
+run (commit `d910917`, `runs/route_1.rst`), but detailed routing does not
+close yet, so there is no GDS and no whole `signoff run`. The narrowed
+revision has not been started. RTL freeze has not been declared.
 
 | Item | State |
 | --- | --- |
@@ -37,7 +38,8 @@ started. RTL freeze has not been declared.
 | Protocol model | see `doc/protocol_model.rst` |
 | Synthesis, equivalence of the placed netlist | pass |
 | Floorplan, scan, placement, placed timing | pass, no failing endpoint at SS |
-| Clock tree, routing, GDS, whole sign-off run | open |
+| Clock tree and global route | run: port-path registers within 27 ps of the mean, 9 tracks of overflow |
+| Detailed routing, GDS, whole sign-off run | open: routing stops at 3,167 violations |
 | Narrowed revision, hand-off views | open |
 
 
@@ -46,7 +48,7 @@ started. RTL freeze has not been declared.
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | `clk` setup at SS with 5% OCV | 1176 ps, slack >= 0 | +87.4 ps placed, ideal clocks, estimated wires | `place_5` |
-| Hold at FF | slack >= 0 | not measured (no clock tree yet) | |
+| Hold at FF | slack >= 0 | +13.9 ps at global route, estimated wires | `grt_1` |
 | `fault_clk` 200 MHz | slack >= 0 | +2697.6 ps placed | `place_5` |
 | South port budget (`wakeup_` in, 765 ps) | slack >= 0 | +74.6 ps placed, every `wakeup_` input | `place_5` |
 | West, east, north budgets | slack >= 0 | +142.7 (`dispatch_` in), +183.8 (`issue_`), +273.7 (`rob_`) ps placed | `place_5` |
