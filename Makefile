@@ -123,3 +123,17 @@ clean-equiv:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Whole build and sign-off of the base revision, outside CI. The own checks
+# run after the sign-off command, on the final netlist where they take one.
+SIGNOFF_THREADS ?= 8
+FINAL_NETLIST ?= $(BUILD)/flow/results/asap7/kapuas_isq/base/6_final.v
+
+.PHONY: signoff
+signoff:
+	$(MAKE) synth
+	$(MAKE) final clock-skew
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS)
+	$(MAKE) check-floorplan reset-known upset
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) equiv NETLIST=$(FINAL_NETLIST)

@@ -80,6 +80,7 @@ runs.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make model` | runs the protocol models (outside CI) |
 | `make ci` | the integration checks that CI runs |
+| `make signoff` | the whole build to GDS, the sign-off command and the own checks (outside CI; it stops at detailed routing today) |
 
 The test command is `make ci`, which `.ci/run` calls. `build/` should be a
 link to a folder outside the checkout.
