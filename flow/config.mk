@@ -47,12 +47,14 @@ export REGION_EDGE_MARGIN  = 3.0
 export REGION_GAP          = 10.5
 
 # The wakeup-select loop of each copy is fenced in the middle of its band,
-# centred on the wakeup pins, so that the loop stays short and the south
-# tags reach the entry array directly. The fence is sized from the
-# synthesized area of these units at LOOP_DENSITY; the scan flops add about
-# 9%, which brings it to the placement density.
+# over the wakeup pins, so that the loop stays short and the south tags
+# reach the entry array directly. The fence is sized from the synthesized
+# area of these units at LOOP_DENSITY. At 0.55 the fences placed at 65% and
+# reached 72% with the repair buffers, and detailed routing did not close
+# at their west end, where the dispatch buses enter. At 0.48 the fences
+# reach west to x = 16.5 um, place at 55% and route clean.
 export LOOP_UNITS          = u_entry_array u_age_matrix g_select u_allocator
-export LOOP_DENSITY        = 0.55
+export LOOP_DENSITY        = 0.48
 
 # Floorplan
 export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)pins.tcl
