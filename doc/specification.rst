@@ -331,7 +331,8 @@ Die                             198.234 x 99.900 um, 1.08 um around the core
 Copy bands                      each about 41 um high, 3 um inside the die edges,
                                 10.8 um apart
 Loop fence                      entry array, age matrix, select and allocator of each
-                                copy in the middle of its band, over the ``wakeup_`` pins
+                                copy from x = 16.5 to 149.3 um, over the ``wakeup_``
+                                pins, sized at 0.48 of their synthesized area
 Macros                          four columns of two at the east end of each band,
                                 5.4 um channels, R0 in the primary and MX in the checker
 Strip of the narrowed revision  core height x 44/48: west and east pins below 89.6 um

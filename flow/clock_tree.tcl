@@ -258,7 +258,7 @@ foreach branch $branches {
     }
     set input [[$head findITerm A] getNet]
     set buffer [odb::dbInst_create $block $delay_master ${::env(CTS_CLOCK)}_${branch}_delay_$added]
-    set net [odb::dbNet_create $block ${::env(CTS_CLOCK)}_${branch}_delay_$added]
+    set net [odb::dbNet_create $block ${::env(CTS_CLOCK)}net_${branch}_delay_$added]
     $net setSigType CLOCK
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED

@@ -8,3 +8,7 @@ place_5,dab0af1,placement repair,+74.6,0,,,,9730,"outline derived again (196.074
 cts_1,d910917,clock tree,-9.4,-29.9,+14.8,,,10142,"slow setup, fast hold; one corner per reading; 2,242 hold buffers; checker insertion 304 ps"
 grt_1,d910917,global route,-7.0,-13.1,+13.9,9,,10403,"9 tracks over in one column at x = 39 um; 2,275 setup and 1,259 hold buffers from repair"
 drt_1,d910917,detailed route (stopped),,,,,3167,,"router stopped after 25 min 46 s: 141,844 -> 2,597 -> 3,167 violations, at the west end of the loop fences"
+place_6,dd9004f,placement repair,+78.2,0,,,,,"loop density 0.48, fences from x = 16.5 um; before repair -52.4 ps over 14 endpoints; wakeup +65.8"
+cts_2,dd9004f,clock tree,+8.5,0,+14.9,,,10101,"slow setup, fast hold; checker insertion 305 ps"
+grt_2,dd9004f,global route,+17.0,0,+14.3,0,,10232,"611 setup and 1,242 hold buffers from repair"
+route_2,dd9004f,detailed route,+22.3,0,+6.0,0,0,10232,"router's own count, 9,649 -> 0 in eight iterations; routed skew 72.5 ps in the checker, port window +34.2 ps"
