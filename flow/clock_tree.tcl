@@ -168,12 +168,19 @@ dict for {macro pins} $macro_pins_by_inst {
   lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
   set best ""
   foreach leaf [dict keys [dict get $leaves $branch]] {
+    # Skip leaves behind a clock gate, which would gate the macro too
+    if {![string match "*_$::env(CTS_CLOCK)_$branch" [$leaf getName]]} {
+      continue
+    }
     lassign [centre_of $leaf] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best} {
       set best $distance
       set nearest $leaf
     }
+  }
+  if {$best eq ""} {
+    utl::error FLW 1005 "No ungated leaf of branch $branch for [$macro getName]."
   }
   set parent [[$nearest findITerm A] getNet]
   set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]

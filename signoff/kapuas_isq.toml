@@ -2,10 +2,13 @@ include = "signoff/kapuas_isq.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+flow = "build/flow"
+
 [files]
 synth = "build/synth/kapuas_isq.v"
-def = "build/flow/base/final.def"
-gds = "build/flow/base/final.gds"
+def = "$flow/base/final.def"
+gds = "$flow/base/final.gds"
 
 [[macro]]
 name = "fakeregfile_32x46"
@@ -60,8 +63,3 @@ scheme = "qualified"
 from = ["u_divergence_counter.fault_cause*"]
 reason = "the cause is held for 24 clk cycles around every flag change and loaded only while the synchronized flag is set"
 
-[[crossing]]
-scheme = "reset"
-from = ["fault_rst_n"]
-modes = ["func"]
-reason = "fault_rst_n is synchronous to fault_clk and registered once in its domain"
