@@ -1,0 +1,66 @@
+First whole sign-off run
+========================
+
+The base revision was routed with the committed scripts in a work folder of
+its own and judged by the whole sign-off command with
+``-D flow=build/flow_fix``. Two earlier starts on the same layout stopped at
+faults of the flow, which are fixed:
+
+* The clock tree named each balancing buffer and its net alike, and the
+  netlist reader of the sign-off command stops on a cell and a wire of one
+  name (``clk_shared_delay_0``). The nets now take a ``clknet`` prefix.
+* The equivalence check found the clock pins of two checker macros on an
+  entry's gated clock::
+
+    fail macros: 4 of 1696 macro inputs differ from the synthesised netlist:
+      u_checker...g_bank[0].g_half[1].g_port[0]...u_macro/rclk, .../wclk, ...
+
+  The nearest leaf of their branch sat behind a clock gate. Macro clock
+  buffers now take only leaves of the ungated tree.
+
+The crossing entry for ``fault_rst_n`` was also removed: that input is timed
+against ``fault_clk`` by its input delay, so it is synchronous, and the
+reset scheme's two-stage rule does not apply to it.
+
+Results
+-------
+
+==============  =======  =========================================================
+Check           Verdict  Figures or reason
+==============  =======  =========================================================
+design, bench   PASS     12 runs; ``issues_per_kcycle`` 2000
+coverage        PASS     100% of lines and branches
+mutants         PASS     5 survivors, listed in the testbench description
+gatesim         PASS     24 runs on the synthesized and final netlists
+size            PASS     48,013 logic cells of the 100,000 planned
+equiv, rtl      PASS     19 of 29,595 points rest on 20,000 random cycles
+structure       PASS
+crossings       PASS     the fault flag's synchronizer and the qualified cause
+placement       PASS
+macros, grid    PASS
+routing         PASS     no marker from the router's checker, no open or short
+drc             PASS     51,892 markers in 13 rules that stock blocks also break
+lvs             PASS     metal and vias traced to the cells' pins
+parasitics      PASS
+slack           PASS     setup, hold and the rest in ``func`` and ``shift``, every
+                         corner
+electrical      PASS
+corners         PASS
+power           PASS     activity of the workload run
+ir              FAIL     VDD 2.08%, VSS 2.37%, against 2%
+==============  =======  =========================================================
+
+The worst drops lie under the checker's east macro column, at x = 192 um,
+y = 70 and 88 um. The grid was sized from a placement estimate (1.81% on
+VDD at 2 mW per macro), and the analysis of the routed design reads higher.
+The column needs
+denser straps over the macros or a supply strap nearer the die's east edge;
+that is the next change to the grid.
+
+Not judged in this record
+-------------------------
+
+The timing audits of the ``clocks``, ``sdc``, ``constrained`` and
+``exceptions`` checks were still running when this record was written;
+their verdict is in ``runs/signoff.csv`` once the run ends. The narrowed
+revision was not run.

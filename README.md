@@ -20,47 +20,44 @@ testbench (`doc/testbench.rst`), the protocol model
 
 ## Status
 
-The base revision is synthesized and placed on its designed floorplan at
-the real clock. Figures below come from commit `dab0af1` (placement, run
-`place_5`) and from the sign-off function checks at commit `a504e05`.
-The design is **not signed off**. The clock tree and global route stages
-run (commit `d910917`, `runs/route_1.rst`), but detailed routing does not
-close yet, so there is no GDS and no whole `signoff run`. The narrowed
-revision has not been started. RTL freeze has not been declared.
+The base revision is routed to GDS, and the whole sign-off run has been
+made once on it (run `signoff_1`, layout from commit `532ad87`, run with
+`-D flow=build/flow_fix`, which the committed scripts rebuild). The design
+is **not signed off**: the static IR drop misses its limit, and the misses stand in
+`signoff/pending`. The narrowed revision has not been started, and RTL
+freeze has not been declared. CI figures come from commit `dd9004f`.
 
 | Item | State |
 | --- | --- |
 | Specification, interface, design review | written; `doc/` |
 | RTL, full size, `ENTRIES` = 48 | 48,630 cells after synthesis (51,093 at the first) |
-| Reference model and testbench | 12 runs pass on the RTL (`signoff --only bench`) |
-| Mutants | 26 of 30 and the control bar met (`signoff --only mutants`) |
-| Coverage | 100% of lines and branches (`signoff --only coverage`) |
-| Protocol model | see `doc/protocol_model.rst` |
-| Synthesis, equivalence of the placed netlist | pass |
-| Floorplan, scan, placement, placed timing | pass, no failing endpoint at SS |
-| Clock tree and global route | run: port-path registers within 27 ps of the mean, 9 tracks of overflow |
-| Detailed routing, GDS, whole sign-off run | open: routing stops at 3,167 violations |
+| Reference model and testbench | 12 runs pass on the RTL and on both netlists (bench, gatesim) |
+| Coverage, mutants | 100% of lines and branches; mutants at the bar (5 survivors listed in `doc/testbench.rst`) |
+| Protocol model | 4 configurations pass; `doc/protocol_model.rst` |
+| Equivalence | final netlist equal to synthesis and to the RTL (equiv, rtl) |
+| Floorplan, scan, placement | pass, placed timing clean at SS |
+| Clock tree, routing, GDS | routed with no violation, LVS and DRC pass |
+| Timing after extraction | setup and hold met in both modes at every corner |
+| Static IR drop | 2.08% on VDD and 2.37% on VSS, over the 2% limit (pending) |
+| Clock skew | own check: routed skew over its own 60 ps target; sign-off's clocks check still to report |
 | Narrowed revision, hand-off views | open |
-
 
 ## Targets
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| `clk` setup at SS with 5% OCV | 1176 ps, slack >= 0 | +87.4 ps placed, ideal clocks, estimated wires | `place_5` |
-| Hold at FF | slack >= 0 | +13.9 ps at global route, estimated wires | `grt_1` |
-| `fault_clk` 200 MHz | slack >= 0 | +2697.6 ps placed | `place_5` |
-| South port budget (`wakeup_` in, 765 ps) | slack >= 0 | +74.6 ps placed, every `wakeup_` input | `place_5` |
-| West, east, north budgets | slack >= 0 | +142.7 (`dispatch_` in), +183.8 (`issue_`), +273.7 (`rob_`) ps placed | `place_5` |
+| `clk` setup and hold, SS and FF, 5% OCV, extracted | slack >= 0 | met in `func` and `shift` at every corner | `signoff_1` |
+| `fault_clk` 200 MHz | slack >= 0 | met | `signoff_1` |
+| Port budgets (530, 590, 765, 470 ps, 2.2 ns) | as constrained | met (slack check) | `signoff_1` |
+| South inputs (`wakeup_`) at placement | slack >= 0 | +65.8 ps worst of 18 inputs | `place_6` |
 | Divergence to `rob_` | at most 5 cycles after the grant | 5 cycles, by design and bench assertion | bench |
-| Throughput | 2 issues per cycle | `issues_per_kcycle` 2000 | `signoff --only bench`, `a504e05` |
-| SLVT share | at most 35% of cells | 13.3% placed | `place_5` |
-| Outline and utilization | about 2:1, 44% | core 196.074 x 97.740 um, 2.006, 44.00% | `place_5` |
-| Copy regions | at least 10 um apart | 10.8 um | `place_5` |
-| Signal routing | M1 to M7 | M7 at most (placement settings) | `place_5` |
-| Static IR drop | under 2% per rail | not measured by sign-off yet | |
-| Size | about 50,000 cells | 48,630 | synthesis at `dab0af1` |
-
+| Throughput | 2 issues per cycle | `issues_per_kcycle` 2000 | `signoff_1` |
+| SLVT share | at most 35% of cells | 14.3% of 59,879 cells | final netlist |
+| Outline and utilization | about 2:1, 44% | core 196.074 x 97.740 um, 2.006, 44.00% | `place_6` |
+| Copy regions | at least 10 um apart | 10.8 um | `place_6` |
+| Signal routing | M1 to M7 | M7 at most | `signoff_1` routing |
+| Static IR drop | under 2% per rail | 2.08% VDD, 2.37% VSS | `signoff_1` |
+| Size | about 50,000 cells | 48,630 synthesized, 48,013 logic cells in the final netlist | synthesis, `signoff_1` |
 
 ## Building
 
@@ -80,7 +77,7 @@ runs.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make model` | runs the protocol models (outside CI) |
 | `make ci` | the integration checks that CI runs |
-| `make signoff` | the whole build to GDS, the sign-off command and the own checks (outside CI; it stops at detailed routing today) |
+| `make signoff` | the whole build to GDS, the sign-off command and the own checks (outside CI) |
 
 The test command is `make ci`, which `.ci/run` calls. `build/` should be a
 link to a folder outside the checkout.
