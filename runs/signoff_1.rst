@@ -57,6 +57,17 @@ The column needs
 denser straps over the macros or a supply strap nearer the die's east edge;
 that is the next change to the grid.
 
+Clock skew
+----------
+
+The project's own skew check on this layout reads 72.4 ps of skew in the
+checker branch and 78.6 ps across the branches at the slow corner, against
+the tree's 60 ps target, and one port-path register,
+``u_rollback_control.broadcast_valid[1]``, 34.1 ps from the mean arrival
+against the 30 ps window. The branches were balanced on placement
+estimates, and routing shortened the copies' wire-dominated delay more than
+the shared branch's buffer delay (``runs/route_2.rst``).
+
 Not judged in this record
 -------------------------
 

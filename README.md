@@ -39,7 +39,7 @@ freeze has not been declared. CI figures come from commit `dd9004f`.
 | Clock tree, routing, GDS | routed with no violation, LVS and DRC pass |
 | Timing after extraction | setup and hold met in both modes at every corner |
 | Static IR drop | 2.08% on VDD and 2.37% on VSS, over the 2% limit (pending) |
-| Clock skew | own check: routed skew over its own 60 ps target; sign-off's clocks check still to report |
+| Clock skew | own check after routing: 72.4 ps in the checker and 78.6 ps across branches against 60, one port-path register 34.1 ps from the mean (pending) |
 | Narrowed revision, hand-off views | open |
 
 ## Targets
