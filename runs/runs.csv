@@ -12,4 +12,4 @@ place_6,dd9004f,placement repair,+78.2,0,,,,,"loop density 0.48, fences from x =
 cts_2,dd9004f,clock tree,+8.5,0,+14.9,,,10101,"slow setup, fast hold; checker insertion 305 ps"
 grt_2,dd9004f,global route,+17.0,0,+14.3,0,,10232,"611 setup and 1,242 hold buffers from repair"
 route_2,dd9004f,detailed route,+22.3,0,+6.0,0,0,10232,"router's own count, 9,649 -> 0 in eight iterations; routed skew 72.5 ps in the checker, port window +34.2 ps"
-signoff_1,532ad87,sign-off,met,0,met,0,0,,"whole run on the routed base revision; ir fails (VDD 2.08%, VSS 2.37%); timing audits still running at the record"
+signoff_1,532ad87,sign-off,+28.2,0,+8.8,0,0,8467.6,"whole run, extracted, both modes and every corner; SIGNOFF FAIL with 27 passed and ir failed (VDD 2.08%, VSS 2.37%)"

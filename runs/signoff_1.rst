@@ -48,7 +48,20 @@ electrical      PASS
 corners         PASS
 power           PASS     activity of the workload run
 ir              FAIL     VDD 2.08%, VSS 2.37%, against 2%
+clocks          PASS     built tree, clock-pin slew, port-path registers near the
+                         mean
+sdc             PASS
+constrained     PASS
+exceptions      PASS     4 exceptions, 10 endpoints
+goals           PASS     ``bench_issues_per_kcycle`` 2000 against 2000
 ==============  =======  =========================================================
+
+The run ended ``SIGNOFF FAIL`` with 27 checks passed and ``ir`` failed, in
+40 minutes on 12 threads; the pending list did not yet hold the IR row when
+it started. Its main figures went to ``runs/signoff.csv``::
+
+  setup_slack_ns=0.028221 hold_slack_ns=0.008807 power_mw=130.27
+  cell_area_um2=8467.6 core_area_um2=19164 wire_length_um=7.4879e+05
 
 The worst drops lie under the checker's east macro column, at x = 192 um,
 y = 70 and 88 um. The grid was sized from a placement estimate (1.81% on
@@ -68,10 +81,11 @@ against the 30 ps window. The branches were balanced on placement
 estimates, and routing shortened the copies' wire-dominated delay more than
 the shared branch's buffer delay (``runs/route_2.rst``).
 
-Not judged in this record
--------------------------
+Sign-off's own port window (5% of the period at ASAP7) is wider than the
+30 ps that the skew check holds the tree to, so ``clocks`` passes while the
+own check does not.
 
-The timing audits of the ``clocks``, ``sdc``, ``constrained`` and
-``exceptions`` checks were still running when this record was written;
-their verdict is in ``runs/signoff.csv`` once the run ends. The narrowed
-revision was not run.
+Not run
+-------
+
+The narrowed revision, the hand-off views and an ECO stage were not run.

@@ -23,9 +23,10 @@ testbench (`doc/testbench.rst`), the protocol model
 The base revision is routed to GDS, and the whole sign-off run has been
 made once on it (run `signoff_1`, layout from commit `532ad87`, run with
 `-D flow=build/flow_fix`, which the committed scripts rebuild). The design
-is **not signed off**: the static IR drop misses its limit, and the misses stand in
-`signoff/pending`. The narrowed revision has not been started, and RTL
-freeze has not been declared. CI figures come from commit `dd9004f`.
+is **not signed off**: the run ends `SIGNOFF FAIL` with 27 checks passed
+and the static IR drop over its limit, which now stands in
+`signoff/pending` with the own skew check's miss. The narrowed revision has not been started, and RTL
+freeze has not been declared. CI passed on a clean clone at commit `2255224` (17 passed, 0 failed, 15 minutes).
 
 | Item | State |
 | --- | --- |
@@ -37,7 +38,7 @@ freeze has not been declared. CI figures come from commit `dd9004f`.
 | Equivalence | final netlist equal to synthesis and to the RTL (equiv, rtl) |
 | Floorplan, scan, placement | pass, placed timing clean at SS |
 | Clock tree, routing, GDS | routed with no violation, LVS and DRC pass |
-| Timing after extraction | setup and hold met in both modes at every corner |
+| Timing after extraction | setup +28.2 ps, hold +8.8 ps worst over both modes and every corner |
 | Static IR drop | 2.08% on VDD and 2.37% on VSS, over the 2% limit (pending) |
 | Clock skew | own check after routing: 72.4 ps in the checker and 78.6 ps across branches against 60, one port-path register 34.1 ps from the mean (pending) |
 | Narrowed revision, hand-off views | open |
@@ -46,7 +47,7 @@ freeze has not been declared. CI figures come from commit `dd9004f`.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| `clk` setup and hold, SS and FF, 5% OCV, extracted | slack >= 0 | met in `func` and `shift` at every corner | `signoff_1` |
+| `clk` setup and hold, SS and FF, 5% OCV, extracted | slack >= 0 | setup +28.2 ps, hold +8.8 ps (worst of `func` and `shift`, every corner) | `signoff_1` |
 | `fault_clk` 200 MHz | slack >= 0 | met | `signoff_1` |
 | Port budgets (530, 590, 765, 470 ps, 2.2 ns) | as constrained | met (slack check) | `signoff_1` |
 | South inputs (`wakeup_`) at placement | slack >= 0 | +65.8 ps worst of 18 inputs | `place_6` |
@@ -58,6 +59,7 @@ freeze has not been declared. CI figures come from commit `dd9004f`.
 | Signal routing | M1 to M7 | M7 at most | `signoff_1` routing |
 | Static IR drop | under 2% per rail | 2.08% VDD, 2.37% VSS | `signoff_1` |
 | Size | about 50,000 cells | 48,630 synthesized, 48,013 logic cells in the final netlist | synthesis, `signoff_1` |
+| Power | (none stated) | 130.3 mW on the workload run, macros at 2 mW each | `signoff_1` |
 
 ## Building
 
