@@ -13,16 +13,18 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# Straps. M8 and M9 carry no signals, so they are dense. The drop budget
-# sets the M7 pitch: with the payload macros at 2 mW each and the grid fed
-# at the M9 straps, the placed design drops 2.75% on VDD with M7 at 10.8 um
-# and M8 and M9 at 21.6 um, 2.01% with M8 and M9 at 10.8 um, and 1.81% with
-# M7 at 5.4 um as well. The worst drop lies in the macro channels.
+# Straps. M8 and M9 carry no signals, so they are dense. The payload
+# macros draw most of the current at the east end: sign-off adds the
+# specification's 2 mW to each macro's own 4.7 mW from its Liberty view under
+# the workload, so the 16 macros take 107 of the 130 mW. With M8 and M9 at
+# 10.8 um and the macros' M5 at 1.92 um, the routed design dropped 2.08% on
+# VDD and 2.37% on VSS at the macros. Halving both pitches gives 1.22% and
+# 1.14% on the same placement.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.2 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.2 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
 
 # Vias. The default arrays above M6 break the cut spacing of V6 to V8, so
 # those connections get an explicit cut pitch.
@@ -37,6 +39,6 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # whole macro
 define_pdn_grid -name payload_macros -voltage_domains CORE -macro \
   -cells fakeregfile_32x46 -halo {0.27 0.27 0.27 0.27}
-add_pdn_stripe -grid payload_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.92 -offset 0.6
+add_pdn_stripe -grid payload_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 0.96 -offset 0.6
 add_pdn_connect -grid payload_macros -layers {M4 M5}
 add_pdn_connect -grid payload_macros -layers {M5 M6}
