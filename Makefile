@@ -125,15 +125,27 @@ ci:
 	bash scripts/ci.sh
 
 # Whole build and sign-off of the base revision, outside CI. The own checks
-# run after the sign-off command, on the final netlist where they take one.
+# run after the sign-off command, on the final layout and netlist, and each
+# runs whatever the others give; the target fails if any of them failed.
 SIGNOFF_THREADS ?= 8
 FINAL_NETLIST ?= $(BUILD)/flow/results/asap7/kapuas_isq/base/6_final.v
+FINAL_DEF ?= $(BUILD)/flow/base/final.def
 
-.PHONY: signoff
+.PHONY: signoff check-final
 signoff:
 	$(MAKE) synth
-	$(MAKE) final clock-skew
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS)
-	$(MAKE) check-floorplan reset-known upset
-	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) equiv NETLIST=$(FINAL_NETLIST)
+	$(MAKE) final
+	status=0; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --record || status=1; \
+	for check in clock-skew check-final reset-known upset; do \
+	  $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || { echo "FAIL scan-shift"; status=1; }; \
+	$(MAKE) equiv NETLIST=$(FINAL_NETLIST) || { echo "FAIL equiv"; status=1; }; \
+	exit $$status
+
+# Floorplan, regions, buffer membership, chains and the SLVT share on the
+# routed layout
+check-final: $(FINAL_DEF) $(FINAL_NETLIST)
+	$(MAKE) check-floorplan FLOW_PLACED=$(FINAL_DEF)
+	tclsh scripts/check_vt_share.tcl -netlist $(FINAL_NETLIST) -top $(TOP)

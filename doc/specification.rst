@@ -338,8 +338,9 @@ Macros                          four columns of two at the east end of each band
 Strip of the narrowed revision  core height x 44/48: west and east pins below 89.6 um
                                 of core height
 Pins                            west on M4, east on M6, south and north on M5
-Power grid                      M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 at
-                                5.4 um, M8 and M9 1.6 um wide at 10.8 um; supply pins on M9
+Power grid                      M1 and M2 rails, M5, M6 and M7 straps at 5.4 um, M8 and
+                                M9 1.6 um wide at 5.4 um, M5 at 0.96 um over the macros;
+                                supply pins on M9
 ==============================  ==========================================================
 
 The primary lies in the south band, next to the ``wakeup_`` and
