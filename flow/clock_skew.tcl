@@ -19,12 +19,28 @@ set ::clock_tree_built 1
 read_sdc $::env(SKEW_SDC)
 set_propagated_clock [all_clocks]
 if {$::env(SKEW_PARASITICS) eq "extracted"} {
+  # Pass the extraction through SPEF, because extract_parasitics alone
+  # leaves the timer with pin loads and no wires
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef [file rootname $::env(SKEW_REPORT)].spef
+  write_spef $spef
+  read_spef $spef
 } else {
   set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
   estimate_parasitics -placement
 }
 puts "clock skew: $::env(SKEW_DEF), $::env(SKEW_PARASITICS) wires"
+
+# Stop where the branch nets carry no wire, which would time an ideal tree
+foreach branch {primary checker shared} {
+  sta::redirect_string_begin
+  report_net -corner slow $::env(CTS_CLOCK)_$branch
+  set text [sta::redirect_string_end]
+  if {![regexp {Wire capacitance: ([0-9.]+)} $text -> wire] || $wire <= 0} {
+    puts "clock skew: FAIL $::env(CTS_CLOCK)_$branch has no wire parasitics"
+    exit 1
+  }
+}
 
 # Return the branch of a register by its instance path and clock
 proc branch_of {name clock} {
