@@ -4,6 +4,7 @@
 
 module kapuas_isq_tb;
 
+  localparam int ENTRIES = 48;
   localparam int MAX_OPS = 65536;
   localparam int SOUTH_LATENCY = 1;
   localparam int TAG_REUSE_CYCLES = 16;

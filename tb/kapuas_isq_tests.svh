@@ -370,6 +370,10 @@
     drain();
     stored_primary();
     drain();
+    stored_checker_entries();
+    drain();
+    rollback_count();
+    drain();
     check_all_survived();
   endtask
 
@@ -470,6 +474,148 @@
       tick();
     if (op_state[producer] != OP_SURVIVED)
       fail("TB-C: P did not survive after the RESTART");
+  endtask
+
+  // One stored injection into the checker on the grant of one entry. The
+  // mask leaves one free entry in each bank, so lane 0 of the beat goes to
+  // entry row and lane 1 to entry row + 24.
+  task automatic stored_checker_entry(int row, int bank, int port);
+    int ops [2];
+    int lane_port [2];
+    int target, sent, kill_at, rollback_at, kill_index, rollback_index;
+    int entry = row + bank * ENTRIES / 2;
+    int kills_before = kills_seen;
+    int rollbacks_before = rollbacks_seen;
+    inject(1, port, 1);
+    wait_packets();
+    run(2);
+
+    // Send the target on the injected port, its partner on the other
+    for (int l = 0; l < 2; l++) begin
+      lane_port[l] = (l == bank) ? port : 1 - port;
+      ops[l] = make_op(lane_port[l], NONE, NONE, 1, 0);
+    end
+    pending_ops.push_back(ops[0]);
+    send_op(ops[1], sent);
+    if (sent == NONE || op_instance[ops[0]] == NONE ||
+        inst_transfer_cycle[op_instance[ops[0]]] != sent) begin
+      fail($sformatf("entry %0d setup: the two lanes were not transferred in one beat", entry));
+      return;
+    end
+    target = op_instance[ops[bank]];
+
+    // Kill in G+5 and rollback in G+11, both naming the target
+    kill_at = NONE;
+    rollback_at = NONE;
+    kill_index = NONE;
+    rollback_index = NONE;
+    while (cycle < sent + 16) begin
+      tick();
+      if (rob_kill === 1'b1 && kill_at == NONE) begin
+        kill_at = cycle;
+        kill_index = int'(rob_index);
+      end
+      if (rob_rollback === 1'b1 && rollback_at == NONE) begin
+        rollback_at = cycle;
+        rollback_index = int'(rob_index);
+      end
+    end
+    if (kills_seen != kills_before + 1 || kill_at != sent + 7)
+      fail($sformatf("checker entry %0d port %0d: %0d kills, first in cycle %0d, expected one in %0d",
+                     entry, port, kills_seen - kills_before, kill_at, sent + 7));
+    else if (kill_index != target % 128)
+      fail($sformatf("checker entry %0d: rob_index %0d at the kill, expected %0d", entry, kill_index, target % 128));
+    if (rollbacks_seen != rollbacks_before + 1 || rollback_at != sent + 13)
+      fail($sformatf("checker entry %0d port %0d: %0d rollbacks, first in cycle %0d, expected one in %0d",
+                     entry, port, rollbacks_seen - rollbacks_before, rollback_at, sent + 13));
+    else if (rollback_index != target % 128)
+      fail($sformatf("checker entry %0d: rob_index %0d at the rollback, expected %0d", entry, rollback_index, target % 128));
+
+    // Both micro-ops are resent after the RESTART and survive
+    for (int limit = 0; limit < 60 && !(op_state[ops[0]] == OP_SURVIVED && op_state[ops[1]] == OP_SURVIVED); limit++)
+      tick();
+    for (int l = 0; l < 2; l++)
+      if (op_state[ops[l]] != OP_SURVIVED)
+        fail($sformatf("checker entry %0d: lane %0d did not survive after the rollback", entry, l));
+      else if (inst_transfer_cycle[op_instance[ops[l]]] <= last_restart_cycle ||
+               last_restart_cycle < rollback_at)
+        fail($sformatf("checker entry %0d: lane %0d was resent in cycle %0d, before the RESTART",
+                       entry, l, inst_transfer_cycle[op_instance[ops[l]]]));
+    run(6);
+  endtask
+
+  // Stored injections into the checker with every entry as the target
+  task automatic stored_checker_entries();
+    logic [ENTRIES-1:0] mask;
+    episode_profile();
+    two_lane_chance = 100;
+    for (int row = 0; row < ENTRIES / 2; row++) begin
+      $display("BENCH stored: checker injections on entries %0d and %0d", row, row + ENTRIES / 2);
+      mask = '1;
+      mask[row] = 1'b0;
+      mask[row + ENTRIES / 2] = 1'b0;
+      write_register(REG_MASK_LOW, mask[31:0]);
+      write_register(REG_MASK_HIGH, 32'(mask[ENTRIES-1:32]));
+      wait_packets();
+      run(4);
+      for (int bank = 0; bank < 2; bank++)
+        stored_checker_entry(row, bank, (row + bank) % 2);
+    end
+    write_register(REG_MASK_LOW, 32'd0);
+    write_register(REG_MASK_HIGH, 32'd0);
+    wait_packets();
+  endtask
+
+  // Enough stored injections in a row that the rollback count of EVENTS
+  // passes 2047. One pair of micro-ops, one per port, is rolled back and
+  // resent each time, and the next INJECT goes out in the cycle after the
+  // rollback, so that it arms after the failing reissue but before the resend.
+  task automatic rollback_count();
+    int goal = 2100;
+    int ops [2];
+    int sent, limit;
+    logic [31:0] events;
+    $display("BENCH stored: %0d rollbacks in a row", goal - rollbacks_seen);
+    episode_profile();
+    two_lane_chance = 100;
+    watchdog_cycles = cycle + 20 * goal;
+    inject(1, 0, 1);
+    wait_packets();
+    run(2);
+    ops[0] = make_op(0, NONE, NONE, 1, 0);
+    ops[1] = make_op(1, NONE, NONE, 1, 0);
+    pending_ops.push_back(ops[0]);
+    send_op(ops[1], sent);
+    for (int i = 1; rollbacks_seen < goal; i++) begin
+      int previous = rollbacks_seen;
+      for (limit = 0; limit < 40 && rollbacks_seen == previous; limit++)
+        tick();
+      if (rollbacks_seen == previous) begin
+        fail($sformatf("stored injection %0d of the rollback count gave no rollback", i));
+        return;
+      end
+      if (rollbacks_seen % 256 == 0)
+        $display("BENCH stored: %0d rollbacks in cycle %0d", rollbacks_seen, cycle);
+      if (rollbacks_seen < goal)
+        inject(i % 2, (i / 2) % 2, 1);
+    end
+
+    // The pair survives, then EVENTS holds every kill and rollback
+    for (limit = 0; limit < 60 && !(op_state[ops[0]] == OP_SURVIVED && op_state[ops[1]] == OP_SURVIVED); limit++)
+      tick();
+    if (op_state[ops[0]] != OP_SURVIVED || op_state[ops[1]] != OP_SURVIVED)
+      fail("the pair did not survive after the last rollback");
+    read_register(REG_EVENTS);
+    wait_packets();
+    for (limit = 0; limit < 4 && dispatch_status_valid !== 1'b1; limit++)
+      tick();
+    events = dispatch_status_data;
+    $display("BENCH stored: EVENTS reads %0d rollbacks and %0d kills", events[31:16], events[15:0]);
+    if (dispatch_status_valid !== 1'b1)
+      fail("no status response to the READ of EVENTS");
+    else if (events[31:16] != 16'(rollbacks_seen) || events[15:0] != 16'(kills_seen))
+      fail($sformatf("EVENTS reads %0d rollbacks and %0d kills, %0d and %0d were shown",
+                     events[31:16], events[15:0], rollbacks_seen, kills_seen));
   endtask
 
   task automatic test_mask();
