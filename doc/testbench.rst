@@ -39,7 +39,8 @@ Plusarg                Meaning
 
 A run ends with ``BENCH PASS`` as its last line, or with ``BENCH FAIL`` and
 an error. The first 20 failures are printed with their cycle. Every run has a
-watchdog of 20,000 cycles, and a run fails when micro-ops wait in the queue
+watchdog of 20,000 cycles, which the ``stored`` run raises by 20 cycles per
+rollback for its rollback count. A run fails when micro-ops wait in the queue
 for 400 cycles with no issue. All runs together take about 4 seconds in the
 simulator.
 
@@ -230,8 +231,9 @@ Run                   What it shows
                       times.
 ``stored``            ``stored`` injections on each copy and port: a kill, a rollback, two
                       dropped beats, a ``RESTART``, and the resent micro-ops. Also a second
-                      ``INJECT`` that replaces the first before it fires, and the TB-B and
-                      TB-C cases.
+                      ``INJECT`` that replaces the first before it fires, the TB-B and
+                      TB-C cases, a checker injection on every entry and 2100 rollbacks
+                      in a row (see "Stored-run sweeps").
 ``mask``              Bank 0, then bank 1, masked under traffic so that beats split, random
                       masks, one or two free entries, and every entry masked.
 ``resets``            ``rst_n`` alone for one and three cycles in traffic, ``fault_rst_n``
@@ -319,6 +321,44 @@ bit 0 of ``issue_dest_tag`` inverted. ``rob_kill`` must come in G+5 and
 ``rob_rollback`` in G+11, each once. The model predicts the same cycles, so
 the cycle compare checks them as well. After the ``RESTART``, P must survive
 with its own tag.
+
+Stored-run sweeps
+-----------------
+
+Checker injection on every entry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every entry of the checker is the target of one ``stored`` injection. For
+each row r from 0 to 23 the run masks every entry but r and r+24, so that
+the placement rule puts lane 0 of a beat in entry r and lane 1 in entry
+r+24. An ``INJECT`` then arms checker port p in ``stored`` mode, and a
+two-lane beat of micro-ops without sources is transferred in cycle c. The
+target sits in the lane of the bank under test on port p, and its partner
+on the other port. The port alternates with the row and the bank, so each
+port is tested on 24 entries. The case checks the following:
+
+* ``rob_kill`` comes in c+7 and ``rob_rollback`` in c+13, each once, and
+  both give the target's ROB index on ``rob_index``.
+* Both micro-ops are sent again after the ``RESTART`` and survive.
+
+A failure names the entry, for example:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 2718: checker entry 22 port 0: 0 kills, first in cycle -1, expected one in 2709
+
+Rollback count
+~~~~~~~~~~~~~~
+
+The rollback half of ``EVENTS`` reaches bit 11 only after 2048 rollbacks.
+At the end of the run one pair of micro-ops, one per port, is rolled back
+again and again until 2100 rollbacks have been shown since the reset. The
+next ``INJECT`` is transferred in the cycle after each rollback, which is
+after the failing reissue and before the resent pair is granted, so each
+rollback takes 17 cycles. The injections alternate between the copies and
+the ports. After the last one the pair must survive, and a ``READ`` of
+``EVENTS`` must return the kills and rollbacks seen on ``rob_`` since the
+reset. The sweep adds about 36,000 cycles and 1.4 seconds to the run.
 
 Reset directed case
 -------------------
