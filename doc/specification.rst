@@ -297,6 +297,16 @@ shared logic, so that no clock buffer serves both copies. The macros' clock
 pins hang on the register tree of their copy. ``fault_clk`` clocks only
 ``fault_report``.
 
+The tree's targets follow from the port budgets below. Every register on a
+port path must clock within 30 ps of the mean arrival of ``clk``, so each
+branch may spread over 60 ps around a common mean, and the branches' means
+must lie within the same 60 ps. The branches share no buffer below the
+port, so the 5% early and late derates cost 10% of the insertion delay on
+every path between them. Insertion delay is therefore held to 300 ps at the
+slow corner, where that cost is 30 ps. The project's own skew check
+(``make clock-skew``) measures these figures on the routed layout with
+extracted wires.
+
 Every reset is synchronous, because ASAP7's scan flip-flops have no
 asynchronous reset. ``rst_n`` is registered once in each copy and once in the
 shared logic, and each part resets from its own register. The
