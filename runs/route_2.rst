@@ -82,6 +82,13 @@ register, ``u_rollback_control.broadcast_valid[1]``, 34.2 ps from the mean
 (against 30). Balancing the branches on routed or global-route wire delays
 is the next change to the tree.
 
+Correction, made after this run: the skew check timed the tree with pin
+loads only, because the extraction did not reach the timer, so the figures
+above are those of an ideal tree. Timed on the extracted wires, the
+layout of the first whole sign-off run, built by the same tree script, reads 51.4 ps in the primary, 55.4 ps in the checker, 55.9 ps across
+the branches, a largest insertion delay of 296.1 ps and a port window of
++22.8 ps, and passes (``runs/signoff_2.rst``).
+
 Not checked here
 ----------------
 

@@ -81,6 +81,11 @@ against the 30 ps window. The branches were balanced on placement
 estimates, and routing shortened the copies' wire-dominated delay more than
 the shared branch's buffer delay (``runs/route_2.rst``).
 
+Correction, made after this run: these are the figures of an ideal tree.
+The skew check read the tree with pin loads only, since the extraction did
+not reach the timer. On the extracted wires the tree passes
+(``runs/signoff_2.rst``).
+
 Sign-off's own port window (5% of the period at ASAP7) is wider than the
 30 ps that the skew check holds the tree to, so ``clocks`` passes while the
 own check does not.
