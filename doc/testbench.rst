@@ -387,10 +387,13 @@ What is not covered
 Mutant survivors
 ----------------
 
-The sign-off mutant draw over the RTL is caught at 26 of 30 and at 18 of 20
-in control logic or better. Two survivors of the first draw (an age-matrix
-bit stuck in the checker's select, and packets taken as micro-op beats)
-led to the ``age`` run and to random lane fields on packet beats. These
+The sign-off mutant draw over the RTL is caught at 27 of 30 and at 20 of 20
+in control logic (sign-off's ``mutants`` check in the whole run
+``signoff_3``, ``runs/signoff_3.rst``). Survivors of earlier draws led
+to better tests: an age-matrix bit stuck in the checker's select, and packets
+taken as micro-op beats, to the ``age`` run and to random lane fields on
+packet beats; a stored injection into checker entry 22 stuck at 0, and
+``rollback_events[11]`` stuck at 0, to the two stored-run sweeps. These
 remain:
 
 =====================================================  ==========================================================
@@ -403,7 +406,4 @@ entry                                                  parity, and a row written
 path of the input register                             the bit reaches no output.
 read enable of one primary macro stuck at 1            An idle read changes only the macro's output while no
                                                        issue uses it.
-``rollback_events[11]`` stuck at 0                     It needs more than 2047 rollbacks in one run.
-stored injection into checker entry 22 stuck at 0      No run injects into the checker while entry 22 is the
-                                                       granted one.
 =====================================================  ==========================================================
