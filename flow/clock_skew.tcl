@@ -23,7 +23,12 @@ if {$::env(SKEW_PARASITICS) eq "extracted"} {
   # leaves the timer with pin loads and no wires
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   set spef [file rootname $::env(SKEW_REPORT)].spef
+  file delete $spef
   write_spef $spef
+  if {![file exists $spef] || [file size $spef] == 0} {
+    puts "clock skew: FAIL the extraction gave no parasitics, so the layout has no routed wires"
+    exit 1
+  }
   read_spef $spef
 } else {
   set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)

@@ -255,6 +255,7 @@ $(FLOW_REPORTS)/final.png: $(FLOW_WORK)/base/final.def flow/picture.tcl
 # and on a skew limit below the tree's skew
 SKEW_CASE_DEF = $(FLOW_WORK)/cases/clock_skew_crossed_macro.def
 SKEW_CASE_LOG = $(FLOW_WORK)/cases/clock_skew_crossed_macro.log
+SKEW_UNROUTED_LOG = $(FLOW_WORK)/cases/clock_skew_unrouted.log
 
 clock-skew-test: $(FLOW_WORK)/base/cts.def flow/clock_skew.tcl tests/cases/clock_skew_crossed_macro.tcl
 	mkdir -p $(dir $(SKEW_CASE_DEF))
@@ -266,6 +267,11 @@ clock-skew-test: $(FLOW_WORK)/base/cts.def flow/clock_skew.tcl tests/cases/clock
 	grep 'FAIL macro clock pins are not on their copy' $(SKEW_CASE_LOG)
 	grep -E 'FAIL (primary|checker|shared) skew .* over the limit of 5 ps' $(SKEW_CASE_LOG) | head -n 1
 	echo "clock skew failed on the crossed macro and the 5 ps limit, as it must"
+	if $(FLOW_SKEW) SKEW_DEF=$< SKEW_PARASITICS=extracted \
+	    SKEW_REPORT=$(FLOW_WORK)/cases/clock_skew_unrouted.rpt > $(SKEW_UNROUTED_LOG) 2>&1; then \
+	  echo "clock skew passed extracted wires of an unrouted tree"; exit 1; fi
+	grep -E 'FAIL (the extraction gave no parasitics|clk_primary has no wire parasitics)' $(SKEW_UNROUTED_LOG)
+	echo "clock skew failed on the unrouted tree, as it must"
 
 # Timing at each corner, area and utilization after each stage, one corner
 # loaded at a time as at sign-off
