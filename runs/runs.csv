@@ -13,3 +13,5 @@ cts_2,dd9004f,clock tree,+8.5,0,+14.9,,,10101,"slow setup, fast hold; checker in
 grt_2,dd9004f,global route,+17.0,0,+14.3,0,,10232,"611 setup and 1,242 hold buffers from repair"
 route_2,dd9004f,detailed route,+22.3,0,+6.0,0,0,10232,"router's own count, 9,649 -> 0 in eight iterations; routed skew 72.5 ps in the checker, port window +34.2 ps"
 signoff_1,532ad87,sign-off,+28.2,0,+8.8,0,0,8467.6,"whole run, extracted, both modes and every corner; SIGNOFF FAIL with 27 passed and ir failed (VDD 2.08%, VSS 2.37%)"
+signoff_2,491cf3f,sign-off,+44.1,0,+10.6,,0,8543.5,"whole run; SIGNOFF FAIL with 26 passed: electrical (two slew pins at 0.336 and 0.335 ns against 0.32) and ir (VDD 1.22%, VSS 1.14%, passing under a stale pending row)"
+signoff_3,a4ec009,sign-off,+37.9,0,+7.0,1,0,8539.2,"whole run; SIGNOFF PASS with 28 passed; overflow is one track over the adjusted capacity on one M2 edge; own skew check: checker insertion 311.4 ps, 64.6 ps across branches (pending)"

@@ -9,7 +9,7 @@ core back. A decayed count of divergences raises a fault report on its own
 200 MHz clock. The block is one flat level in ASAP7, built for 850 MHz at the
 slow corner, with about 50,000 cells and 16 payload SRAM macros.
 
-![Placed base revision](runs/placed_base.png)
+![Routed base revision](runs/final_base.png)
 
 The design is described in `doc/`: the specification (`doc/specification.rst`,
 with floorplan, clocking and budgets), the interface (`doc/interface.rst`,
@@ -20,46 +20,58 @@ testbench (`doc/testbench.rst`), the protocol model
 
 ## Status
 
-The base revision is routed to GDS, and the whole sign-off run has been
-made once on it (run `signoff_1`, layout from commit `532ad87`, run with
-`-D flow=build/flow_fix`, which the committed scripts rebuild). The design
-is **not signed off**: the run ends `SIGNOFF FAIL` with 27 checks passed
-and the static IR drop over its limit, which now stands in
-`signoff/pending` with the own skew check's miss. The narrowed revision has not been started, and RTL
-freeze has not been declared. CI passed on a clean clone at commit `2255224` (17 passed, 0 failed, 15 minutes).
+The base revision is routed to GDS and **signed off**: the whole sign-off
+run `signoff_3` (`runs/signoff_3.rst`), on the layout that the scripts of
+commit `a4ec009` build from the RTL, ends `SIGNOFF PASS` with 28 checks
+passed and six not applicable (no antenna rules in the kit, no frozen,
+rebuilt, hardened or planted-fault items, and the record written rather
+than compared). The figures below come from that run unless a row names
+another.
+
+**RTL freeze.** The RTL is frozen at commit `f511e3a`, the last change to
+`rtl/`; no run or test of the first full pass called for an RTL change.
+From here on an RTL change needs a reason from a report, a review or a
+failing test, written in its commit message and its run record.
+
+Open: the project's own clock-skew check misses two of the tree's own
+targets (checker insertion delay 311.4 ps against 300, skew across the
+branches 64.6 ps against 60), listed in `signoff/pending` with its cause.
+The narrowed revision and the hand-off views have not been started.
 
 | Item | State |
 | --- | --- |
 | Specification, interface, design review | written; `doc/` |
-| RTL, full size, `ENTRIES` = 48 | 48,630 cells after synthesis (51,093 at the first) |
+| RTL, full size, `ENTRIES` = 48 | frozen at `f511e3a`; 48,630 cells after synthesis |
 | Reference model and testbench | 12 runs pass on the RTL and on both netlists (bench, gatesim) |
-| Coverage, mutants | 100% of lines and branches; mutants at the bar (5 survivors listed in `doc/testbench.rst`) |
+| Coverage, mutants | 100% of 458 lines and 161 branches; mutants 27 of 30, control 20 of 20 (3 survivors listed in `doc/testbench.rst`) |
 | Protocol model | 4 configurations pass; `doc/protocol_model.rst` |
-| Equivalence | final netlist equal to synthesis and to the RTL (equiv, rtl) |
-| Floorplan, scan, placement | pass, placed timing clean at SS |
-| Clock tree, routing, GDS | routed with no violation, LVS and DRC pass |
-| Timing after extraction | setup +28.2 ps, hold +8.8 ps worst over both modes and every corner |
-| Static IR drop | 2.08% on VDD and 2.37% on VSS, over the 2% limit (pending) |
-| Clock skew | own check after routing: 72.4 ps in the checker and 78.6 ps across branches against 60, one port-path register 34.1 ps from the mean (pending) |
+| Equivalence | final netlist equal to synthesis and to the RTL (equiv, rtl; 20 of 29,595 points of the RTL compare rest on random cycles); the routed netlist proved equal to the RTL with the scan enable off (`make equiv`) |
+| Floorplan, scan, placement | pass, on the routed layout too (`make check-final`): 16 chains, 9,199 flops |
+| Clock tree | built, 0 buffers shared by the copies; own skew check misses two targets (pending) |
+| Routing, GDS | 0 violations, opens or shorts; LVS and DRC pass |
+| Timing after extraction | setup +37.9 ps, hold +7.0 ps worst over both modes and every corner |
+| Static IR drop | 1.22% on VDD, 1.14% on VSS |
 | Narrowed revision, hand-off views | open |
 
 ## Targets
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| `clk` setup and hold, SS and FF, 5% OCV, extracted | slack >= 0 | setup +28.2 ps, hold +8.8 ps (worst of `func` and `shift`, every corner) | `signoff_1` |
-| `fault_clk` 200 MHz | slack >= 0 | met | `signoff_1` |
-| Port budgets (530, 590, 765, 470 ps, 2.2 ns) | as constrained | met (slack check) | `signoff_1` |
-| South inputs (`wakeup_`) at placement | slack >= 0 | +65.8 ps worst of 18 inputs | `place_6` |
+| `clk` setup and hold, SS, TT and FF, 5% OCV, extracted | slack >= 0 | setup +37.9 ps (SS), hold +7.0 ps (FF); worst of `func` and `shift` | `signoff_3` |
+| `fault_clk` 200 MHz | slack >= 0 | met | `signoff_3` |
+| Port budgets (530, 590, 765, 470 ps, 2.2 ns) | as constrained | met (slack check) | `signoff_3` |
+| Slew and load | Liberty and SDC limits | worst slew 0.253 ns (0.32), worst load 14.4 fF (23.0) | `signoff_3` |
 | Divergence to `rob_` | at most 5 cycles after the grant | 5 cycles, by design and bench assertion | bench |
-| Throughput | 2 issues per cycle | `issues_per_kcycle` 2000 | `signoff_1` |
-| SLVT share | at most 35% of cells | 14.3% of 59,879 cells | final netlist |
-| Outline and utilization | about 2:1, 44% | core 196.074 x 97.740 um, 2.006, 44.00% | `place_6` |
-| Copy regions | at least 10 um apart | 10.8 um | `place_6` |
-| Signal routing | M1 to M7 | M7 at most | `signoff_1` routing |
-| Static IR drop | under 2% per rail | 2.08% VDD, 2.37% VSS | `signoff_1` |
-| Size | about 50,000 cells | 48,630 synthesized, 48,013 logic cells in the final netlist | synthesis, `signoff_1` |
-| Power | (none stated) | 130.3 mW on the workload run, macros at 2 mW each | `signoff_1` |
+| Throughput | 2 issues per cycle | `issues_per_kcycle` 2000 | `signoff_3` |
+| SLVT share | at most 35% of cells | 15.50% of 60,809 cells | `signoff_3`, `make check-final` |
+| Outline and utilization | about 2:1, 44% | core 196.074 x 97.740 um, 2.006, 44.00% | `signoff_3`, `make check-final` |
+| Copy regions | at least 10 um apart | 10.8 um | `signoff_3`, `make check-final` |
+| Clock port window | within 30 ps of the mean (sign-off: 58.8 ps) | +24.9 ps | `signoff_3`, `make clock-skew` |
+| Clock tree skew and insertion | 60 ps per branch and across, 300 ps at SS | primary 52.2, checker 55.2, across 64.6 ps; insertion 311.4 ps (pending) | `signoff_3`, `make clock-skew` |
+| Signal routing | M1 to M7 | M7 at most | `signoff_3` routing |
+| Static IR drop | under 2% per rail | 1.22% VDD, 1.14% VSS | `signoff_3` |
+| Size | about 50,000 cells | 48,630 synthesized, 48,013 logic cells in the final netlist | synthesis, `signoff_3` |
+| Power | (none stated) | 130.4 mW on the workload run at TT; 107.4 mW of it in the macros, each at its Liberty power plus the locked 2 mW | `signoff_3` |
 
 ## Building
 
@@ -77,9 +89,21 @@ runs.
 | `make equiv NETLIST=...` | proves a netlist equal to the RTL |
 | `make bench` | builds the testbench and runs every run |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make final` | clock tree, global and detailed routing, fill and GDS of the base revision into `build/flow/`, each stage's database kept |
+| `make clock-skew` | skew, insertion delay and port window of the routed tree on extracted wires, with the tree's structure rules |
+| `make check-final` | the floorplan, region, buffer, chain and SLVT checks on the routed layout and netlist |
+| `make scan-shift SCAN_NETLIST=...` | shifts a pattern through every scan chain of a netlist |
+| `make reset-known`, `make upset` | the four-state reset run, and an upset of a free entry's valid bit |
 | `make model` | runs the protocol models (outside CI) |
 | `make ci` | the integration checks that CI runs |
 | `make signoff` | the whole build to GDS, the sign-off command and the own checks (outside CI) |
+
+The project's own checks cover what the sign-off command does not
+measure: utilization and aspect ratio, region separation and buffer
+membership, the SLVT share, scan chains and shift, the tree's skew and
+insertion delay, reset to known values in four-state simulation, and the
+routed netlist's equivalence to the RTL. Each has a test case on which it
+is seen to fail (`tests/`, the `*-test` targets).
 
 The test command is `make ci`, which `.ci/run` calls. `build/` should be a
 link to a folder outside the checkout.
