@@ -307,6 +307,15 @@ slow corner, where that cost is 30 ps. The project's own skew check
 (``make clock-skew``) measures these figures on the routed layout with
 extracted wires.
 
+The tree is built and balanced on placement estimates, and routing moves
+register groups against them by up to 25 ps. A clock balance stage after
+detailed routing therefore times the routed tree on extracted wires and
+changes only the threshold voltage of clock cells, whose footprint and
+pins are alike in every flavor, so that no wire moves: the delay buffers
+ahead of a late copy's branch head and the clock gates of late groups get
+a faster flavor, and the leaf buffers of early groups a slower one. Each
+set of swaps stays only if setup and hold keep their margins.
+
 Every reset is synchronous, because ASAP7's scan flip-flops have no
 asynchronous reset. ``rst_n`` is registered once in each copy and once in the
 shared logic, and each part resets from its own register. The

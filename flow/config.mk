@@ -127,6 +127,14 @@ export CTS_MACRO_BUFFER_OFFSET = 1.0
 export CTS_DELAY_BUFFER    = BUFx2_ASAP7_75t_L
 export CTS_MAX_DELAY_BUFFERS = 8
 
+# Clock balance on the routed wires (clock_eco.tcl): the window ends 3 ps
+# inside the insertion target and spans the skew target less 3 ps; a set
+# of flavor swaps stays only if setup keeps 5 ps and hold 2 ps
+export ECO_SKEW_MARGIN     = 3
+export ECO_PASSES          = 5
+export ECO_SETUP_MARGIN    = 5
+export ECO_HOLD_MARGIN     = 2
+
 # Repair after the tree
 #
 # Hold is repaired to 15 ps beyond the 8 ps uncertainty: routing moves the

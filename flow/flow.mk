@@ -215,9 +215,15 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route_layers.
     flow/buffer_regions.tcl
 	$(FLOW_MAKE_CORNERS) do-5_1_grt
 
-# Detailed route, antenna repair and filler cells
-$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+# Detailed route, then the clock balance on the routed wires, then filler
+# cells. The router's database is kept as 5_2_1_detail_route.odb.
+$(FLOW_RESULTS)/5_2_1_detail_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(FLOW_MAKE_CORNERS) do-5_2_route
+	mv $(FLOW_RESULTS)/5_2_route.odb $@
+
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_1_detail_route.odb flow/clock_eco.tcl
+	$(FLOW_MAKE_CORNERS) run RUN_SCRIPT=$(CURDIR)/flow/clock_eco.tcl RUN_LOG_NAME_STEM=5_2_2_clock_eco \
+	  ECO_INPUT=5_2_1_detail_route.odb ECO_OUTPUT=5_2_route.odb
 
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_route.odb
 	$(FLOW_MAKE_CORNERS) do-5_3_fillcell
