@@ -15,3 +15,5 @@ route_2,dd9004f,detailed route,+22.3,0,+6.0,0,0,10232,"router's own count, 9,649
 signoff_1,532ad87,sign-off,+28.2,0,+8.8,0,0,8467.6,"whole run, extracted, both modes and every corner; SIGNOFF FAIL with 27 passed and ir failed (VDD 2.08%, VSS 2.37%)"
 signoff_2,491cf3f,sign-off,+44.1,0,+10.6,,0,8543.5,"whole run; SIGNOFF FAIL with 26 passed: electrical (two slew pins at 0.336 and 0.335 ns against 0.32) and ir (VDD 1.22%, VSS 1.14%, passing under a stale pending row)"
 signoff_3,a4ec009,sign-off,+37.9,0,+7.0,1,0,8539.2,"whole run; SIGNOFF PASS with 28 passed; overflow is one track over the adjusted capacity on one M2 edge; own skew check: checker insertion 311.4 ps, 64.6 ps across branches (pending)"
+eco_1,b15b9f4,clock balance,+33.2,0,+7.9,,0,,"flow timing after flavor swaps of 12 clock cells on the routed database (+22.4/+6.8 before); registers 249.5 to 297.4 ps at SS"
+signoff_4,b15b9f4,sign-off,+44.1,0,+6.1,1,0,8539.2,"make signoff from a clean checkout, 48 min; SIGNOFF PASS with 28 passed; own checks all pass: skew 48.7 ps across branches, insertion 295.6 ps, port window +20.8 ps"

@@ -8,11 +8,11 @@ kapuas_isq,core_area_um2,19164.3
 kapuas_isq,die_area_um2,19803.6
 kapuas_isq,excepted_endpoints,10
 kapuas_isq,exceptions,4
-kapuas_isq,hold_slack_ns,0.006999
+kapuas_isq,hold_slack_ns,0.006086
 kapuas_isq,max_delays_ns,1.176
 kapuas_isq,period_ns,1.176
-kapuas_isq,power_mw,130.389
-kapuas_isq,setup_slack_ns,0.037947
+kapuas_isq,power_mw,130.391
+kapuas_isq,setup_slack_ns,0.044112
 kapuas_isq,synth_cells,48630
 kapuas_isq,timed_endpoints,39480
 kapuas_isq,wire_length_um,753893

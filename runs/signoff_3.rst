@@ -149,9 +149,14 @@ kept, since each failed the skew check by more:
   rose to 75.6 ps.
 
 The estimate at the tree stage does not see the spread that routing gives
-the gated subtrees. The next change of the tree should place the clock
-gates' leaf buffers with their registers, or clone the gates per region,
-and balance the branches with no copy past the latest.
+the gated subtrees. A third change was kept: a clock balance stage after
+detailed routing, which times the routed tree on extracted wires and
+swaps only the threshold-voltage flavor of clock cells, so that no wire
+moves. On this layout it took the checker head's delay buffer to SLVT and
+eleven late clock gates to LVT, and the skew check then passed
+(``runs/signoff_4.rst``). Placing the gates' leaf buffers with their
+registers, or cloning the gates per region, would still shorten the gated
+subtrees.
 
 Files
 -----

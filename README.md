@@ -20,23 +20,24 @@ testbench (`doc/testbench.rst`), the protocol model
 
 ## Status
 
-The base revision is routed to GDS and **signed off**: the whole sign-off
-run `signoff_3` (`runs/signoff_3.rst`), on the layout that the scripts of
-commit `a4ec009` build from the RTL, ends `SIGNOFF PASS` with 28 checks
-passed and six not applicable (no antenna rules in the kit, no frozen,
-rebuilt, hardened or planted-fault items, and the record written rather
-than compared). The figures below come from that run unless a row names
-another.
+The base revision is routed to GDS and **signed off**: `make signoff`,
+run from a clean checkout of commit `b15b9f4`, rebuilt it from the RTL and
+the whole sign-off run `signoff_4` (`runs/signoff_4.rst`) ended
+`SIGNOFF PASS` with 28 checks passed and six not applicable (no antenna
+rules in the kit, no frozen, rebuilt, hardened or planted-fault items, and
+the record written rather than compared). Every own check passed on the
+same layout, and `signoff/pending` is empty. The figures below come from
+that run unless a row names another.
 
 **RTL freeze.** The RTL is frozen at commit `f511e3a`, the last change to
 `rtl/`; no run or test of the first full pass called for an RTL change.
 From here on an RTL change needs a reason from a report, a review or a
 failing test, written in its commit message and its run record.
 
-Open: the project's own clock-skew check misses two of the tree's own
-targets (checker insertion delay 311.4 ps against 300, skew across the
-branches 64.6 ps against 60), listed in `signoff/pending` with its cause.
-The narrowed revision and the hand-off views have not been started.
+Open: the narrowed revision and the hand-off views have not been started.
+Global routing ends with one track over the adjusted capacity on one M2
+edge (the detailed router ends clean), and three mutants survive, each
+listed with its reason in `doc/testbench.rst`.
 
 | Item | State |
 | --- | --- |
@@ -47,9 +48,9 @@ The narrowed revision and the hand-off views have not been started.
 | Protocol model | 4 configurations pass; `doc/protocol_model.rst` |
 | Equivalence | final netlist equal to synthesis and to the RTL (equiv, rtl; 20 of 29,595 points of the RTL compare rest on random cycles); the routed netlist proved equal to the RTL with the scan enable off (`make equiv`) |
 | Floorplan, scan, placement | pass, on the routed layout too (`make check-final`): 16 chains, 9,199 flops |
-| Clock tree | built, 0 buffers shared by the copies; own skew check misses two targets (pending) |
+| Clock tree | built, 0 buffers shared by the copies, balanced on routed wires by flavor swaps; own skew check passes |
 | Routing, GDS | 0 violations, opens or shorts; LVS and DRC pass |
-| Timing after extraction | setup +37.9 ps, hold +7.0 ps worst over both modes and every corner |
+| Timing after extraction | setup +44.1 ps, hold +6.1 ps worst over both modes and every corner |
 | Static IR drop | 1.22% on VDD, 1.14% on VSS |
 | Narrowed revision, hand-off views | open |
 
@@ -57,21 +58,21 @@ The narrowed revision and the hand-off views have not been started.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| `clk` setup and hold, SS, TT and FF, 5% OCV, extracted | slack >= 0 | setup +37.9 ps (SS), hold +7.0 ps (FF); worst of `func` and `shift` | `signoff_3` |
-| `fault_clk` 200 MHz | slack >= 0 | met | `signoff_3` |
-| Port budgets (530, 590, 765, 470 ps, 2.2 ns) | as constrained | met (slack check) | `signoff_3` |
-| Slew and load | Liberty and SDC limits | worst slew 0.253 ns (0.32), worst load 14.4 fF (23.0) | `signoff_3` |
+| `clk` setup and hold, SS, TT and FF, 5% OCV, extracted | slack >= 0 | setup +44.1 ps (SS), hold +6.1 ps (FF); worst of `func` and `shift` | `signoff_4` |
+| `fault_clk` 200 MHz | slack >= 0 | met | `signoff_4` |
+| Port budgets (530, 590, 765, 470 ps, 2.2 ns) | as constrained | met (slack check) | `signoff_4` |
+| Slew and load | Liberty and SDC limits | worst slew 0.253 ns (0.32), worst load 14.4 fF (23.0) | `signoff_4` |
 | Divergence to `rob_` | at most 5 cycles after the grant | 5 cycles, by design and bench assertion | bench |
-| Throughput | 2 issues per cycle | `issues_per_kcycle` 2000 | `signoff_3` |
-| SLVT share | at most 35% of cells | 15.50% of 60,809 cells | `signoff_3`, `make check-final` |
-| Outline and utilization | about 2:1, 44% | core 196.074 x 97.740 um, 2.006, 44.00% | `signoff_3`, `make check-final` |
-| Copy regions | at least 10 um apart | 10.8 um | `signoff_3`, `make check-final` |
-| Clock port window | within 30 ps of the mean (sign-off: 58.8 ps) | +24.9 ps | `signoff_3`, `make clock-skew` |
-| Clock tree skew and insertion | 60 ps per branch and across, 300 ps at SS | primary 52.2, checker 55.2, across 64.6 ps; insertion 311.4 ps (pending) | `signoff_3`, `make clock-skew` |
-| Signal routing | M1 to M7 | M7 at most | `signoff_3` routing |
-| Static IR drop | under 2% per rail | 1.22% VDD, 1.14% VSS | `signoff_3` |
-| Size | about 50,000 cells | 48,630 synthesized, 48,013 logic cells in the final netlist | synthesis, `signoff_3` |
-| Power | (none stated) | 130.4 mW on the workload run at TT; 107.4 mW of it in the macros, each at its Liberty power plus the locked 2 mW | `signoff_3` |
+| Throughput | 2 issues per cycle | `issues_per_kcycle` 2000 | `signoff_4` |
+| SLVT share | at most 35% of cells | 15.50% of 60,809 cells | `signoff_4`, `make check-final` |
+| Outline and utilization | about 2:1, 44% | core 196.074 x 97.740 um, 2.006, 44.00% | `signoff_4`, `make check-final` |
+| Copy regions | at least 10 um apart | 10.8 um | `signoff_4`, `make check-final` |
+| Clock port window | within 30 ps of the mean (sign-off: 58.8 ps) | +20.8 ps | `signoff_4`, `make clock-skew` |
+| Clock tree skew and insertion | 60 ps per branch and across, 300 ps at SS | primary 47.0, checker 48.2, across 48.7 ps; insertion 295.6 ps | `signoff_4`, `make clock-skew` |
+| Signal routing | M1 to M7 | M7 at most | `signoff_4` routing |
+| Static IR drop | under 2% per rail | 1.22% VDD, 1.14% VSS | `signoff_4` |
+| Size | about 50,000 cells | 48,630 synthesized, 48,013 logic cells in the final netlist | synthesis, `signoff_4` |
+| Power | (none stated) | 130.4 mW on the workload run at TT; 107.4 mW of it in the macros, each at its Liberty power plus the locked 2 mW | `signoff_4` |
 
 ## Building
 
