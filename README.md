@@ -34,6 +34,9 @@ that run unless a row names another.
 From here on an RTL change needs a reason from a report, a review or a
 failing test, written in its commit message and its run record.
 
+CI (`make ci`) passed on a clean clone of commit `b3c5076`: 17 steps
+passed, 0 failed, in 13 minutes.
+
 Open: the narrowed revision and the hand-off views have not been started.
 Global routing ends with one track over the adjusted capacity on one M2
 edge (the detailed router ends clean), and three mutants survive, each
