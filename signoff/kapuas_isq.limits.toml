@@ -84,3 +84,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_issues_per_kcycle"
 min = 2000
+
+# Outline at 44% starting utilization (the base revision's die)
+[[goal]]
+figure = "die_area_um2"
+max = 19810
