@@ -2,10 +2,14 @@
 
 FLOW_CONFIG  := $(CURDIR)/flow/config.mk
 FLOW_WORK    ?= $(CURDIR)/build/flow
-FLOW_RESULTS := $(FLOW_WORK)/results/asap7/kapuas_isq/base
-FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/kapuas_isq/base
-FLOW_PLACED  := $(FLOW_WORK)/base/placed.def
-FLOW_PLACED_NETLIST := $(FLOW_WORK)/base/placed.v
+
+# Revision: base, or narrow for the outline without the north strip. Each
+# has its own results, reports, logs and final files under FLOW_WORK.
+FLOW_VARIANT ?= base
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/kapuas_isq/$(FLOW_VARIANT)
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/kapuas_isq/$(FLOW_VARIANT)
+FLOW_PLACED  := $(FLOW_WORK)/$(FLOW_VARIANT)/placed.def
+FLOW_PLACED_NETLIST := $(FLOW_WORK)/$(FLOW_VARIANT)/placed.v
 FLOW_NETLIST ?= $(CURDIR)/build/synth/kapuas_isq.v
 FLOW_SDC     ?= $(CURDIR)/build/synth/kapuas_isq.sdc
 FLOW_THREADS ?= 6
@@ -17,7 +21,7 @@ FLOW_VIEWER := $(shell command -v openroad)
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
   OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_THREADS) \
   SDC_FILE=$(FLOW_SDC) VERILOG_FILES=$(FLOW_NETLIST) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
@@ -172,7 +176,7 @@ $(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb
 	$(FLOW_MAKE_CORNERS) do-4_cts
 
-$(FLOW_WORK)/base/cts.def: $(FLOW_RESULTS)/4_cts.odb flow/write_def.tcl
+$(FLOW_WORK)/$(FLOW_VARIANT)/cts.def: $(FLOW_RESULTS)/4_cts.odb flow/write_def.tcl
 	mkdir -p $(@D)
 	$(FLOW_TO_DEF)
 
@@ -186,16 +190,16 @@ FLOW_SKEW = $(FLOW_MAKE_CORNERS) run OPENROAD_EXE=$(FLOW_VIEWER) RUN_SCRIPT=$(CU
 .PHONY: clock-skew-cts clock-skew clock-skew-test
 
 # A run that ends without its verdict fails too
-FLOW_LOGS = $(FLOW_WORK)/logs/asap7/kapuas_isq/base
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/kapuas_isq/$(FLOW_VARIANT)
 
-clock-skew-cts: $(FLOW_WORK)/base/cts.def flow/clock_skew.tcl
+clock-skew-cts: $(FLOW_WORK)/$(FLOW_VARIANT)/cts.def flow/clock_skew.tcl
 	mkdir -p $(FLOW_REPORTS)
 	rm -f $(FLOW_REPORTS)/clock_skew_cts.rpt
 	$(FLOW_SKEW) SKEW_DEF=$< SKEW_PARASITICS=estimated SKEW_REPORT=$(FLOW_REPORTS)/clock_skew_cts.rpt \
 	  RUN_LOG_NAME_STEM=clock_skew_cts
 	grep 'clock skew: PASS' $(FLOW_LOGS)/clock_skew_cts.log
 
-clock-skew: $(FLOW_WORK)/base/final.def flow/clock_skew.tcl
+clock-skew: $(FLOW_WORK)/$(FLOW_VARIANT)/final.def flow/clock_skew.tcl
 	mkdir -p $(FLOW_REPORTS)
 	rm -f $(FLOW_REPORTS)/clock_skew_routed.rpt
 	$(FLOW_SKEW) SKEW_DEF=$< SKEW_PARASITICS=extracted SKEW_REPORT=$(FLOW_REPORTS)/clock_skew_routed.rpt \
@@ -208,7 +212,7 @@ grt: $(FLOW_RESULTS)/5_1_grt.odb
 
 route: $(FLOW_RESULTS)/5_route.odb
 
-final: $(FLOW_WORK)/base/final.def $(FLOW_WORK)/base/final.gds $(FLOW_REPORTS)/final.png
+final: $(FLOW_WORK)/$(FLOW_VARIANT)/final.def $(FLOW_WORK)/$(FLOW_VARIANT)/final.gds $(FLOW_REPORTS)/final.png
 
 # Global route, with repair and antenna repair on its parasitics
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route_layers.tcl flow/global_route_repair.tcl \
@@ -244,16 +248,16 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
 	$(FLOW_MAKE_CORNERS) do-gds
 
 # The paths that sign-off reads
-$(FLOW_WORK)/base/final.def: $(FLOW_RESULTS)/6_final.def
+$(FLOW_WORK)/$(FLOW_VARIANT)/final.def: $(FLOW_RESULTS)/6_final.def
 	mkdir -p $(@D)
 	cp $< $@
 
-$(FLOW_WORK)/base/final.gds: $(FLOW_RESULTS)/6_final.gds
+$(FLOW_WORK)/$(FLOW_VARIANT)/final.gds: $(FLOW_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
 # Layout picture of the routed design
-$(FLOW_REPORTS)/final.png: $(FLOW_WORK)/base/final.def flow/picture.tcl
+$(FLOW_REPORTS)/final.png: $(FLOW_WORK)/$(FLOW_VARIANT)/final.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(FLOW_MAKE) run OPENROAD_EXE=$(FLOW_VIEWER) RUN_SCRIPT=$(CURDIR)/flow/picture.tcl
 
@@ -263,7 +267,7 @@ SKEW_CASE_DEF = $(FLOW_WORK)/cases/clock_skew_crossed_macro.def
 SKEW_CASE_LOG = $(FLOW_WORK)/cases/clock_skew_crossed_macro.log
 SKEW_UNROUTED_LOG = $(FLOW_WORK)/cases/clock_skew_unrouted.log
 
-clock-skew-test: $(FLOW_WORK)/base/cts.def flow/clock_skew.tcl tests/cases/clock_skew_crossed_macro.tcl
+clock-skew-test: $(FLOW_WORK)/$(FLOW_VARIANT)/cts.def flow/clock_skew.tcl tests/cases/clock_skew_crossed_macro.tcl
 	mkdir -p $(dir $(SKEW_CASE_DEF))
 	CASE_SOURCE_DEF=$< CASE_DEF=$(SKEW_CASE_DEF) \
 	  $(FLOW_MAKE) run OPENROAD_EXE=$(FLOW_VIEWER) RUN_SCRIPT=$(CURDIR)/tests/cases/clock_skew_crossed_macro.tcl
@@ -302,20 +306,20 @@ STAGE_NAMES = $(if $(wildcard $(FLOW_RESULTS)/4_cts.odb),cts) $(if $(wildcard $(
   $(if $(wildcard $(FLOW_RESULTS)/5_route.odb),route)
 
 stage-report: $(foreach stage,$(STAGE_NAMES),$(FLOW_REPORTS)/stage_$(stage)_slow.txt $(FLOW_REPORTS)/stage_$(stage)_fast.txt)
-	tclsh flow/stage_summary.tcl $(FLOW_REPORTS) $(FLOW_WORK)/logs/asap7/kapuas_isq/base $(FLOW_REPORTS)/stages.rpt
+	tclsh flow/stage_summary.tcl $(FLOW_REPORTS) $(FLOW_WORK)/logs/asap7/kapuas_isq/$(FLOW_VARIANT) $(FLOW_REPORTS)/stages.rpt
 
 # Congestion map and layout picture at global route, to judge before
 # detailed routing
 .PHONY: grt-pictures
 
-$(FLOW_WORK)/base/grt.def: $(FLOW_RESULTS)/5_1_grt.odb flow/write_def.tcl
+$(FLOW_WORK)/$(FLOW_VARIANT)/grt.def: $(FLOW_RESULTS)/5_1_grt.odb flow/write_def.tcl
 	mkdir -p $(@D)
 	$(FLOW_TO_DEF)
 
-$(FLOW_REPORTS)/grt_congestion.png: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_WORK)/base/grt.def flow/congestion_map.py
-	python3 flow/congestion_map.py $(FLOW_REPORTS)/congestion_post_repair.rpt $@ --def $(FLOW_WORK)/base/grt.def
+$(FLOW_REPORTS)/grt_congestion.png: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_WORK)/$(FLOW_VARIANT)/grt.def flow/congestion_map.py
+	python3 flow/congestion_map.py $(FLOW_REPORTS)/congestion_post_repair.rpt $@ --def $(FLOW_WORK)/$(FLOW_VARIANT)/grt.def
 
-$(FLOW_REPORTS)/grt.png: $(FLOW_WORK)/base/grt.def flow/picture.tcl
+$(FLOW_REPORTS)/grt.png: $(FLOW_WORK)/$(FLOW_VARIANT)/grt.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(FLOW_MAKE) run OPENROAD_EXE=$(FLOW_VIEWER) RUN_SCRIPT=$(CURDIR)/flow/picture.tcl
 

@@ -5,15 +5,15 @@ set tech [ord::get_db_tech]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
-set die_height [ord::dbu_to_microns [$die yMax]]
 set center_x [expr {$die_width / 2.0}]
 
-# The narrowed revision keeps only 44/48 of the core height. West and east
-# pins must stay 1 um below its new core edge.
-set core_bottom [ord::dbu_to_microns [$core yMin]]
-set core_height [ord::dbu_to_microns [$core dy]]
-set narrow_core_top [expr {$core_bottom + $core_height * $::env(OUTLINE_UTILIZATION) / double($::env(NARROW_UTILIZATION))}]
-set side_top [expr {$narrow_core_top - 1.0}]
+# West, east and south pins sit where the base outline puts them in both
+# revisions. West and east pins stay 1 um below the strip line, the north
+# edge of the narrowed core.
+lassign $::env(BASE_CORE_AREA) base_core_left base_core_bottom base_core_right base_core_top
+lassign $::env(BASE_DIE_AREA) base_die_left base_die_bottom base_die_right base_die_top
+set strip_line [expr {$base_core_bottom + ($base_core_top - $base_core_bottom) * $::env(BASE_UTILIZATION) / double($::env(NARROW_UTILIZATION))}]
+set side_top [expr {$strip_line - 1.0}]
 set side_bottom 3.0
 
 # Return the bits of one port in ascending order
@@ -117,7 +117,7 @@ place_edge west M4 $west $side_bottom $side_top
 # of the east edge
 set east [ports_in_order issue_valid issue_src1_valid issue_src2_valid issue_dest_valid \
   issue_src1_tag issue_src2_tag issue_dest_tag issue_payload]
-place_edge east M6 $east $side_bottom [expr {$die_height / 2.0}]
+place_edge east M6 $east $side_bottom [expr {($base_die_top - $base_die_bottom) / 2.0}]
 
 # Place the wakeup buses in the middle of the south edge, and broadcast
 # beside them to the east

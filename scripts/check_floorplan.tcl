@@ -95,7 +95,7 @@ set target $::env(OUTLINE_UTILIZATION)
 puts [format "  synthesized cells %.1f um2, macros %.1f um2, core %.1f um2" $cell_area $macro_area [area $core]]
 judge starting_utilization_pct [format %.2f $utilization] "$target +- 1" [expr {abs($utilization - $target) <= 1.0}]
 set aspect [expr {double([$core dx]) / [$core dy]}]
-judge core_aspect_ratio [format %.3f $aspect] "2 +- 0.1" [expr {abs($aspect - 2.0) <= 0.1}]
+judge core_aspect_ratio [format %.3f $aspect] "$::env(OUTLINE_ASPECT) +- 0.1" [expr {abs($aspect - $::env(OUTLINE_ASPECT)) <= 0.1}]
 
 set placed_area 0.0
 foreach inst [$block getInsts] {
@@ -307,8 +307,8 @@ judge rows_inside_macro_halo $crowded "0 within [lindex $::env(MACRO_PLACE_HALO)
 
 # Pins
 puts "pins"
-set core_height [microns [$core dy]]
-set strip_line [expr {[microns [$core yMin]] + $core_height * $::env(OUTLINE_UTILIZATION) / double($::env(NARROW_UTILIZATION))}]
+lassign $::env(BASE_CORE_AREA) base_left base_bottom base_right base_top
+set strip_line [expr {$base_bottom + ($base_top - $base_bottom) * $::env(BASE_UTILIZATION) / double($::env(NARROW_UTILIZATION))}]
 set wrong_edge {}
 set above_strip {}
 set positions [dict create]
