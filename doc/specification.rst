@@ -339,28 +339,57 @@ their LEF outline (6.08 x 16.8 um, 102.1 um2), over the core area. The
 figures below come from the synthesis of 48,630 cells and are fixed in the
 floorplan settings.
 
-==============================  ==========================================================
-Item                            Value
-==============================  ==========================================================
-Cells at their LEF footprint    6797.5 um2
-Macros at their LEF outline     16 x 102.1 = 1634.3 um2
-Core                            8431.8 / 0.44 = 19,163 um2: 362 rows (97.740 um) by
-                                3631 sites (196.074 um), aspect 2.006, 44.00%
-Die                             198.234 x 99.900 um, 1.08 um around the core
-Copy bands                      each about 41 um high, 3 um inside the die edges,
-                                10.8 um apart
-Loop fence                      entry array, age matrix, select and allocator of each
-                                copy from x = 16.5 to 149.3 um, over the ``wakeup_``
-                                pins, sized at 0.48 of their synthesized area
-Macros                          four columns of two at the east end of each band,
-                                5.4 um channels, R0 in the primary and MX in the checker
-Strip of the narrowed revision  core height x 44/48: west and east pins below 89.6 um
-                                of core height
-Pins                            west on M4, east on M6, south and north on M5
-Power grid                      M1 and M2 rails, M5, M6 and M7 straps at 5.4 um, M8 and
-                                M9 1.6 um wide at 5.4 um, M5 at 0.96 um over the macros;
-                                supply pins on M9
-==============================  ==========================================================
+The narrowed revision gives the vector unit to the north a full-width strip
+along the north edge. The same netlist then starts at 48%. The core keeps
+its width and south edge, and its height becomes 44/48 of the base's,
+rounded to whole rows. Bands, gap, loop fences and macro columns are derived
+again from the narrowed core by the same floorplan scripts.
+
+================  =============================  =============================
+Item              Base revision                  Narrowed revision
+================  =============================  =============================
+Cells and macros  6797.5 + 16 x 102.1 =          the same netlist
+                  8431.8 um2
+Core height       8431.8 / 0.44 = 19,163 um2,    97.740 x 44 / 48 = 89.595 um,
+                  sqrt(19,163 / 2) = 97.88 um,   rounded to 332 rows
+                  rounded to 362 rows            (89.640 um)
+                  (97.740 um)
+Core width        3631 sites (196.074 um)        the same
+Core area         19,164 um2                     17,576 um2
+Aspect            2.006                          2.187
+Starting          44.00%                         47.97%
+utilization
+Die               198.234 x 99.900 um,           198.234 x 91.800 um,
+                  19,804 um2                     18,198 um2
+Strip given up    none                           8.1 um along the north edge
+Copy bands        153 rows (41.3 um) each,       138 rows (37.3 um) each,
+                  3 um inside the die edges,     the same margins and gap
+                  10.8 um apart
+Loop fences       x = 16.5 to 149.3 um, at a     the same span, at a density
+                  density of 0.55                of 0.61
+Macros            four columns of two at the     the same
+                  east end of each band, 5.4 um
+                  channels, R0 in the primary
+                  and MX in the checker
+Pins              west on M4, east on M6, south  west, east and south pins at
+                  and north on M5; west and      the base positions; north
+                  east below the strip line at   pins in the same order on the
+                  y = 90.675 um                  new edge
+Power grid        M1 and M2 rails, M5, M6 and    the same, derived from the
+                  M7 straps at 5.4 um, M8 and    narrowed core
+                  M9 1.6 um wide at 5.4 um, M5
+                  at 0.96 um over the macros;
+                  supply pins on M9
+================  =============================  =============================
+
+The loop fence holds the entry array, age matrix, select, allocator and
+issue pipeline of one copy. The issue pipeline's tag select reads the tags
+of every entry, so it shares the fence. The fence is sized from the
+synthesized area of these units at a density of 0.48, centred over the
+``wakeup_`` pins and kept one channel west of the macros. A fence that would
+then reach closer than 13.4 um to the west end of its band stops there, and
+its density rises. This happens in both revisions. The west 13.4 um of each
+band hold the copy's dispatch registers and, in the checker, its delay line.
 
 The primary lies in the south band, next to the ``wakeup_`` and
 ``broadcast_`` pins, and the checker in the north band, mirrored about the
@@ -413,6 +442,22 @@ model and the testbench.
 
 A divergence reaches ``rob_`` in G+5, which meets the bound of five cycles
 after the primary's grant with no spare cycle.
+
+Hold margin
+~~~~~~~~~~~
+
+Each revision keeps at least 10 ps of hold slack at sign-off, in both modes
+at every corner, on top of the 8 ps hold uncertainty. The core times this
+block from its Liberty views, and on this kit hold inside a block reads 4 to
+6 ps worse in flat timing at the core than in the block alone. The views
+themselves may differ from the block's own timing by a few ps (the model
+check in the integration notes). Both sign-off configurations hold the worst
+hold slack to this margin as a goal.
+
+The flow repairs hold to 20 ps after the tree and again on global routes,
+because detailed routing moves the clock arrivals against the estimates and
+took about 8 ps from the worst hold slack of the first full pass. The clock
+balance stage keeps 10 ps.
 
 Verification
 ------------

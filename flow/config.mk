@@ -30,13 +30,32 @@ export GDS_ALLOW_EMPTY  = fake.*
 # That gives a core of 196.074 x 97.740 um (aspect 2.006) at 44.00%, with a
 # 1.08 um margin to the die on every side.
 export OUTLINE_CELL_AREA   = 6797.5
-export OUTLINE_UTILIZATION = 44
-export CORE_AREA           = 1.080 1.080 197.154 98.820
-export DIE_AREA            = 0 0 198.234 99.900
+export BASE_UTILIZATION    = 44
+export BASE_CORE_AREA      = 1.080 1.080 197.154 98.820
+export BASE_DIE_AREA       = 0 0 198.234 99.900
 
-# The narrowed revision gives up the north strip that takes the core
-# height to 44/48 of this one. West and east pins stay south of it.
+# The narrowed revision gives up a full-width strip along the north edge,
+# so that the same cells and macros start at 48%. The core keeps its width
+# and south edge, and its height becomes 44/48 of the base's:
+#   97.740 x 44 / 48 = 89.595 um, or 331.8 rows, rounded to 332 rows
+#   core 196.074 x 89.640 um = 17576.1 um2, aspect 2.187
+#   starting utilization 8431.8 / 17576.1 = 47.97%
+#   die 198.234 x 91.800 um = 18197.9 um2, a strip of 8.1 um given up
+# West and east pins keep the base's positions, which lie below the
+# strip line at 1.080 + 97.740 x 44 / 48 = 90.675 um.
 export NARROW_UTILIZATION  = 48
+
+ifeq ($(FLOW_VARIANT),narrow)
+export OUTLINE_UTILIZATION = $(NARROW_UTILIZATION)
+export OUTLINE_ASPECT      = 2.19
+export CORE_AREA           = 1.080 1.080 197.154 90.720
+export DIE_AREA            = 0 0 198.234 91.800
+else
+export OUTLINE_UTILIZATION = $(BASE_UTILIZATION)
+export OUTLINE_ASPECT      = 2.0
+export CORE_AREA           = $(BASE_CORE_AREA)
+export DIE_AREA            = $(BASE_DIE_AREA)
+endif
 
 # Regions
 #
@@ -48,13 +67,16 @@ export REGION_GAP          = 10.5
 
 # The wakeup-select loop of each copy is fenced in the middle of its band,
 # over the wakeup pins, so that the loop stays short and the south tags
-# reach the entry array directly. The fence is sized from the synthesized
-# area of these units at LOOP_DENSITY. At 0.55 the fences placed at 65% and
-# reached 72% with the repair buffers, and detailed routing did not close
-# at their west end, where the dispatch buses enter. At 0.48 the fences
-# reach west to x = 16.5 um, place at 55% and route clean.
-export LOOP_UNITS          = u_entry_array u_age_matrix g_select u_allocator
+# reach the entry array directly. The issue pipeline, whose tag select
+# reads every entry, shares the fence: outside it, the select stood west of
+# the fence edge, and the tag wires through that edge ran M2 one track over
+# its capacity there. The fence is sized from the synthesized area of these
+# units at LOOP_DENSITY, and stops LOOP_WEST_RESERVE from the west end of
+# the band, which holds the dispatch registers. That gives 0.55 in the
+# base revision and 0.61 in the narrowed one.
+export LOOP_UNITS          = u_entry_array u_age_matrix g_select u_allocator u_issue_pipeline
 export LOOP_DENSITY        = 0.48
+export LOOP_WEST_RESERVE   = 13.4
 
 # Floorplan
 export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)pins.tcl
@@ -80,6 +102,10 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)layer_rc.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_SCRIPTS)scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)scan_stitch.tcl
 export SCAN_CHAINS         = 16
+# Chains run along strips of 20 rows. Inside cells of 4 um along a strip
+# the flops are grouped by clock net, which cut the hops between clock
+# nets from 2260 to 1302 for 7% more chain length.
+export SCAN_ORDER_CELL     = 4.0
 
 # Placement
 export PLACE_DENSITY       = 0.62
@@ -129,19 +155,19 @@ export CTS_MAX_DELAY_BUFFERS = 8
 
 # Clock balance on the routed wires (clock_eco.tcl): the window ends 3 ps
 # inside the insertion target and spans the skew target less 3 ps; a set
-# of flavor swaps stays only if setup keeps 5 ps and hold 2 ps
+# of flavor swaps stays only if setup keeps 5 ps and hold 10 ps
 export ECO_SKEW_MARGIN     = 3
 export ECO_PASSES          = 5
 export ECO_SETUP_MARGIN    = 5
-export ECO_HOLD_MARGIN     = 2
+export ECO_HOLD_MARGIN     = 10
 
 # Repair after the tree
 #
-# Hold is repaired to 15 ps beyond the 8 ps uncertainty: routing moves the
-# clock arrivals by up to about 10 ps from the placement estimate, and the
-# block reads 4 to 6 ps worse in flat timing at the top than alone.
+# Hold is repaired to 20 ps beyond the 8 ps uncertainty. Sign-off keeps
+# 10 ps, and detailed routing took about 8 ps from the estimate in the
+# first full pass, because it moves the clock arrivals.
 export SETUP_SLACK_MARGIN  = 0
-export HOLD_SLACK_MARGIN   = 15
+export HOLD_SLACK_MARGIN   = 20
 
 # Global route
 #

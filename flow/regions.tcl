@@ -67,6 +67,16 @@ if {$loop_right > $loop_east_limit} {
   set loop_right [expr {$loop_left + $loop_width}]
 }
 
+# Keep room west of the fence for the dispatch input registers. In a lower
+# band the fence stops there and its density rises.
+set loop_west_limit [expr {$left + [whole [ord::microns_to_dbu $::env(LOOP_WEST_RESERVE)] $site_width]}]
+if {$loop_left < $loop_west_limit} {
+  set loop_left $loop_west_limit
+  set loop_width [expr {$loop_right - $loop_left}]
+}
+utl::info FLW 914 [format "Loop fence is %.3f um wide at a density of %.3f." \
+  [ord::dbu_to_microns $loop_width] [expr {double($loop_area) / ($loop_width * $band_height)}]]
+
 # Create an exclusive region from boxes, with a group of the instances
 # that the filter accepts
 proc create_region {name boxes instance filter} {

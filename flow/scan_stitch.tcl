@@ -36,18 +36,40 @@ proc driving_inst {iterm} {
   return ""
 }
 
-# Sort flops along horizontal strips, alternating direction
-proc serpentine {insts strip} {
+# Sort flops along horizontal strips, alternating direction. Within each
+# cell of a strip, flops on one clock net follow each other, first the net
+# that ended the previous cell. A hop between clock nets is a hold check
+# across two branches of the tree, and each such hop took a hold buffer.
+proc serpentine {insts strip cell} {
   set keyed {}
   foreach inst $insts {
     lassign [$inst getLocation] x y
     set band [expr {$y / $strip}]
     set along [expr {$band % 2 ? -$x : $x}]
-    lappend keyed [list $band $along $inst]
+    set clock [[[$inst findITerm CLK] getNet] getName]
+    lappend keyed [list $band [expr {int(floor(double($along) / $cell))}] $clock $along $inst]
   }
+  set sorted [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 [lsort -integer -index 3 $keyed]]]]
+
   set ordered {}
-  foreach entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
-    lappend ordered [lindex $entry 2]
+  set previous_clock ""
+  set count [llength $sorted]
+  for {set first 0} {$first < $count} {set first $next} {
+    set key [lrange [lindex $sorted $first] 0 1]
+    for {set next $first} {$next < $count && [lrange [lindex $sorted $next] 0 1] eq $key} {incr next} {}
+    set leading {}
+    set trailing {}
+    foreach entry [lrange $sorted $first [expr {$next - 1}]] {
+      if {[lindex $entry 2] eq $previous_clock} {
+        lappend leading $entry
+      } else {
+        lappend trailing $entry
+      }
+    }
+    foreach entry [concat $leading $trailing] {
+      lappend ordered [lindex $entry 4]
+    }
+    set previous_clock [lindex [lindex [concat $leading $trailing] end] 2]
   }
   return $ordered
 }
@@ -123,6 +145,7 @@ for {set assigned [dict size $domains]} {$assigned < $chain_count} {incr assigne
 
 # Order each domain and cut it into chains of equal length
 set strip [expr {20 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set cell [ord::microns_to_dbu $::env(SCAN_ORDER_CELL)]
 set chains {}
 set domain_order [lsort -command {apply {{a b} {
   set rank {primary 0 checker 1 shared 2}
@@ -131,7 +154,7 @@ set domain_order [lsort -command {apply {{a b} {
   expr {$rank_a != $rank_b ? $rank_a - $rank_b : [string compare $a $b]}
 }}} [dict keys $domains]]
 foreach domain $domain_order {
-  set ordered [serpentine [dict get $domains $domain] $strip]
+  set ordered [serpentine [dict get $domains $domain] $strip $cell]
   dict for {first second} $second_stage {
     set index [lsearch -exact $ordered $first]
     if {$index >= 0 && [lsearch -exact $ordered $second] >= 0} {

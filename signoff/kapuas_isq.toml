@@ -10,6 +10,11 @@ synth = "build/synth/kapuas_isq.v"
 def = "$flow/base/final.def"
 gds = "$flow/base/final.gds"
 
+# Hold margin kept at sign-off for timing at the core level
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
+
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["sim/fakeregfile_32x46.sv"]
