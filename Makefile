@@ -124,24 +124,46 @@ clean-equiv:
 ci:
 	bash scripts/ci.sh
 
-# Whole build and sign-off of the base revision, outside CI. The own checks
-# run after the sign-off command, on the final layout and netlist, and each
-# runs whatever the others give; the target fails if any of them failed.
+# Whole build and sign-off of both revisions, outside CI. Each revision is
+# built to GDS and its views, the sign-off command runs on each
+# configuration, and the own checks run on each final layout and netlist.
+# Every step runs whatever the others give; the target fails if any failed.
 SIGNOFF_THREADS ?= 8
-FINAL_NETLIST ?= $(BUILD)/flow/results/asap7/kapuas_isq/base/6_final.v
-FINAL_DEF ?= $(BUILD)/flow/base/final.def
+REVISIONS := base narrow
+FINAL_NETLIST ?= $(BUILD)/flow/results/asap7/kapuas_isq/$(FLOW_VARIANT)/6_final.v
+FINAL_DEF ?= $(BUILD)/flow/$(FLOW_VARIANT)/final.def
+SIGNOFF_CONFIGS := signoff/$(TOP).toml signoff/$(TOP)_narrow.toml
 
-.PHONY: signoff check-final
+.PHONY: signoff check-final final-base final-narrow own-checks
+
+final-base final-narrow: final-%:
+	$(MAKE) final views FLOW_VARIANT=$*
+
+# Own checks of one revision on its final layout
+own-checks:
+	status=0; \
+	for check in clock-skew check-final; do \
+	  $(MAKE) $$check || { echo "FAIL $$check ($(FLOW_VARIANT))"; status=1; }; \
+	done; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_LOG=$(BUILD)/own_checks/scan_shift_$(FLOW_VARIANT).log \
+	  || { echo "FAIL scan-shift ($(FLOW_VARIANT))"; status=1; }; \
+	$(MAKE) equiv NETLIST=$(FINAL_NETLIST) EQUIV_DIR=$(BUILD)/equiv_$(FLOW_VARIANT) \
+	  || { echo "FAIL equiv ($(FLOW_VARIANT))"; status=1; }; \
+	exit $$status
+
 signoff:
 	$(MAKE) synth
-	$(MAKE) final
+	$(MAKE) -j 2 final-base final-narrow
 	status=0; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --record || status=1; \
-	for check in clock-skew check-final reset-known upset; do \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run $$config -j $(SIGNOFF_THREADS) --record || status=1; \
+	done; \
+	for revision in $(REVISIONS); do \
+	  $(MAKE) own-checks FLOW_VARIANT=$$revision || status=1; \
+	done; \
+	for check in reset-known upset compare-pins; do \
 	  $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
-	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || { echo "FAIL scan-shift"; status=1; }; \
-	$(MAKE) equiv NETLIST=$(FINAL_NETLIST) || { echo "FAIL equiv"; status=1; }; \
 	exit $$status
 
 # Floorplan, regions, buffer membership, chains and the SLVT share on the
