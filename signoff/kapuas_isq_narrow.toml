@@ -5,12 +5,13 @@ patience = 3
 [vars]
 flow = "build/flow"
 
-# The outline change keeps the logic of the frozen netlist and the order
-# of the pins on each edge. North pins move with the edge, and placement,
-# clock tree, scan order, sizes and buffers are redone.
+# The outline change keeps the ports and the order of the pins on each
+# edge. North pins move with the edge. The logic is not kept here: scan
+# order is redone, so the scan input of every flip-flop changes, and the
+# equiv check holds the routed netlist to the frozen netlist instead.
 [frozen]
 start = "$flow/base/final.def"
-keep = ["logic", "pin_order"]
+keep = ["ports", "pin_order"]
 reason = "the narrowed revision is placed and routed again from the frozen netlist of the base revision"
 
 # Hold margin kept at sign-off for timing at the core level
