@@ -56,6 +56,18 @@ step signoff_early signoff run signoff/kapuas_isq.toml --early build/flow/base/p
     --out build/signoff/ci_early -j "$threads"
 verdicts signoff_early
 
+# Narrowed revision from the same netlist
+step placement_narrow make place FLOW_VARIANT=narrow
+step placed_guards_narrow make check-placed FLOW_VARIANT=narrow
+step floorplan_narrow make check-floorplan FLOW_VARIANT=narrow
+step pin_comparison make compare-pins PINS_BASE_DEF=build/flow/base/placed.def \
+    PINS_NARROW_DEF=build/flow/narrow/placed.def
+step pin_comparison_test make compare-pins-test PINS_BASE_DEF=build/flow/base/placed.def \
+    PINS_NARROW_DEF=build/flow/narrow/placed.def
+step signoff_early_narrow signoff run signoff/kapuas_isq_narrow.toml --early build/flow/narrow/placed.def \
+    --out build/signoff/ci_early_narrow -j "$threads"
+verdicts signoff_early_narrow
+
 echo "CI: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
     echo "failed steps: ${failures[*]}"
