@@ -115,6 +115,7 @@ clean-equiv:
 	rm -rf $(EQUIV_DIR)
 
 -include flow/flow.mk
+-include flow/compare_pins.mk
 -include tb/bench.mk
 -include model/murphi/model.mk
 -include tests/tests.mk
