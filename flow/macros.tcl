@@ -140,6 +140,23 @@ proc place_copy_macros {instance region_name mirrored} {
         [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $orient]
     }
   }
+
+  # Keep placed logic out of the rows between the columns and the core
+  # edge. Wires that pass the macros along that edge have only this channel
+  # below M5, and cells placed in it ran M2 over its capacity. The blockage
+  # is soft, because taps and end caps stand in these rows.
+  set halo [ord::microns_to_dbu [lindex $::env(MACRO_PLACE_HALO) 0]]
+  set west_edge [expr {$east - 3 * $pitch - $halo}]
+  set east_edge [expr {$east + $width + $halo}]
+  if {$mirrored} {
+    set edge_box [list $west_edge [expr {$upper + $height}] $east_edge [$core yMax]]
+  } else {
+    set edge_box [list $west_edge [$core yMin] $east_edge $lower]
+  }
+  set blockage [odb::dbBlockage_create $block {*}$edge_box]
+  $blockage setSoft
+  utl::info FLW 925 [format "Soft placement blockage at (%.3f %.3f) (%.3f %.3f) um." \
+    {*}[lmap value $edge_box {ord::dbu_to_microns $value}]]
 }
 
 place_copy_macros u_primary primary 0
