@@ -324,3 +324,13 @@ $(FLOW_REPORTS)/grt.png: $(FLOW_WORK)/$(FLOW_VARIANT)/grt.def flow/picture.tcl
 	  $(FLOW_MAKE) run OPENROAD_EXE=$(FLOW_VIEWER) RUN_SCRIPT=$(CURDIR)/flow/picture.tcl
 
 grt-pictures: $(FLOW_REPORTS)/grt_congestion.png $(FLOW_REPORTS)/grt.png
+
+# Timing arcs of every cell of the routed netlist at the slow and the fast
+# corner, in the flow's timer
+.PHONY: arc-report
+
+arc-report:
+	mkdir -p $(FLOW_REPORTS)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/report_arcs.tcl RUN_LOG_NAME_STEM=arcs \
+	  ARCS_NETLIST=$(FLOW_RESULTS)/6_final.v ARCS_REPORT=$(FLOW_REPORTS)/arcs.txt
+	grep '^arcs: PASS' $(FLOW_REPORTS)/arcs.txt

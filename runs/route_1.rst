@@ -66,6 +66,9 @@ Next
 
 Give the loop units more room where the buses enter before routing again,
 and judge the result at global route. Fill, the final report, the GDS and
-the routed skew measurement were not reached. The fast-corner RVT library
-of the platform lacks the XOR and XNOR timing arcs of the slow one, so hold
-through those cells is not checked by the flow.
+the routed skew measurement were not reached.
+
+Correction: this record said that the fast-corner RVT library lacks the
+XOR and XNOR timing arcs of the slow one. It does not. The fast library
+adds unconditional arcs to the same conditional ones, and every arc of the
+netlist is timed at both corners (``runs/arcs.rst``).

@@ -94,5 +94,8 @@ Not checked here
 
 The router's own count is the only DRC read in this run; the sign-off run
 reads the GDS with the kit's deck. The platform has no fill rules, so no
-metal fill was added. The fast RVT library lacks the XOR and XNOR arcs of
-the slow one, so hold through those cells is not checked by the flow.
+metal fill was added.
+
+Correction: this record said that the fast RVT library lacks the XOR and
+XNOR arcs of the slow one. It does not, and hold through those cells is
+checked at FF (``runs/arcs.rst``).
