@@ -27,12 +27,9 @@ set margin $::env(ECO_SKEW_MARGIN)
 set window_end [expr {$::env(CTS_MAX_LATENCY) - $margin}]
 set window_span [expr {2 * $::env(CTS_PORT_WINDOW) - $margin}]
 
-# Time the routed wires: the extraction goes through SPEF, because the
-# extraction alone leaves the timer with pin loads and no wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/clock_eco.spef
-write_spef $spef
-read_spef $spef
+# Time the routed wires
+source [file join [file dirname [info script]] routed_timing.tcl]
+read_routed_parasitics $::env(RESULTS_DIR)/clock_eco.spef
 
 # Flavors from slow to fast (regular, low and super-low threshold), and
 # the name of a master in another flavor
@@ -131,18 +128,8 @@ proc summary {rows} {
   return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
-proc slack {kind} {
-  sta::redirect_string_begin
-  report_worst_slack -$kind -digits 2
-  set text [sta::redirect_string_end]
-  if {![regexp {worst slack \S+ ([-0-9.]+)} $text -> value]} {
-    utl::error FLW 1102 "No worst slack in: $text"
-  }
-  return $value
-}
-
-set setup_start [slack max]
-set hold_start [slack min]
+set setup_start [worst_slack max]
+set hold_start [worst_slack min]
 utl::info FLW 1100 [format "Start: setup %.2f ps, hold %.2f ps." $setup_start $hold_start]
 
 for {set pass 0} {$pass < $::env(ECO_PASSES)} {incr pass} {
@@ -211,8 +198,8 @@ for {set pass 0} {$pass < $::env(ECO_PASSES)} {incr pass} {
     utl::warn FLW 1103 "No clock cell is left to swap."
     break
   }
-  set setup [slack max]
-  set hold [slack min]
+  set setup [worst_slack max]
+  set hold [worst_slack min]
   if {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN)} {
     foreach swap $swaps {
       lassign $swap inst old
@@ -232,6 +219,5 @@ for {set pass 0} {$pass < $::env(ECO_PASSES)} {incr pass} {
 
 lassign [summary [collect]] low high
 utl::info FLW 1107 [format "End: registers from %.1f to %.1f ps, setup %.2f ps, hold %.2f ps." \
-  $low $high [slack max] [slack min]]
-file delete $spef
+  $low $high [worst_slack max] [worst_slack min]]
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
