@@ -161,6 +161,12 @@ export ECO_PASSES          = 5
 export ECO_SETUP_MARGIN    = 5
 export ECO_HOLD_MARGIN     = 10
 
+# Hold repair on the routed wires (hold_eco.tcl): where hold is below 13 ps
+# after the balance, delay buffers go in with every other cell locked, and
+# only their nets are routed again. Sign-off keeps 10 ps, and the flow's
+# timing has read up to 2 ps above sign-off's.
+export ECO_HOLD_REPAIR_MARGIN = 13
+
 # Repair after the tree
 #
 # Hold is repaired to 20 ps beyond the 8 ps uncertainty. Sign-off keeps
@@ -179,3 +185,10 @@ export GRT_M2_ADJUSTMENT   = 0.10
 export GRT_UPPER_ADJUSTMENT = 0.0
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)global_route_repair.tcl
+
+# An input whose cells lie over 20 um from its pin gets a buffer beside
+# the pin, so that the port's own wire stays short in the timing views.
+# The clocks have their trees and scan_enable its own buffer tree.
+export PORT_BUFFER_DISTANCE = 20
+export PORT_BUFFER_CELL    = BUFx4_ASAP7_75t_R
+export PORT_BUFFER_SKIP    = clk fault_clk scan_enable

@@ -219,15 +219,20 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route_layers.
     flow/buffer_regions.tcl
 	$(FLOW_MAKE_CORNERS) do-5_1_grt
 
-# Detailed route, then the clock balance on the routed wires, then filler
-# cells. The router's database is kept as 5_2_1_detail_route.odb.
+# Detailed route, then the clock balance and the hold repair on the routed
+# wires, then filler cells. The router's database is kept as
+# 5_2_1_detail_route.odb.
 $(FLOW_RESULTS)/5_2_1_detail_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(FLOW_MAKE_CORNERS) do-5_2_route
 	mv $(FLOW_RESULTS)/5_2_route.odb $@
 
-$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_1_detail_route.odb flow/clock_eco.tcl
+$(FLOW_RESULTS)/5_2_2_clock_eco.odb: $(FLOW_RESULTS)/5_2_1_detail_route.odb flow/clock_eco.tcl
 	$(FLOW_MAKE_CORNERS) run RUN_SCRIPT=$(CURDIR)/flow/clock_eco.tcl RUN_LOG_NAME_STEM=5_2_2_clock_eco \
-	  ECO_INPUT=5_2_1_detail_route.odb ECO_OUTPUT=5_2_route.odb
+	  ECO_INPUT=5_2_1_detail_route.odb ECO_OUTPUT=5_2_2_clock_eco.odb
+
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_2_clock_eco.odb flow/hold_eco.tcl flow/buffer_regions.tcl
+	$(FLOW_MAKE_CORNERS) run RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=5_2_3_hold_eco \
+	  ECO_INPUT=5_2_2_clock_eco.odb ECO_OUTPUT=5_2_route.odb
 
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_2_route.odb
 	$(FLOW_MAKE_CORNERS) do-5_3_fillcell
@@ -316,7 +321,9 @@ $(FLOW_WORK)/$(FLOW_VARIANT)/grt.def: $(FLOW_RESULTS)/5_1_grt.odb flow/write_def
 	mkdir -p $(@D)
 	$(FLOW_TO_DEF)
 
+# The router writes no congestion report when no edge is over capacity
 $(FLOW_REPORTS)/grt_congestion.png: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_WORK)/$(FLOW_VARIANT)/grt.def flow/congestion_map.py
+	if ! grep -q 'GRT-9010' $(FLOW_LOGS)/5_1_grt.log; then : > $(FLOW_REPORTS)/congestion_post_repair.rpt; fi
 	python3 flow/congestion_map.py $(FLOW_REPORTS)/congestion_post_repair.rpt $@ --def $(FLOW_WORK)/$(FLOW_VARIANT)/grt.def
 
 $(FLOW_REPORTS)/grt.png: $(FLOW_WORK)/$(FLOW_VARIANT)/grt.def flow/picture.tcl
