@@ -116,6 +116,7 @@ clean-equiv:
 
 -include flow/flow.mk
 -include flow/compare_pins.mk
+-include flow/views.mk
 -include tb/bench.mk
 -include model/murphi/model.mk
 -include tests/tests.mk
@@ -143,7 +144,7 @@ final-base final-narrow: final-%:
 # Own checks of one revision on its final layout
 own-checks:
 	status=0; \
-	for check in clock-skew check-final; do \
+	for check in clock-skew check-final model-check views-test; do \
 	  $(MAKE) $$check || { echo "FAIL $$check ($(FLOW_VARIANT))"; status=1; }; \
 	done; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_LOG=$(BUILD)/own_checks/scan_shift_$(FLOW_VARIANT).log \
