@@ -139,7 +139,8 @@ SIGNOFF_CONFIGS := signoff/$(TOP).toml signoff/$(TOP)_narrow.toml
 .PHONY: signoff check-final final-base final-narrow own-checks
 
 final-base final-narrow: final-%:
-	$(MAKE) final views FLOW_VARIANT=$*
+	$(MAKE) final FLOW_VARIANT=$*
+	$(MAKE) views FLOW_VARIANT=$*
 
 # Own checks of one revision on its final layout
 own-checks:
