@@ -130,7 +130,7 @@ ci:
 # built to GDS and its views, the sign-off command runs on each
 # configuration, and the own checks run on each final layout and netlist.
 # Every step runs whatever the others give; the target fails if any failed.
-SIGNOFF_THREADS ?= 8
+SIGNOFF_THREADS ?= 10
 REVISIONS := base narrow
 FINAL_NETLIST ?= $(BUILD)/flow/results/asap7/kapuas_isq/$(FLOW_VARIANT)/6_final.v
 FINAL_DEF ?= $(BUILD)/flow/$(FLOW_VARIANT)/final.def
