@@ -50,3 +50,9 @@ compare-pins-test: scripts/compare_pins.tcl tests/cases/compare_pins_moved_west.
 	  echo "FAIL compare-pins failed on the moved pin without the expected message (see $(PINS_CASE_LOG))"; exit 1; \
 	fi
 	echo "PASS compare-pins fails on $(PINS_CASE_PORT) moved by one M4 track, as it must"
+
+# Pin table of the integration notes, generated from the comparison
+.PHONY: pin-table
+
+pin-table: compare-pins scripts/pin_table.tcl
+	tclsh scripts/pin_table.tcl $(PINS_TABLE) doc/pin_table.rst
