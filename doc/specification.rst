@@ -371,6 +371,9 @@ Macros            four columns of two at the     the same
                   east end of each band, 5.4 um
                   channels, R0 in the primary
                   and MX in the checker
+Edge channel      no placed logic between the    the same
+                  columns and the core edge
+                  (soft blockage)
 Pins              west on M4, east on M6, south  west, east and south pins at
                   and north on M5; west and      the base positions; north
                   east below the strip line at   pins in the same order on the
@@ -457,7 +460,15 @@ hold slack to this margin as a goal.
 The flow repairs hold to 20 ps after the tree and again on global routes,
 because detailed routing moves the clock arrivals against the estimates and
 took about 8 ps from the worst hold slack of the first full pass. The clock
-balance stage keeps 10 ps.
+balance stage keeps 10 ps. A last stage on the routed database times the
+extracted wires and, where hold is still under 13 ps, inserts delay buffers
+with every other cell locked, and routes only their nets again.
+
+Every input whose cells lie more than 20 um from its pin is driven from a
+buffer beside the pin, inserted on global routes. The clocks and
+``scan_enable``, which have trees of their own, are left out. Without these
+buffers up to 90 um of wire hung on a dispatch pin, which the Liberty
+views can give only as one pin capacitance.
 
 Verification
 ------------
