@@ -17,3 +17,13 @@ signoff_2,491cf3f,sign-off,+44.1,0,+10.6,,0,8543.5,"whole run; SIGNOFF FAIL with
 signoff_3,a4ec009,sign-off,+37.9,0,+7.0,1,0,8539.2,"whole run; SIGNOFF PASS with 28 passed; overflow is one track over the adjusted capacity on one M2 edge; own skew check: checker insertion 311.4 ps, 64.6 ps across branches (pending)"
 eco_1,b15b9f4,clock balance,+33.2,0,+7.9,,0,,"flow timing after flavor swaps of 12 clock cells on the routed database (+22.4/+6.8 before); registers 249.5 to 297.4 ps at SS"
 signoff_4,b15b9f4,sign-off,+44.1,0,+6.1,1,0,8539.2,"make signoff from a clean checkout, 48 min; SIGNOFF PASS with 28 passed; own checks all pass: skew 48.7 ps across branches, insertion 295.6 ps, port window +20.8 ps"
+grt_3,af82bb8,global route,+26.4,0,+14.6,1,,,"first full pass settings at eight threads; 1 track over at the primary fence's west edge; 394 hold buffers on scan hops there"
+grt_4,ac31ea6,global route,+22.0,0,+20.0,2,,,"issue pipeline inside the loop fence and chains grouped by clock net; demand 935,100 against 1,288,735; 2 tracks over below the first macro column"
+grt_5,f4619de,global route,+15.7,0,+19.0,0,,,"soft blockage between the macro columns and the core edge; base revision"
+grt_narrow_1,f4619de,global route,+11.2,0,+19.4,0,,,"narrowed revision, same scripts; fence density 0.61"
+route_3,f4619de,detailed route,+14.6,0,+13.2,0,0,,"base revision after the clock balance; 559,461 um of wire"
+route_narrow_1,f4619de,detailed route,+21.3,0,+4.3,0,0,,"narrowed revision after the clock balance; hold under the 10 ps margin"
+eco_2,cbe71a9,hold repair,+21.3,0,+15.0,,0,,"narrowed revision of f4619de: 250 delay buffers on the routed database, 30 s, router clean"
+signoff_5,f4619de,sign-off,+16.9,0,+14.8,0,0,8215.6,"whole run on the base layout of f4619de (built in a work folder, not by make signoff); SIGNOFF PASS with 28 passed"
+signoff_6,22bbf15,sign-off,+15.2,0,+12.9,0,0,8248.0,"make signoff from a clean checkout, base revision; SIGNOFF PASS with 28 passed; every own check passes"
+signoff_7,22bbf15,sign-off,+22.5,0,+16.0,0,0,8193.1,"make signoff from a clean checkout, narrowed revision; SIGNOFF PASS with 29 passed, frozen ports and pin order held; every own check passes"

@@ -3,16 +3,34 @@ kapuas_isq,bench_cycles,3661
 kapuas_isq,bench_issues_per_kcycle,2000
 kapuas_isq,bench_workload_end_ns,4282
 kapuas_isq,bench_workload_start_ns,754
-kapuas_isq,cell_area_um2,8539.23
+kapuas_isq,cell_area_um2,8248.01
 kapuas_isq,core_area_um2,19164.3
 kapuas_isq,die_area_um2,19803.6
 kapuas_isq,excepted_endpoints,10
 kapuas_isq,exceptions,4
-kapuas_isq,hold_slack_ns,0.006086
+kapuas_isq,hold_slack_ns,0.012899
 kapuas_isq,max_delays_ns,1.176
 kapuas_isq,period_ns,1.176
-kapuas_isq,power_mw,130.391
-kapuas_isq,setup_slack_ns,0.044112
+kapuas_isq,power_mw,129.425
+kapuas_isq,setup_slack_ns,0.015219
 kapuas_isq,synth_cells,48630
 kapuas_isq,timed_endpoints,39480
-kapuas_isq,wire_length_um,753893
+kapuas_isq,wire_length_um,559978
+kapuas_isq_narrow,bench_cycles,3661
+kapuas_isq_narrow,bench_issues_per_kcycle,2000
+kapuas_isq_narrow,bench_workload_end_ns,4282
+kapuas_isq_narrow,bench_workload_start_ns,754
+kapuas_isq_narrow,cell_area_um2,8193.14
+kapuas_isq_narrow,core_area_um2,17576.1
+kapuas_isq_narrow,die_area_um2,18197.9
+kapuas_isq_narrow,excepted_endpoints,10
+kapuas_isq_narrow,exceptions,4
+kapuas_isq_narrow,hold_slack_ns,0.016048
+kapuas_isq_narrow,max_delays_ns,1.176
+kapuas_isq_narrow,period_ns,1.176
+kapuas_isq_narrow,power_mw,129.183
+kapuas_isq_narrow,setup_slack_ns,0.022477
+kapuas_isq_narrow,starting_utilization_pct,47.9732
+kapuas_isq_narrow,synth_cells,48630
+kapuas_isq_narrow,timed_endpoints,39480
+kapuas_isq_narrow,wire_length_um,542417

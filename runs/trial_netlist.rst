@@ -37,14 +37,14 @@ With each copy in a plain band, placement spread the entry array about
 array. Fencing each copy's loop units (entry array, age matrix, select,
 allocator) in the middle of its band, over the pins, fixed both:
 
-===================================  ==========================  ===========================
-Floorplan                            Wakeup / clk WNS, no repair  After a sizing-only repair
-===================================  ==========================  ===========================
-bands only, density 0.62             -32.0 / -20.5 ps             +48.9 ps, 930 buffers
-bands only, density 0.72             -26.2 / -15.0 ps             +68.5 ps, 1,050 buffers
-loop fence up to x = 157.8 um        +25.1 / -357.4 ps            +80.0 ps, 30,756 Vt swaps
-loop fence one channel short         +30.1 / -95.9 ps             +56.1 ps, sizing only
-===================================  ==========================  ===========================
+===================================  ===========================  ===========================
+Floorplan                            Wakeup / clk WNS, no repair   After a sizing-only repair
+===================================  ===========================  ===========================
+bands only, density 0.62             -32.0 / -20.5 ps              +48.9 ps, 930 buffers
+bands only, density 0.72             -26.2 / -15.0 ps              +68.5 ps, 1,050 buffers
+loop fence up to x = 157.8 um        +25.1 / -357.4 ps             +80.0 ps, 30,756 Vt swaps
+loop fence one channel short         +30.1 / -95.9 ps              +56.1 ps, sizing only
+===================================  ===========================  ===========================
 
 Long paths fixed in the RTL
 ---------------------------
