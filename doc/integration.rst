@@ -64,17 +64,181 @@ between them, through the block's own synchronizer. Each reset is synchronous
 to its own clock and resets only its own domain. In scan shift both clock
 ports run at 100 MHz with ``scan_enable`` at 1.
 
+Outline and pins
+----------------
+
+Both revisions are routed from the same frozen netlist. The narrowed
+revision keeps the base width and south edge and gives up a strip along the
+north edge, so that the same cells start at 48% instead of 44%.
+
+==========================  =========================  =========================
+Item                        Base                       Narrowed
+==========================  =========================  =========================
+Die                         198.234 x 99.900 um        198.234 x 91.800 um
+Core                        (1.080, 1.080) to          (1.080, 1.080) to
+                            (197.154, 98.820) um       (197.154, 90.720) um
+Core area, aspect           19,164 um2, 2.006          17,576 um2, 2.187
+Starting utilization        44.00%                     47.97%
+Strip given up              none                       8.1 um along the north
+                                                       edge
+==========================  =========================  =========================
+
+West pins are on M4, east pins on M6, and south and north pins on M5, each
+0.192 um deep into the die. West and east pins lie below y = 90.675 um, the
+narrowed core's north edge, so both revisions place them alike. The table
+below gives every bus by edge. It is generated from the pin comparison of
+the two routed layouts (``make pin-table``), which fails on any port added,
+lost, moved between edges, or moved on the west, east or south edge, and on
+north pins out of order. Its last run compared 603 ports: 278 west, 236 east
+and 36 south pins the same, 51 north pins on the new edge in the same order
+and at the same x, and the two supply pins.
+
+.. include:: pin_table.rst
+
 Power
 -----
 
-The block's supplies ``VDD`` and ``VSS`` are M9 straps, which the top's grid
-feeds from above. The block uses M1 to M7 for signals and M8 and M9 for power
-only. The IR-drop limit of 2% per rail covers the block alone. The top must
-hold its own share of the drop, because the drops of the two levels add.
+The block's supplies ``VDD`` and ``VSS`` are M9 straps, 1.6 um wide at a
+5.4 um pitch, which the top's grid feeds from above. The database declares
+the M9 straps as the supply pins, and the LEF abstract gives the M8 straps
+below them as pin shapes too. M8 and M9 carry nothing else; the block uses
+M1 to M7 for signals. The static drop
+below was computed by sign-off (runs ``signoff_6`` and ``signoff_7``) at the
+workload's power with every payload
+macro at its Liberty power plus the 2 mW that the specification assumes.
+The IR-drop limit of 2% per rail covers the block alone. The top must hold
+its own share of the drop, because the drops of the two levels add.
+
+=================================  ==================  ==================
+Figure                             Base                Narrowed
+=================================  ==================  ==================
+Static drop, VDD                   1.22% (8.53 mV)     1.20% (8.38 mV)
+Static drop, VSS                   1.14% (7.97 mV)     1.17% (8.16 mV)
+Power on the workload at TT        129.4 mW            129.2 mW
+Of which in the 16 payload macros  107.5 mW            107.5 mW
+=================================  ==================  ==================
+
+Clocks, insertion delay and skew
+--------------------------------
+
+``clk`` enters on the north edge and splits at the port into a branch for
+each copy and one for the shared logic. The figures are the project's own
+skew check on the routed tree with extracted wires (``make clock-skew``),
+as latency from the ``clk`` pin to the registers' clock pins, from the
+``make signoff`` run at commit ``22bbf15``.
+
+==========================  ======================  ======================
+Figure                      Base                    Narrowed
+==========================  ======================  ======================
+Insertion at SS, min to     235.9 to 265.8 ps,      238.5 to 276.0 ps,
+max, mean                   mean 248.5 ps           mean 255.5 ps
+Insertion at FF, min to     123.0 to 164.6 ps,      129.8 to 163.6 ps,
+max, mean                   mean 143.2 ps           mean 147.4 ps
+Skew at SS: primary,        29.9, 28.2, 5.5 ps;     37.4, 26.3, 10.7 ps;
+checker, shared; across     29.9 ps                 37.4 ps
+Skew at FF, across          41.6 ps                 33.8 ps
+Port registers, farthest    +17.3 ps at SS,         +20.5 ps at SS,
+from the mean               +21.3 ps at FF          +16.2 ps at FF
+``fault_clk`` insertion     66.8 to 69.7 ps         59.9 to 62.0 ps
+at SS
+==========================  ======================  ======================
+
+The port budgets count from the mean arrival of ``clk`` at the block's
+registers. Your tree must deliver ``clk`` to the block's pin so that this
+mean lines up with the registers on the other side of each interface, or
+you must add the latency above to your budget.
+
+Port budgets and slack
+----------------------
+
+Sign-off times every port with its budget against the mean clock arrival,
+with 5% OCV and extracted wires. The worst slack of each revision, over both
+modes and every corner, is in the table of the README and in the run
+records. The slack left at each edge, in the functional mode, is below. It
+comes from the block side of the model check of the ``make signoff`` run
+at commit ``22bbf15``, which times the routed block with the hand-off SDC.
+
+============================  ==============  ==============  ==============  ==============
+Ports                         Base setup      Base hold       Narrowed        Narrowed
+                              at SS (ps)      at FF (ps)      setup at SS     hold at FF
+============================  ==============  ==============  ==============  ==============
+West ``dispatch_`` inputs     +98.8           +31.2           +118.7          +34.6
+South ``wakeup_`` inputs      +33.0           +40.0           +36.2           +35.5
+North ``scan_in``             +229.6          +26.6           +284.6          +28.1
+North ``rst_n``               +142.6          +51.2           +120.7          +38.7
+North ``fault_rst_n``         +2633.3         +28.0           +2632.0         +29.3
+West ``dispatch_`` outputs    +351.1          +44.3           +315.7          +43.6
+East ``issue_``               +170.9          +55.7           +179.2          +58.5
+South ``broadcast_``          +162.8          +45.0           +168.0          +40.3
+North ``rob_``                +265.0          +53.7           +268.4          +48.8
+North ``fault_report_``       +2448.2         +84.2           +2501.2         +83.9
+North ``scan_out``            +147.0          +57.7           +174.2          +45.7
+============================  ==============  ==============  ==============  ==============
+
+Hold margin
+-----------
+
+Each revision keeps at least 10 ps of hold slack at sign-off, beyond the
+8 ps hold uncertainty, and both sign-off configurations hold the worst hold
+slack to it. On this kit hold inside a block reads 4 to 6 ps worse in flat
+timing at the core than in the block alone, and the views differ from the
+block's own timing by up to 2.3 ps (below). Keep the 10 ps in mind when
+you time the core from the views: a path into the block can lose that much
+before it fails.
 
 Hand-off views
 --------------
 
-Each revision is handed over as its GDS, LEF abstract, Liberty timing views at
-the slow and fast corners, netlist, SPEF and SDC. The repository does not yet
-build these views, because the block is not routed yet.
+``make views`` writes each revision's views into ``build/views/base/`` or
+``build/views/narrow/`` from its final database. None of them is committed.
+
+==========================  ===================================================
+View                        How it is written
+==========================  ===================================================
+``kapuas_isq.gds``          the flow's GDS merge, the payload macros as
+                            empty cells
+``kapuas_isq.lef``          abstract with every signal pin, ``VDD`` and
+                            ``VSS`` on the M8 and M9 straps, and obstructions
+                            over the whole die on M1 to M9
+``kapuas_isq_ss.lib``,      timing model of the functional mode, one corner
+``kapuas_isq_ff.lib``       loaded in each timer run, from the mode's SDC
+                            without its ``set_driving_cell`` lines
+``kapuas_isq.v``            routed netlist
+``kapuas_isq_ss.spef``,     extracted from the final layout; the platform
+``kapuas_isq_ff.spef``      has one rule set, so both come from the same rules
+``kapuas_isq_func.sdc``,    each mode's constraints as the timer reads them
+``kapuas_isq_shift.sdc``    on the routed layout, with every port budget
+                            resolved to a register clock pin
+==========================  ===================================================
+
+The Liberty models carry the block's derates in their setup, hold and pulse
+width checks, and not in their delay arcs. Derate the model's delay arcs
+like any cell, and set ``set_timing_derate -cell_check 1.0`` on the model so
+that its checks are not derated twice. A model has no TT view, because no
+power view is delivered. The hand-off SDC names register clock pins, so it
+serves the netlist and SPEF, not the Liberty model.
+
+``make model-check`` times every port of the routed block and of a
+one-instance wrapper of its model under the same constraints, and fails
+above 5 ps. The ``make signoff`` run at commit ``22bbf15`` gave:
+
+==========  ==================================  ==================================
+Revision    Worst difference at SS              Worst difference at FF
+==========  ==================================  ==================================
+Base        1.97 ps (dispatch inputs, hold)     2.27 ps (rob outputs, setup)
+Narrowed    2.06 ps (scan_out outputs, setup)   2.16 ps (rob outputs, setup)
+==========  ==================================  ==================================
+
+What was not run
+----------------
+
+* DRC: the kit's deck, as sign-off runs it, judges 40 of the 200 windows
+  that it draws over the GDS. The rest of the layout was not checked by the
+  deck. The detailed router's own check covers the whole layout.
+* LVS: the kit has no LVS deck. Sign-off traces the GDS's metal and vias to
+  the cells' pins and compares the connections with the database. No device
+  is extracted.
+* The payload macros have a typical timing view only. Paths through them are
+  estimates, derated by 10%.
+* One RC rule set serves the slow and the fast corner.
+* The platform has no metal fill rules, so no fill was added.
