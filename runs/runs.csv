@@ -27,3 +27,4 @@ eco_2,cbe71a9,hold repair,+21.3,0,+15.0,,0,,"narrowed revision of f4619de: 250 d
 signoff_5,f4619de,sign-off,+16.9,0,+14.8,0,0,8215.6,"whole run on the base layout of f4619de (built in a work folder, not by make signoff); SIGNOFF PASS with 28 passed"
 signoff_6,22bbf15,sign-off,+15.2,0,+12.9,0,0,8248.0,"make signoff from a clean checkout, base revision; SIGNOFF PASS with 28 passed; every own check passes"
 signoff_7,22bbf15,sign-off,+22.5,0,+16.0,0,0,8193.1,"make signoff from a clean checkout, narrowed revision; SIGNOFF PASS with 29 passed, frozen ports and pin order held; every own check passes"
+release_1,22bbf15,release,+15.2,0,+12.9,0,0,8248.0,"signoff run --release on both configurations after make signoff of the same clean clone; base SIGNOFF PASS with 29 passed, narrowed SIGNOFF PASS with 30 passed (narrowed: +22.5 / +16.0 ps)"

@@ -126,6 +126,10 @@ die. LVS traced the GDS's metal and vias to the cells' pins; the kit has no
 LVS deck, so no device was extracted. The payload macros have a typical
 timing view only, so paths through them are estimates. One RC rule set
 serves the slow and the fast corner. The platform has no fill rules. Of the
-29,595 compare points of the RTL check, 20 (the checker allocator's free
-count) rest on 64 random runs of 20,000 cycles in each revision; the own
-equivalence check proves the whole routed netlist equal to the RTL.
+29,595 compare points of the RTL check, 20 rest on 64 random runs of
+20,000 cycles in each revision: the ten bits of each copy's free-entry
+count (``u_primary.u_allocator.free_count`` and
+``u_checker.u_allocator.free_count``), which the check's proof engine
+leaves undecided. The count is formed from all 48 next-state valid and
+mask bits. The own equivalence check proves the whole routed netlist equal
+to the RTL.
