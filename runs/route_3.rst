@@ -130,3 +130,16 @@ that clocks late. The clock balance stage cannot help, because it keeps a
 set of swaps only when hold stays above 10 ps. A routed-database ECO that
 inserts a delay cell on such paths is the next step; until then the miss
 stands in the pending list.
+
+After this record
+-----------------
+
+The base layout of ``f4619de`` went through one whole sign-off run in a
+work folder (``signoff_5``): ``SIGNOFF PASS`` with 28 checks passed, setup
++16.9 ps at SS and hold +14.8 ps at FF. Two findings on these layouts
+changed the flow before the final runs. The narrowed revision's hold of
++4.3 ps led to the hold repair stage on the routed database (``eco_2`` in
+``runs/runs.csv``). The first model check of the views failed at 13.4 ps on
+dispatch inputs that carried up to 90 um of wire on the port itself, which
+led to a buffer beside every such pin. Both revisions were then rebuilt
+from a clean checkout (``runs/signoff_6_7.rst``).
