@@ -93,3 +93,41 @@ DR-24   serious   A tag shown in the cycle in which ``rst_n`` returns was      `
                   lost, and the first micro-op after the reset waited for      registered reset has released, so rename's flag covers
                   ever.                                                        that tag.
 ======  ========  ===========================================================  ===========================================================  ==========================================
+
+Review of release 1.1
+---------------------
+
+The payload compare and the spare cells of release 1.1 were reviewed in the
+same way before the change was made. The findings and the fixes that the ECO
+carries are below. Where the ECO differs from the first plan of the change,
+the fix column says so and why.
+
+======  ========  ===========================================================  ===========================================================  ==========================================
+No.     Severity  Failing case                                                 Fix                                                          Covered by
+======  ========  ===========================================================  ===========================================================  ==========================================
+DR-25   serious   The first plan folded the row address into each half's       Each copy folds both 45-bit halves of the payload that it    fault bench cases a to d, each copy, each
+                  parity and compared only the ROB index, in half 0. A         reads into 8-bit signatures, every bit in, and the shared    half or port, once and stuck;
+                  half-1 macro that reads row 6 for row 5 then passes parity,  logic compares them with the tags in G+4. The address fold   bench ``stored``
+                  half 0 and the tags, and the wrong upper half issues.        is dropped. The primary signs its issue registers in G+3,
+                                                                               so that its own bank select is covered too, and its
+                                                                               signatures are held one cycle.
+DR-26   serious   After a flush a correct-path micro-op takes the entry and    The signatures cover every bit of both halves, so the stale  fault bench case e, each copy, each half
+                  ROB index of a wrong-path one. If one copy loses the new     row differs in its other fields. The interface states the
+                  write, a ROB index compare misses the stale row.             aliasing chance: 2^-8 for a row that differs in one half.
+DR-27   serious   No port can make the copies' payloads differ, so a compare   ``INJECT`` bit 3 selects a payload target: bit 44 of the     bench ``stored`` (each copy and port),
+                  stuck at "equal" passes every run and every mutant in the    next stored row for the chosen port and its half's parity    ``random`` and ``resets``; mutant draw on
+                  new logic survives.                                          are inverted in the chosen copy.                             the patched RTL
+DR-28   serious   A spare flop with a tied scan input sits on no chain, a      Spares are clusters of inverter, NAND, NOR, AOI, XOR and     check-final on both ECO layouts, with a
+                  spare buffer with no sink counts as a shared buffer in a     AOI22 cells with tied inputs, named by region, and counted   case that puts a primary spare in the
+                  copy's region, and the record flops need a clock and a       per region by the floorplan check. The record flops and one  checker's region; scan shift through
+                  chain.                                                       spare flop hang on shared clock nets and join the shared     every chain of both ECO netlists
+                                                                               chain. The spare flop keeps that chain's length even, so
+                                                                               its output inverter stays right.
+DR-29   minor     On a payload difference ``rob_index`` names the primary's    The interface says so. A rollback restarts from the ROB's    interface, "Kill"; fault bench case f
+                  index, which is wrong when the primary's row is the faulty   oldest micro-op that has not retired, not from
+                  one.                                                         ``rob_index``.
+DR-30   minor     A fresh synthesis of the patched RTL restructures the        The equivalence reference takes the release-1.0 netlist of   sign-off ``equiv`` and ``rtl`` on both
+                  unchanged allocator, whose free-entry count the prover left  every unchanged instance and the new synthesis of the        ECO configurations
+                  undecided in release 1.0, and ``equiv`` fails on any         changed modules only.
+                  undecided point.
+======  ========  ===========================================================  ===========================================================  ==========================================

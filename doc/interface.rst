@@ -281,8 +281,23 @@ Checks, kills and rollbacks
 
 Each grant cycle of the primary is checked against the checker's grant of
 the same micro-ops, two cycles later. A check fails when the grant vectors of
-the two copies differ, when the issued tags differ, or when either copy reads
-a payload with bad parity. The result is known at the end of G+4.
+the two copies differ, when the issued tags or payloads differ, or when
+either copy reads a payload with bad parity. The result is known at the end
+of G+4.
+
+From release 1.1 each copy folds each 45-bit half of the payload that it
+reads for a grant into an 8-bit signature. Bit ``i`` of a half's signature is
+the exclusive OR of the half's bits ``j`` with ``j`` mod 8 = ``i``. The
+primary's signatures are held until G+4 and compared there with the
+checker's, on each port where both copies issued, together with the issued
+tags. A row read or written at the wrong address, in either copy and either
+half, or a row left stale by a lost write, then differs from the other
+copy's row in its signature unless the two rows alias. Any difference within
+eight adjacent bits of a half is always seen. For two unrelated rows the
+signatures of one half agree with a chance of 2^-8, so a wrong row is missed
+with a chance of at most 2^-8 when it differs in one half only, and 2^-16
+when it differs in both. Parity is still formed over each half's own bits,
+without the address. Release 1.0 compares tags and parity only.
 
 Kill
 ~~~~
@@ -304,6 +319,10 @@ has failed before, ``rob_kill`` is 1 in cycle K = G+5, for one cycle.
   lowest-numbered port whose compare failed, as read by a copy whose parity
   passed (the primary when both passed). When the primary granted nothing
   on that port, the checker's index is given.
+* On a payload difference ``rob_index`` is the index that the primary read.
+  When the primary's row is the faulty one, this index can be wrong, since
+  it comes from the same row. The ROB does not restart from ``rob_index``
+  after a rollback, so this affects only what is reported.
 
 Rollback
 ~~~~~~~~
@@ -368,7 +387,9 @@ Address  Name            R/W   Bits
 3        ``MASK_HIGH``   RW    ``[ENTRIES-33:0]`` mask of entries 32 and up, reset 0
 4        ``FAULT``       RW    read: ``[0]`` flag, ``[4:1]`` cause while the flag is set; write ``[0]`` = 1 clears
 5        ``INJECT``      W     ``[0]`` copy (0 primary, 1 checker), ``[1]`` port,
-                               ``[2]`` mode (0 once, 1 stored); reads 0
+                               ``[2]`` mode (0 once, 1 stored), ``[3]`` target
+                               (0 destination tag, 1 payload, from release 1.1);
+                               reads 0
 6        ``COUNT``       R     ``[7:0]`` divergence count
 7        ``EVENTS``      R     ``[15:0]`` kills, ``[31:16]`` rollbacks, both saturating
 =======  ==============  ====  ===========================================================
@@ -389,6 +410,21 @@ entry is inverted instead, and the grant issues it as stored, so every
 reissue fails: the first failure kills, the second rolls back. In both modes
 the issued tag differs from the written one in bit 0 alone. A second write before the first fires replaces it.
 
+From release 1.1 a write with target 1 (payload) arms a payload injection in
+the chosen copy instead, and leaves an armed tag injection as it was. The
+next micro-op that the copy writes for the chosen port (lane 0 before lane 1
+within a beat) is stored with payload bit 44 inverted, together with the
+parity of that half, so its parity passes. Bit 44 is the top bit of the
+lower half. Every grant of that entry then issues the changed row, so the
+payload compare fails on each of them: the first failure kills, the second
+rolls back, with cause bit 1. When the primary is the chosen copy, the
+killed issue shows bit 44 inverted on ``issue_payload``. The mode bit is
+ignored for this target. A micro-op that a rollback or flush then clears
+still uses the injection up. A second payload write before the first fires
+replaces it, and a reset clears it. The checker's injection applies to the
+same micro-op as the primary's would, because the copy sees the register
+write two cycles later, as it sees the beats.
+
 Divergence count and fault flag
 -------------------------------
 
@@ -405,7 +441,8 @@ compares failed in that divergence:
 Bit   Cause
 ====  ==========================================================
 0     grant vectors differ
-1     issued tags differ on a port where both copies issued
+1     issued tags differ on a port where both copies issued; from
+      release 1.1 also the payload signatures
 2     primary payload parity
 3     checker payload parity
 ====  ==========================================================

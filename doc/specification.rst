@@ -218,7 +218,8 @@ A check of grant G is skipped when a kill or rollback was decided for a grant
 in G-4 to G-1, because that kill cancelled G. A skipped check neither fails
 nor broadcasts. The decision for grant G is:
 
-* fail: not skipped, and grant vectors, tags or either parity differ or fail;
+* fail: not skipped, and grant vectors, tags, from release 1.1 payload
+  signatures, or either parity differ or fail;
 * rollback: fail, and the failed_once bit of an entry granted in G is set in
   either copy;
 * kill: fail and not rollback;
@@ -469,6 +470,101 @@ buffer beside the pin, inserted on global routes. The clocks and
 ``scan_enable``, which have trees of their own, are left out. Without these
 buffers up to 90 um of wire hung on a dispatch pin, which the Liberty
 views can give only as one pin capacitance.
+
+Release 1.1: payload compare and spare cells
+--------------------------------------------
+
+Release 1.0 compares grant vectors, issued tags and each copy's payload
+parity. A row read or written at the wrong address, by a fault in the
+allocator's row code, the write address, the bank select, the read address
+or a macro's decoder, returns a whole micro-op with good parity, so no check
+sees it. The mutant draw of release 1.0 showed one such case (the checker
+allocator's row code, in the testbench description's list of survivors).
+Release 1.1 closes that gap and adds spare cells, as an ECO on each
+revision's routed release-1.0 database. No port, macro or pipeline cycle is
+added, and the kill bound and the two issues per cycle are unchanged.
+
+Payload signatures
+~~~~~~~~~~~~~~~~~~
+
+Each copy folds each 45-bit half of a payload into 8 bits: bit ``i`` is the
+exclusive OR of the half's bits ``j`` with ``j`` mod 8 = ``i``, so every bit
+is in it. The checker folds both banks' read data in G+2 of its own
+pipeline and selects the bank read. The primary folds its issue registers in
+G+3, which covers its own bank select too, and ``payload_compare`` holds its
+signatures for one cycle. In G+4 each port where both copies issued compares
+the signatures beside the tags, and a difference joins the tag difference,
+which keeps cause bit 1. On a payload difference at port 0, ``rob_index``
+names port 0's index as read by a copy whose parity passed. Any other
+failure keeps the tag compare's choice of the lowest failing port.
+
+A fold of a wrong row agrees with the right one only where their difference
+folds to 0. A difference within eight adjacent bits of a half never does.
+For unrelated rows the chance is 2^-8 per half, so 2^-8 at most for rows that
+differ in one half and 2^-16 for rows that differ in both. Parity is kept as
+it is, over each half's own bits.
+
+``INJECT`` gains a payload target in bit 3. ``payload_inject`` in each copy
+arms on such a write, as the copy sees it, so two cycles late in the checker.
+The first lane of the next beat bound to the armed port (lane 0 before
+lane 1) is registered with payload bit 44 inverted. The payload store forms
+each half's parity from the registered lane, so the parity of the changed
+half is inverted with it and only the compare sees the change. Tag-target
+writes pass to the entries as before, and neither kind disarms the other.
+
+Spare cells
+~~~~~~~~~~~
+
+The ECO adds clusters of spare cells, so that a later fix can be made in
+metal alone. A cluster is a tie-low cell with one inverter, NAND2, NOR2,
+AOI21, AOI22 and XOR2, all inputs on the tie, named
+``spare_<region>_<n>_<cell>``. Each copy has a cluster at 20, 40, 60 and 80%
+of the width of its loop region and one in each outer box. The gap has five,
+spread along the core. One spare scan flop (``spare_shared_flop``, data tied
+low) sits on a shared clock net in the shared chain: with it that chain gains
+an even number of flops, so its output inverter stays right. The floorplan
+check counts the spares of each region and fails on a spare outside its own.
+
+The change as an ECO
+~~~~~~~~~~~~~~~~~~~~
+
+The RTL and test changes are the patches ``eco/rtl.patch`` and
+``eco/bench.patch``, which ``make`` applies to a copy in ``build/eco1``. The
+release-1.0 sources, scripts and sign-off configurations are unchanged, so
+``make`` still builds both release-1.0 databases. The ECO stage
+(``flow/eco.tcl``) starts from each revision's routed database before filler
+cells. It locks every start cell and adds the new cells at the centre of the
+cells that they connect to, in their copy's region or the gap. A cell that
+feeds moved readers is placed by those readers, the bit-44 gates by their
+lane register, and the injection logic by the pins or delay stage that feed
+it. New flops take the clock net of the nearest chain member of their
+domain, at most three to a clock net, and join that member's chain in front
+of the next member, after the hold buffers of that hop. Only the new and
+changed nets are routed again, and the routed flow's hold stage then runs on
+the result. Signals of the release-1.0 netlist are found by their module
+port (``flow/eco_signals.txt``, ``flow/eco_boundary.py``), because layout
+repair renamed or replaced some of their drivers and readers. Each revision's
+ECO has its own sign-off configuration, ``signoff/kapuas_isq_eco1.toml`` and
+``signoff/kapuas_isq_narrow_eco1.toml``, which freezes placement, ports,
+pins, pin order and outline against that revision's release-1.0 database
+before filler cells. Its ``equiv`` reference takes the release-1.0
+synthesis of every unchanged instance and the synthesis of the patched RTL
+for the changed and new modules only, because a fresh synthesis restructures
+the allocator, whose free-entry count the prover left undecided in
+release 1.0 (``flow/eco_reference.py``).
+
+Change history
+~~~~~~~~~~~~~~
+
+=======  ===================================================================
+Release  Change
+=======  ===================================================================
+1.0      first release, base and narrowed revisions
+1.1      payload signatures and their compare, the ``INJECT`` payload
+         target, spare cells; made as an ECO on both release-1.0 layouts
+         because of the mutant survivor above and findings DR-25 to DR-30
+         of the design review
+=======  ===================================================================
 
 Verification
 ------------

@@ -41,7 +41,7 @@ A run ends with ``BENCH PASS`` as its last line, or with ``BENCH FAIL`` and
 an error. The first 20 failures are printed with their cycle. Every run has a
 watchdog of 20,000 cycles, which the ``stored`` run raises by 20 cycles per
 rollback for its rollback count. A run fails when micro-ops wait in the queue
-for 400 cycles with no issue. All runs together take about 4 seconds in the
+for 400 cycles with no issue. All runs together take about 8 seconds in the
 simulator.
 
 Timing of the bench
@@ -83,18 +83,21 @@ Rollback                           queue and history cleared, beat being written
                                    discard until ``RESTART``, a ``RESTART`` in cycle K dropped
 Flush                              select blocked, queue and split half cleared, open checks
                                    finished
-Check                              grant vectors and issued tags of both copies, skips after a
-                                   kill, ``rob_index``, ``broadcast_`` at G+5, frees at G+5
+Check                              grant vectors, issued tags and payload signatures of both
+                                   copies, skips after a kill, ``rob_index``, ``broadcast_`` at
+                                   G+5, frees at G+5
 Registers                          every register, ``READ`` data two cycles after the packet
 Fault                              count with saturation, decay and cancelling, threshold,
-                                   24-cycle levels, held raise and clear, cause, injection
+                                   24-cycle levels, held raise and clear, cause, tag and
+                                   payload injection
 =================================  ==============================================================
 
 ``SOUTH_LATENCY`` is a named constant in the model and in the bench. If the
 south tags are registered at the pins, set it to 2 in both.
 
-The model assumes that payload parity always passes, because no port can
-corrupt a stored payload. ``fault_report_flag`` and ``fault_report_cause``
+The model assumes that payload parity always passes. No port can break the
+parity of a stored payload, because a payload injection stores the parity of
+the changed half as well. ``fault_report_flag`` and ``fault_report_cause``
 are not predicted cycle by cycle. The bench checks them in a window instead
 (see below).
 
@@ -111,7 +114,11 @@ reading below. The RTL agrees with every one of them.
   cycle, and decrements the count when it reaches ``DECAY`` - 1. An
   increment and a decay in one cycle leave the count unchanged, also at 0.
 * An ``INJECT`` packet of cycle c arms the copy at the end of cycle c+1
-  (c+3 for the checker), so the first grant that it can hit is in c+2.
+  (c+3 for the checker), so the first grant that it can hit is in c+2. A
+  payload injection changes the first micro-op of the chosen port in a beat
+  transferred from cycle c+2 on. The change is made as the beat enters the
+  input register, so a beat that a flush or rollback then clears still uses
+  up the injection.
 * The level timer of the fault flag is 0 after reset, and a level lasts
   exactly 24 cycles when a change is held.
 * A rollback also drops the beat that is being written in cycle K. A reset
@@ -182,14 +189,15 @@ Issue once                                 every micro-op survives exactly one i
                                            a rollback
 Issued fields                              port, payload and tags equal what was sent; only
                                            an injection may change the destination tag,
-                                           and only in bit 0
+                                           and only in bit 0, or the payload, and only in
+                                           bit 44
 Producer first                             a surviving issue comes after its producer's
                                            surviving issue, and at least four cycles after
                                            the south tag it waits for
 Kill bound                                 ``rob_index`` names a micro-op issued two cycles
                                            earlier, or a waiting micro-op of a port on
                                            which the primary issued nothing. An issue with
-                                           an injected tag never survives
+                                           an injected tag or payload never survives
 Oldest first                               no port grants a micro-op while an older one of
                                            that port is surely ready
 Broadcast                                  each ``broadcast_`` tag is the destination of a
@@ -232,13 +240,15 @@ Run                   What it shows
 ``stored``            ``stored`` injections on each copy and port: a kill, a rollback, two
                       dropped beats, a ``RESTART``, and the resent micro-ops. Also a second
                       ``INJECT`` that replaces the first before it fires, the TB-B and
-                      TB-C cases, a checker injection on every entry and 2100 rollbacks
-                      in a row (see "Stored-run sweeps").
+                      TB-C cases, payload injections (see "Payload injection cases"), a
+                      checker injection on every entry and 2100 rollbacks in a row (see
+                      "Stored-run sweeps").
 ``mask``              Bank 0, then bank 1, masked under traffic so that beats split, random
                       masks, one or two free entries, and every entry masked.
 ``resets``            ``rst_n`` alone for one and three cycles in traffic, ``fault_rst_n``
-                      alone, both while the fault is raised, and a transfer in the first
-                      cycle after each reset.
+                      alone, both while the fault is raised, a payload injection of each
+                      copy armed over ``rst_n``, which must not fire, and a transfer in
+                      the first cycle after each reset.
 ``flush_offsets``     A flush at offsets from -5 to +5 cycles around the grant of an
                       injected producer and of an ordinary one, flushes in successive
                       cycles with checks open, and flushes around a rollback.
@@ -247,8 +257,8 @@ Run                   What it shows
                       held, saturation at 255 and decay from the top down to 0.
 ``south_kill``        Loads and echoed broadcasts on the south buses while injections kill
                       grants, so that south wakeups race the kills.
-``random``            Three rounds of random traffic, injections, flushes, register
-                      writes, masks and resets.
+``random``            Three rounds of random traffic, tag and payload injections, flushes,
+                      register writes, masks and resets.
 ``age``               Eight rounds in which allocation first leaves entry order and age
                       order apart, then the queue fills behind one late value, which wakes
                       every entry at once, so that select orders many requesters per port.
@@ -360,6 +370,51 @@ the ports. After the last one the pair must survive, and a ``READ`` of
 ``EVENTS`` must return the kills and rollbacks seen on ``rob_`` since the
 reset. The sweep adds about 36,000 cycles and 1.4 seconds to the run.
 
+Payload injection cases
+-----------------------
+
+The release 1.1 cases below and the payload fault bench are part of
+``eco/bench.patch``, which ``make eco-sources`` applies with the RTL patch to
+a copy of the sources in ``build/eco1/src``. ``make eco-bench`` runs the
+patched bench there.
+
+From release 1.1 bit 3 of ``INJECT`` selects the target. Every tag
+injection of the bench writes it as 0, and the other upper bits stay random.
+A payload injection writes it as 1 with a random mode bit, which the block
+must ignore. The ``stored`` run has these cases, each after a drain:
+
+=====================================  ================================================================
+Case                                   Expected result
+=====================================  ================================================================
+payload injection, primary port 0      P (no sources) is sent alone and granted in G. It issues in
+and 1, checker port 0 and 1            G+3 and G+9, with bit 44 of ``issue_payload`` inverted when the
+                                       primary is chosen and unchanged when the checker is.
+                                       ``rob_kill`` comes in G+5 and ``rob_rollback`` in G+11, each
+                                       once, and both give P's ROB index. ``THRESHOLD`` is 0, so the
+                                       kill raises the fault, and a ``READ`` of ``FAULT`` returns the
+                                       flag with cause bit 1 alone. P survives after the ``RESTART``.
+replaced payload injection             payload injections for checker port 0, then port 1. An op on
+                                       port 0 survives with no kill, one on port 1 gives one kill and
+                                       one rollback.
+tag injection behind a payload         a payload injection for primary port 1, then a ``once`` tag
+injection                              injection for primary port 0. The op on port 0 is killed once,
+                                       the op on port 1 is killed and rolled back.
+payload injection behind a tag         a ``stored`` tag injection for checker port 1, then a payload
+injection                              injection for checker port 0. Each port's op is killed and rolled
+                                       back.
+=====================================  ================================================================
+
+The ``resets`` run arms a payload injection in each copy, applies ``rst_n``
+for two cycles after the copy has armed, and then sends one op on the chosen
+port, which must survive with no kill. The ``random`` run makes one
+injection in four a payload injection, on a random copy and port.
+
+The model stores the changed bit in the entry, so it predicts the changed
+``issue_payload``, the kill, the rollback, the cause and ``rob_index`` in
+every cycle. Like a ``stored`` tag injection, a payload injection holds off
+the next injection until its rollback, because two armed copies would change
+one micro-op alike.
+
 Reset directed case
 -------------------
 
@@ -369,6 +424,77 @@ to 1 was lost, because the block was still in reset, while the first beat
 after the reset could omit that tag from its ready flag. The interface
 description now keeps ``dispatch_ready`` at 0 for one more cycle, so rename's
 flag covers that tag. The directed case stays in the run.
+
+Payload fault bench
+-------------------
+
+``payload_fault_tb`` (``tests/unit/payload_fault_tb.sv`` of the patched
+sources) checks what the payload compare promises for faults that no port
+can cause. It places the block alone, drives its ports and forces internal
+nets of the RTL, so it runs on the RTL only and never on a netlist.
+``make eco-payload-faults`` runs it in the four-state simulator on the
+patched RTL, and ``make eco-payload-faults-test`` shows it failing on the
+release-1.0 RTL.
+It takes about 3 seconds and 2800 cycles. It prints each case and its
+kills and rollbacks, and ends with ``N passed, M failed`` and ``PAYLOAD
+FAULTS PASS`` or ``PAYLOAD FAULTS FAIL``. A failure exits with status 1.
+
+The bench first writes every row of every macro in both copies: 48 ops wait
+for one remote tag, then all issue. Each case then resets the block, masks
+the entries below row r in both banks, so that its single op P is written in
+entry r of bank 0, and draws P's payload so that neither half's signature
+equals the signature of any stored row. A wrong or stale row can then never
+alias P's own row, and every stored row keeps good parity, so a divergence
+has cause bit 1 alone. The wrong row is r XOR 3, two address bits away.
+Every force lasts from one falling edge of ``clk`` to the next, over the one
+rising edge at which the macro reads or writes.
+
+The forces are applied to these nets of copy C (``u_primary`` or
+``u_checker``), half H and port P. A macro is
+``dut.C.u_payload_store.g_bank[0].g_half[H].g_port[P].u_payload_ram.u_macro``.
+
+==================  ==========================================  ============================================
+Case                Forced net                                  Expected result of a transient fault
+==================  ==========================================  ============================================
+a. wrong read row   ``u_macro.raddr_in`` = r XOR 3 in the       kill only, because the reissue reads the
+                    grant's read cycle (G+1 of the copy)        right row
+b. wrong write row  ``u_macro.waddr_in`` = r XOR 3 in P's       kill, then rollback, because row r keeps its
+                    write cycle                                 stale content for every grant of the entry
+c. lost write       ``u_macro.wen_in`` = 0 in P's write cycle   kill, then rollback, as for b
+d. wrong bank       ``dut.C.u_issue_pipeline.read_bank``, P's   kill only, because the reissue reads the
+                    bit inverted in G+1, which also sets        right bank
+                    ``read_bank_q`` in G+2
+e. flush, then      A (same ROB index, waits for a tag that     kill, then rollback, because the row holds
+lost write          never comes) is written in entry r and      A's stale half
+                    flushed. B then takes entry r, and
+                    ``u_macro.wen_in`` = 0 in B's write cycle
+f. primary wrong    as a, in the primary's half 0 on P's first  kill, then rollback, both naming the ROB
+read row            two grants, on port 0 and on port 1         index of row r XOR 3
+==================  ==========================================  ============================================
+
+Cases a, b and c run in each copy and half, and case d in each copy and on
+each port, since the bank select covers both halves. Each also runs stuck,
+with the force applied to every read or write of row r (every read of bank 0
+for d). ``THRESHOLD`` is then 3, rename resends P after every rollback, and
+``fault_report_flag`` must rise after two or more rollbacks with
+``fault_report_cause`` = 0010. In a transient case ``THRESHOLD`` is 0, and
+the flag must rise with the same cause.
+
+In every case ``rob_index`` must equal bits 6:0 of the payload that the
+primary issued on the failing port two cycles earlier, which is the index
+that the primary read. In the transient cases and in f, when the primary
+reads a wrong or stale row in half 0, or the wrong bank, that index is not
+P's, and the bench checks that it differs. Otherwise it must be P's, which
+in case e is also A's. An issue that survives must carry exactly
+the payload that was sent.
+
+On the release 1.0 RTL, which compares only tags and parity, the bench
+fails 38 of its 39 cases (only the warm-up passes). The first failure shows
+a wrong row leaving the block unchecked:
+
+.. code-block:: text
+
+   payload_fault: FAIL cycle 275: op 12 survived with payload 1c4b4acc880cfc300000c8c, sent 311ee6e2b7dafc300000c8c
 
 What is not covered
 -------------------
@@ -383,6 +509,8 @@ What is not covered
   the cycle of a decay step, are not aimed at.
 * ``scan_out`` is not checked, and scan shift is covered by its own test.
 * ``SOUTH_LATENCY`` = 2 has not been run.
+* A payload injection whose micro-op is in a beat that a rollback drops or a
+  flush clears is not aimed at, and the fault bench faults only bank 0.
 
 Mutant survivors
 ----------------
@@ -399,9 +527,10 @@ remain:
 =====================================================  ==========================================================
 Survivor                                               Why the bench does not see it
 =====================================================  ==========================================================
-checker allocator row code, bit 1 inverted for one     The checker's payload content is never compared, only its
-entry                                                  parity, and a row written to the wrong address keeps good
-                                                       parity. This is a limit of the design's compare.
+checker allocator row code, bit 1 inverted for one     Release 1.0 compares only the checker's parity, which a
+entry                                                  row written to the wrong address keeps. From release 1.1
+                                                       the payload compare sees such a row, and the fault bench
+                                                       forces one (case b). The draw has not been repeated.
 ``u_primary.lane_payload[86]`` stuck at 1 on the hold  Lane 0 is never written from a held input register, so
 path of the input register                             the bit reaches no output.
 read enable of one primary macro stuck at 1            An idle read changes only the macro's output while no
