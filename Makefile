@@ -117,6 +117,7 @@ clean-equiv:
 -include flow/flow.mk
 -include flow/compare_pins.mk
 -include flow/views.mk
+-include flow/eco.mk
 -include tb/bench.mk
 -include model/murphi/model.mk
 -include tests/tests.mk
@@ -126,39 +127,72 @@ clean-equiv:
 ci:
 	bash scripts/ci.sh
 
-# Whole build and sign-off of both revisions, outside CI. Each revision is
-# built to GDS and its views, the sign-off command runs on each
-# configuration, and the own checks run on each final layout and netlist.
-# Every step runs whatever the others give; the target fails if any failed.
+# Whole build and sign-off of both revisions of release 1.1, outside CI.
+# Each release-1.0 revision is built to its routed database, the ECO of
+# release 1.1 is made on it and taken to GDS and its views, the sign-off
+# command runs on each ECO configuration, and the own checks run on each
+# ECO layout and netlist. Every step runs whatever the others give; the
+# target fails if any failed. signoff-1.0 signs off release 1.0 alone.
 SIGNOFF_THREADS ?= 10
 REVISIONS := base narrow
 FINAL_NETLIST ?= $(BUILD)/flow/results/asap7/kapuas_isq/$(FLOW_VARIANT)/6_final.v
 FINAL_DEF ?= $(BUILD)/flow/$(FLOW_VARIANT)/final.def
-SIGNOFF_CONFIGS := signoff/$(TOP).toml signoff/$(TOP)_narrow.toml
+SIGNOFF_CONFIGS := signoff/$(TOP)_eco1.toml signoff/$(TOP)_narrow_eco1.toml
+SIGNOFF_1_0_CONFIGS := signoff/$(TOP).toml signoff/$(TOP)_narrow.toml
 
-.PHONY: signoff check-final final-base final-narrow own-checks
+.PHONY: signoff signoff-1.0 check-final final-base final-narrow eco-base eco-narrow own-checks
 
 final-base final-narrow: final-%:
 	$(MAKE) final FLOW_VARIANT=$*
 	$(MAKE) views FLOW_VARIANT=$*
 
-# Own checks of one revision on its final layout
+eco-base eco-narrow: eco-%:
+	$(MAKE) eco-final FLOW_VARIANT=$*
+	$(MAKE) views FLOW_VARIANT=$*_eco1
+
+# Own checks of one revision on its final layout. The final files are
+# taken as they are, because an ECO layout has no flow stages to rebuild
+# them from. An ECO layout is held to the patched RTL.
+ifneq ($(filter %_eco1,$(FLOW_VARIANT)),)
+OWN_EQUIV_SOURCES = RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR)
+endif
+OWN_FINAL_OLD = -o $(abspath $(FINAL_DEF)) -o $(abspath $(BUILD)/flow/results/asap7/kapuas_isq/$(FLOW_VARIANT)/6_final.def)
+
 own-checks:
 	status=0; \
 	for check in clock-skew check-final model-check views-test; do \
-	  $(MAKE) $$check || { echo "FAIL $$check ($(FLOW_VARIANT))"; status=1; }; \
+	  $(MAKE) $$check $(OWN_FINAL_OLD) || { echo "FAIL $$check ($(FLOW_VARIANT))"; status=1; }; \
 	done; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_LOG=$(BUILD)/own_checks/scan_shift_$(FLOW_VARIANT).log \
 	  || { echo "FAIL scan-shift ($(FLOW_VARIANT))"; status=1; }; \
-	$(MAKE) equiv NETLIST=$(FINAL_NETLIST) EQUIV_DIR=$(BUILD)/equiv_$(FLOW_VARIANT) \
+	$(MAKE) equiv NETLIST=$(FINAL_NETLIST) EQUIV_DIR=$(BUILD)/equiv_$(FLOW_VARIANT) $(OWN_EQUIV_SOURCES) \
 	  || { echo "FAIL equiv ($(FLOW_VARIANT))"; status=1; }; \
 	exit $$status
 
 signoff:
 	$(MAKE) synth
-	$(MAKE) -j 2 final-base final-narrow
+	$(MAKE) eco-sources
+	$(MAKE) $(ECO_DIR)/reference.v
+	$(MAKE) -j 2 eco-base eco-narrow
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run $$config -j $(SIGNOFF_THREADS) --record || status=1; \
+	done; \
+	for revision in $(REVISIONS); do \
+	  $(MAKE) own-checks FLOW_VARIANT=$${revision}_eco1 || status=1; \
+	  $(MAKE) eco-check-final-test FLOW_VARIANT=$$revision -o $(abspath $(BUILD))/flow/$${revision}_eco1/final.def \
+	    || { echo "FAIL eco-check-final-test ($$revision)"; status=1; }; \
+	done; \
+	for check in eco-payload-faults eco-payload-faults-test eco-reset-known eco-upset eco-compare-pins; do \
+	  $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff-1.0:
+	$(MAKE) synth
+	$(MAKE) -j 2 final-base final-narrow
+	status=0; \
+	for config in $(SIGNOFF_1_0_CONFIGS); do \
 	  signoff run $$config -j $(SIGNOFF_THREADS) --record || status=1; \
 	done; \
 	for revision in $(REVISIONS); do \

@@ -42,7 +42,8 @@ proc overlaps {box other} {
 
 proc copy_of_name {name} {
   foreach copy {primary checker} {
-    if {[string match "u_${copy}/*" $name] || [string match "u_${copy}.*" $name]} {
+    if {[string match "u_${copy}/*" $name] || [string match "u_${copy}.*" $name]
+        || [string match "eco_${copy}_*" $name] || [string match "spare_${copy}_*" $name]} {
       return $copy
     }
   }
@@ -246,6 +247,38 @@ foreach buffer $buffers {
 foreach copy {primary checker shared} {
   judge buffers_of_${copy}_misplaced [dict get $misplaced $copy] "0 of [dict get $counted $copy]" \
     [expr {[dict get $misplaced $copy] == 0}]
+}
+
+# Spare cells, named spare_<region>_<cluster>_<cell>: each in its own copy's
+# regions, or outside both copies for the shared ones
+set spares [dict create primary 0 checker 0 shared 0]
+set spares_misplaced [dict create primary 0 checker 0 shared 0]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(primary|checker|shared)_} [$inst getName] -> region]} {
+    continue
+  }
+  dict incr spares $region
+  set box [$inst getBBox]
+  if {$region eq "shared"} {
+    foreach copy_box [concat {*}[dict values $copy_boxes]] {
+      if {[overlaps $box $copy_box]} {
+        dict incr spares_misplaced shared
+        puts "         [$inst getName] lies in a copy's region"
+        break
+      }
+    }
+  } elseif {![inside_copy $box $region]} {
+    dict incr spares_misplaced $region
+    puts "         [$inst getName] lies outside the $region regions"
+  }
+}
+set spare_total [tcl::mathfunc::max {*}[dict values $spares]]
+foreach region {primary checker shared} {
+  if {$spare_total > 0} {
+    judge spares_in_$region [dict get $spares $region] ">= 1" [expr {[dict get $spares $region] >= 1}]
+  }
+  judge spares_of_${region}_misplaced [dict get $spares_misplaced $region] "0 of [dict get $spares $region]" \
+    [expr {[dict get $spares_misplaced $region] == 0}]
 }
 
 # Macros

@@ -68,6 +68,16 @@ step signoff_early_narrow signoff run signoff/kapuas_isq_narrow.toml --early bui
     --out build/signoff/ci_early_narrow -j "$threads"
 verdicts signoff_early_narrow
 
+# Release 1.1: the patches on a copy of the sources, the bench on the
+# patched RTL, the payload fault bench and its failing case, and sign-off
+# of the patched design and bench
+step eco_sources make eco-sources
+step eco_payload_faults make eco-payload-faults
+step eco_payload_faults_test make eco-payload-faults-test
+step signoff_eco_function signoff run signoff/kapuas_isq_eco1.toml --only lock,design,bench \
+    --out build/signoff/ci_eco1 -j "$threads"
+verdicts signoff_eco_function
+
 echo "CI: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
     echo "failed steps: ${failures[*]}"

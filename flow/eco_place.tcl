@@ -1,0 +1,346 @@
+# Release 1.1 ECO: placement, clock, scan, spare cells and routing
+
+# Boxes of each copy's regions, and the gap between the bands
+set region_boxes [dict create]
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    dict lappend region_boxes [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set core [$block getCoreArea]
+set gap_low 0
+set gap_high [$core yMax]
+foreach {name boxes} $region_boxes {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {[string match primary* $name]} {
+      set gap_low [expr {max($gap_low, $y1)}]
+    } else {
+      set gap_high [expr {min($gap_high, $y0)}]
+    }
+  }
+}
+
+proc clamp {value low high} {
+  return [expr {min(max($value, $low), $high)}]
+}
+
+# Put a new cell in the region of its domain nearest to a point, and join
+# that region's group
+proc place_in_domain {inst domain x y} {
+  set margin [expr {2 * $::dbu}]
+  if {$domain eq "shared"} {
+    set x [clamp $x [expr {[$::core xMin] + $margin}] [expr {[$::core xMax] - $margin}]]
+    set y [clamp $y [expr {$::gap_low + $margin}] [expr {$::gap_high - $margin}]]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return
+  }
+  set best ""
+  foreach region [list $domain ${domain}_loop] {
+    foreach box [dict get $::region_boxes $region] {
+      lassign $box x0 y0 x1 y1
+      set cx [clamp $x [expr {$x0 + $margin}] [expr {$x1 - $margin}]]
+      set cy [clamp $y [expr {$y0 + $margin}] [expr {$y1 - $margin}]]
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $region $cx $cy]
+      }
+    }
+  }
+  lassign $best distance region cx cy
+  $inst setLocation $cx $cy
+  $inst setPlacementStatus PLACED
+  [$::block findGroup $region] addInst $inst
+}
+
+# Centre of the placed cells that share a net with an instance, or of the
+# cells that it is anchored to
+proc neighbour_centre {inst} {
+  if {[dict exists $::anchor [$inst getName]]} {
+    set sum_x 0
+    set sum_y 0
+    set cells [dict get $::anchor [$inst getName]]
+    foreach cell $cells {
+      lassign [$cell getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}]]
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst || [$cell getPlacementStatus] eq "NONE"} {
+        continue
+      }
+      lassign [$cell getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return ""
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# Place the new cells at the centre of their placed neighbours, in order of
+# creation and again until every one has a place, then once more with all
+# of them placed
+set unplaced [dict keys $added_domain]
+for {set pass 0} {[llength $unplaced] > 0 && $pass < 8} {incr pass} {
+  set left {}
+  foreach name $unplaced {
+    set inst [$block findInst $name]
+    set centre [neighbour_centre $inst]
+    if {$centre eq ""} {
+      lappend left $name
+    } else {
+      place_in_domain $inst [dict get $added_domain $name] {*}$centre
+    }
+  }
+  set unplaced $left
+}
+if {[llength $unplaced] > 0} {
+  utl::error FLW 1320 "[llength $unplaced] new cells have no placed neighbour, [lindex $unplaced 0] among them."
+}
+dict for {name domain} $added_domain {
+  set inst [$block findInst $name]
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    $group removeInst $inst
+  }
+  place_in_domain $inst $domain {*}[neighbour_centre $inst]
+}
+
+# Chains of the start database, by domain
+set chains {}
+set chain_report [open $::env(ECO_START_CHAINS)]
+while {[gets $chain_report line] >= 0} {
+  if {[regexp {^chain (\d+) domain (\S+) length (\d+) output_inverter (\d)} $line -> number domain length inverter]} {
+    lappend chains [dict create number $number domain $domain inverter $inverter members {}]
+  } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
+    set chain [lindex $chains end]
+    dict lappend chain members $name
+    lset chains end $chain
+  } else {
+    utl::error FLW 1321 "Unparsed line in the scan chain report: $line"
+  }
+}
+close $chain_report
+
+# Spare cells: small clusters with tied inputs over each copy's regions and
+# the gap, named so that the checks can count them by region
+set spare_cells [dict create tie TIELOx1 inv INVx2 nand2 NAND2x1 nor2 NOR2x1 aoi21 AOI21x1 \
+  aoi22 AOI22x1 xor2 XOR2x1]
+set spare_count [dict create primary 0 checker 0 shared 0]
+proc spare_cluster {region group x y} {
+  set number [dict get $::spare_count $region]
+  dict incr ::spare_count $region
+  set tie_net [new_net "spare_${region}_${number}_low"]
+  foreach {kind cell} $::spare_cells {
+    set name "spare_${region}_${number}_$kind"
+    set inst [odb::dbInst_create $::block [master [gate_cell $cell]] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    if {$group ne ""} {
+      [$::block findGroup $group] addInst $inst
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $tie_net
+      } elseif {$kind eq "tie" && [$iterm isOutputSignal]} {
+        $iterm connect $tie_net
+      }
+    }
+    lappend ::spares $inst
+  }
+  touch $tie_net
+}
+set spares {}
+foreach copy {primary checker} {
+  lassign [lindex [dict get $region_boxes ${copy}_loop] 0] x0 y0 x1 y1
+  foreach fraction {0.2 0.4 0.6 0.8} {
+    spare_cluster $copy ${copy}_loop [expr {int($x0 + $fraction * ($x1 - $x0))}] [expr {($y0 + $y1) / 2}]
+  }
+  foreach box [dict get $region_boxes $copy] {
+    lassign $box x0 y0 x1 y1
+    spare_cluster $copy $copy [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+  }
+}
+foreach fraction {0.1 0.3 0.5 0.7 0.9} {
+  spare_cluster shared "" [expr {int([$core xMin] + $fraction * ([$core xMax] - [$core xMin]))}] \
+    [expr {($gap_low + $gap_high) / 2}]
+}
+
+# One spare flip-flop in the shared chain keeps its length even, so the
+# chain keeps its output inverter
+set spare_flop_d [new_net spare_shared_flop_low]
+set spare_tie [odb::dbInst_create $block [master [gate_cell TIELOx1]] spare_shared_flop_tie]
+[$spare_tie findITerm L] connect $spare_flop_d
+set spare_flop_qn [flop spare_shared_flop shared $spare_flop_d]
+set spare_flop [$block findInst spare_shared_flop]
+lassign [lindex [dict get $region_boxes primary_loop] 0] x0 y0 x1 y1
+$spare_flop setLocation [expr {($x0 + $x1) / 2}] [expr {($gap_low + $gap_high) / 2}]
+$spare_flop setPlacementStatus PLACED
+$spare_tie setLocation [expr {($x0 + $x1) / 2}] [expr {($gap_low + $gap_high) / 2}]
+$spare_tie setPlacementStatus PLACED
+lappend spares $spare_flop $spare_tie
+utl::info FLW 1322 "[llength $spares] spare cells: [dict get $spare_count primary] clusters in the primary,\
+  [dict get $spare_count checker] in the checker and [dict get $spare_count shared] in the gap, and a spare flip-flop."
+
+# Legalize the new cells with every start cell locked
+detailed_placement
+check_placement -verbose
+
+# Hang each placed new flop on the clock net of the nearest chain member of
+# its domain, at most ECO_CLOCK_SINKS new flops to a clock net, and insert
+# it in the chain behind that member. The flops of a copy go in behind one
+# member, so that every chain grows by an even count.
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+set insertions [dict create]
+set clock_sinks [dict create]
+dict for {domain flops} $new_flops {
+  set candidates {}
+  for {set index 0} {$index < [llength $chains]} {incr index} {
+    set chain [lindex $chains $index]
+    if {[dict get $chain domain] ne $domain} {
+      continue
+    }
+    set members [dict get $chain members]
+    for {set position 0} {$position + 1 < [llength $members]} {incr position} {
+      lappend candidates [list $index $position [find_inst [lindex $members $position]]]
+    }
+  }
+  if {[llength $candidates] == 0} {
+    utl::error FLW 1323 "No scan chain of domain $domain."
+  }
+  set chains_used [dict create]
+  foreach flop [lsort -command {apply {{a b} {
+      expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $flops] {
+    set best ""
+    foreach candidate $candidates {
+      set member [lindex $candidate 2]
+      if {$domain ne "shared" && [dict size $chains_used] > 0
+          && ![dict exists $chains_used [lindex $candidate 0]:[lindex $candidate 1]]} {
+        continue
+      }
+      set clock_net [[$member findITerm CLK] getNet]
+      if {$domain eq "shared" && [dict exists $clock_sinks [$clock_net getName]]
+          && [dict get $clock_sinks [$clock_net getName]] >= $::env(ECO_CLOCK_SINKS)} {
+        continue
+      }
+      set length [distance $flop $member]
+      if {$best eq "" || $length < [lindex $best 0]} {
+        set best [list $length {*}$candidate]
+      }
+    }
+    lassign $best length index position member
+    dict set chains_used $index:$position 1
+    dict incr clock_sinks [[pin_net $member CLK] getName]
+    [$flop findITerm CLK] connect [pin_net $member CLK]
+    [$flop findITerm SE] connect [pin_net $member SE]
+    touch [pin_net $member CLK]
+    touch [pin_net $member SE]
+    dict lappend insertions $index:$position $flop
+  }
+}
+
+# Splice each group of flops into its chain in front of the next member's
+# SI, so that the hold buffers of the hop now feed the first new flop.
+# Later places go first, so that earlier positions stay valid.
+set places [lsort -decreasing -command {apply {{a b} {
+  lassign [split $a :] ia pa
+  lassign [split $b :] ib pb
+  expr {$ia != $ib ? $ia - $ib : $pa - $pb}
+}}} [dict keys $insertions]]
+foreach place $places {
+  set flops [dict get $insertions $place]
+  lassign [split $place :] index position
+  set chain [lindex $chains $index]
+  set members [dict get $chain members]
+  set member [find_inst [lindex $members $position]]
+  set next_si [[find_inst [lindex $members [expr {$position + 1}]]] findITerm SI]
+  set net [$next_si getNet]
+  touch $net
+  $next_si disconnect
+  foreach flop $flops {
+    [$flop findITerm SI] connect $net
+    touch $net
+    set net [pin_net $flop QN]
+  }
+  $next_si connect $net
+  touch $net
+  set names [lmap flop $flops {$flop getName}]
+  dict set chain members [linsert $members [expr {$position + 1}] {*}$names]
+  lset chains $index $chain
+  utl::info FLW 1324 "Chain [dict get $chain number]: [llength $flops] flops inserted behind [$member getName]."
+}
+
+# Write the chains of the changed database
+set chain_report [open $::env(RESULTS_DIR)/scan_chains.txt w]
+foreach chain $chains {
+  set members [dict get $chain members]
+  if {[llength $members] % 2 != [dict get $chain inverter]} {
+    utl::error FLW 1325 "Chain [dict get $chain number] would change its output polarity."
+  }
+  puts $chain_report "chain [dict get $chain number] domain [dict get $chain domain] length [llength $members] output_inverter [dict get $chain inverter]"
+  foreach name $members {
+    puts $chain_report "  $name"
+  }
+}
+close $chain_report
+
+
+# Keep repair away from the spares
+foreach inst $spares {
+  set_dont_touch [$inst getName]
+}
+
+# Unlock the start cells and check that none moved or changed
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    continue
+  }
+  lassign [dict get $before $name] status master
+  $inst setPlacementStatus $status
+  if {[[$inst getMaster] getName] ne $master} {
+    incr moved
+  }
+}
+if {$moved} {
+  utl::error FLW 1326 "$moved start cells changed master."
+}
+
+# Route the new and changed nets
+utl::info FLW 1327 "[dict size $touched] nets to route again."
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+source [file join [file dirname [info script]] routed_timing.tcl]
+read_routed_parasitics $::env(RESULTS_DIR)/eco.spef
+utl::info FLW 1328 [format "After the ECO: setup %.2f ps, hold %.2f ps." [worst_slack max] [worst_slack min]]
+report_checks -path_delay max -group_path_count 10 -through [get_nets eco_*] -format full_clock_expanded \
+  > $::env(REPORTS_DIR)/eco_paths.rpt
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
