@@ -150,22 +150,15 @@ eco-base eco-narrow: eco-%:
 	$(MAKE) eco-final FLOW_VARIANT=$*
 	$(MAKE) views FLOW_VARIANT=$*_eco1
 
-# Own checks of one revision on its final layout. The final files are
-# taken as they are, because an ECO layout has no flow stages to rebuild
-# them from. An ECO layout is held to the patched RTL.
-ifneq ($(filter %_eco1,$(FLOW_VARIANT)),)
-OWN_EQUIV_SOURCES = RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR)
-endif
-OWN_FINAL_OLD = -o $(abspath $(FINAL_DEF)) -o $(abspath $(BUILD)/flow/results/asap7/kapuas_isq/$(FLOW_VARIANT)/6_final.def)
-
+# Own checks of one release-1.0 revision on its final layout
 own-checks:
 	status=0; \
 	for check in clock-skew check-final model-check views-test; do \
-	  $(MAKE) $$check $(OWN_FINAL_OLD) || { echo "FAIL $$check ($(FLOW_VARIANT))"; status=1; }; \
+	  $(MAKE) $$check || { echo "FAIL $$check ($(FLOW_VARIANT))"; status=1; }; \
 	done; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_LOG=$(BUILD)/own_checks/scan_shift_$(FLOW_VARIANT).log \
 	  || { echo "FAIL scan-shift ($(FLOW_VARIANT))"; status=1; }; \
-	$(MAKE) equiv NETLIST=$(FINAL_NETLIST) EQUIV_DIR=$(BUILD)/equiv_$(FLOW_VARIANT) $(OWN_EQUIV_SOURCES) \
+	$(MAKE) equiv NETLIST=$(FINAL_NETLIST) EQUIV_DIR=$(BUILD)/equiv_$(FLOW_VARIANT) \
 	  || { echo "FAIL equiv ($(FLOW_VARIANT))"; status=1; }; \
 	exit $$status
 
@@ -179,9 +172,7 @@ signoff:
 	  signoff run $$config -j $(SIGNOFF_THREADS) --record || status=1; \
 	done; \
 	for revision in $(REVISIONS); do \
-	  $(MAKE) own-checks FLOW_VARIANT=$${revision}_eco1 || status=1; \
-	  $(MAKE) eco-check-final-test FLOW_VARIANT=$$revision -o $(abspath $(BUILD))/flow/$${revision}_eco1/final.def \
-	    || { echo "FAIL eco-check-final-test ($$revision)"; status=1; }; \
+	  $(MAKE) eco-own-checks FLOW_VARIANT=$$revision || status=1; \
 	done; \
 	for check in eco-payload-faults eco-payload-faults-test eco-reset-known eco-upset eco-compare-pins; do \
 	  $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \

@@ -495,8 +495,9 @@ G+3, which covers its own bank select too, and ``payload_compare`` holds its
 signatures for one cycle. In G+4 each port where both copies issued compares
 the signatures beside the tags, and a difference joins the tag difference,
 which keeps cause bit 1. On a payload difference at port 0, ``rob_index``
-names port 0's index as read by a copy whose parity passed. Any other
-failure keeps the tag compare's choice of the lowest failing port.
+names the primary's port 0 index when the primary's parity passed there.
+Any other failure keeps the tag compare's choice of the lowest failing port
+and of the copy whose parity passed.
 
 A fold of a wrong row agrees with the right one only where their difference
 folds to 0. A difference within eight adjacent bits of a half never does.
@@ -504,13 +505,16 @@ For unrelated rows the chance is 2^-8 per half, so 2^-8 at most for rows that
 differ in one half and 2^-16 for rows that differ in both. Parity is kept as
 it is, over each half's own bits.
 
-``INJECT`` gains a payload target in bit 3. ``payload_inject`` in each copy
-arms on such a write, as the copy sees it, so two cycles late in the checker.
-The first lane of the next beat bound to the armed port (lane 0 before
-lane 1) is registered with payload bit 44 inverted. The payload store forms
-each half's parity from the registered lane, so the parity of the changed
-half is inverted with it and only the compare sees the change. Tag-target
-writes pass to the entries as before, and neither kind disarms the other.
+``INJECT`` gains a payload target in bit 3. ``config_registers`` holds
+such a write under address 13 instead of 5, so that the tag injection's
+decode never sees it, and passes a payload strobe to the chosen copy in
+cycle c+1. ``payload_inject`` in each copy arms on that strobe, delayed by
+two cycles in the checker like the copy's other inputs. The first lane of
+the next beat bound to the armed port (lane 0 before lane 1) is registered
+with payload bit 44 inverted. The payload store forms each half's parity
+from the registered lane, so the parity of the changed half is inverted with
+it and only the compare sees the change. Neither kind of injection disarms
+the other.
 
 Spare cells
 ~~~~~~~~~~~
@@ -532,26 +536,51 @@ The RTL and test changes are the patches ``eco/rtl.patch`` and
 ``eco/bench.patch``, which ``make`` applies to a copy in ``build/eco1``. The
 release-1.0 sources, scripts and sign-off configurations are unchanged, so
 ``make`` still builds both release-1.0 databases. The ECO stage
-(``flow/eco.tcl``) starts from each revision's routed database before filler
-cells. It locks every start cell and adds the new cells at the centre of the
-cells that they connect to, in their copy's region or the gap. A cell that
-feeds moved readers is placed by those readers, the bit-44 gates by their
-lane register, and the injection logic by the pins or delay stage that feed
-it. New flops take the clock net of the nearest chain member of their
-domain, at most three to a clock net, and join that member's chain in front
-of the next member, after the hold buffers of that hop. Only the new and
-changed nets are routed again, and the routed flow's hold stage then runs on
-the result. Signals of the release-1.0 netlist are found by their module
-port (``flow/eco_signals.txt``, ``flow/eco_boundary.py``), because layout
-repair renamed or replaced some of their drivers and readers. Each revision's
-ECO has its own sign-off configuration, ``signoff/kapuas_isq_eco1.toml`` and
-``signoff/kapuas_isq_narrow_eco1.toml``, which freezes placement, ports,
-pins, pin order and outline against that revision's release-1.0 database
-before filler cells. Its ``equiv`` reference takes the release-1.0
-synthesis of every unchanged instance and the synthesis of the patched RTL
-for the changed and new modules only, because a fresh synthesis restructures
-the allocator, whose free-entry count the prover left undecided in
-release 1.0 (``flow/eco_reference.py``).
+(``flow/eco.tcl``, ``flow/eco_place.tcl``) starts from each revision's
+routed database before filler cells and locks every start cell.
+
+Layout repair restructured the logic between registers of release 1.0. It
+renamed nets, removed inverters and hung cells on branches of the opposite
+polarity, so a net or cell of the synthesized netlist need not carry its old
+function in the layout. The ECO therefore reads only pins whose function the
+layout keeps: flip-flop D and QN pins, macro outputs and the buffers behind
+the input pins. Every register whose next state changes gets a gate in front
+of its D pin, built from the RTL's next-state function:
+
+=================================  =====================================================
+Registers                          New next state
+=================================  =====================================================
+``rob_kill``, ``rob_rollback``     the old one, or a payload difference in a valid
+                                   check, split by the failed-once bit
+``broadcast_valid``,               the old one, and no payload difference
+``broadcast_tag``
+cause bit 1                        the old one, or a payload difference
+``rob_index``                      the primary's port 0 index on a payload difference
+                                   there with good parity, its port 1 index on one
+                                   there alone, else the old one
+``address[3]`` of the registers    set for a ``WRITE`` to ``INJECT`` with bit 3 set
+bit 44 of each lane register       inverted when the payload injection fires
+=================================  =====================================================
+
+The four mismatch bits of the tag compare are read at the D pins of the
+cause register, and the check's validity from the kill, rollback and cancel
+history registers. New cells are placed at the centre of the cells that
+they connect to, in their copy's region or the gap. A gate in front of a D
+pin is placed by its register, and the injection logic by the pins or delay
+stage that feed it. New flops take the clock net of the nearest chain member
+of their domain, at most three to a clock net, and join that member's chain
+in front of the next member, after the hold buffers of that hop. Only the
+new and changed nets are routed again, and the routed flow's hold stage then
+runs on the result.
+
+Each revision's ECO has its own sign-off configuration,
+``signoff/kapuas_isq_eco1.toml`` and ``signoff/kapuas_isq_narrow_eco1.toml``,
+which freezes placement, ports, pins, pin order and outline against that
+revision's release-1.0 database before filler cells. Its ``equiv``
+reference takes the release-1.0 synthesis of every unchanged instance and
+the synthesis of the patched RTL for the changed and new modules only,
+because a fresh synthesis restructures the allocator, whose free-entry count
+the prover left undecided in release 1.0 (``flow/eco_reference.py``).
 
 Change history
 ~~~~~~~~~~~~~~

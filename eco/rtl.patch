@@ -16,6 +16,53 @@ index 7c49825..c123e94 100644
      "rtl/rollback_control.sv",
      "rtl/divergence_counter.sv",
      "rtl/config_registers.sv",
+diff --git a/rtl/config_registers.sv b/rtl/config_registers.sv
+index 2f3d28f..114de67 100644
+--- a/rtl/config_registers.sv
++++ b/rtl/config_registers.sv
+@@ -19,6 +19,8 @@ module config_registers #(
+   output logic               inject_checker,
+   output logic               inject_port,
+   output logic               inject_stored,
++  output logic               inject_payload_primary,
++  output logic               inject_payload_checker,
+   output logic [7:0]         threshold,
+   output logic [15:0]        decay,
+   output logic               decay_write,
+@@ -47,6 +49,11 @@ module config_registers #(
+   localparam logic [3:0] ADDRESS_COUNT = 4'd6;
+   localparam logic [3:0] ADDRESS_EVENTS = 4'd7;
+ 
++  // An INJECT write with the payload target is held under an address of
++  // its own, so that it never reaches the tag injection
++  localparam logic [3:0] ADDRESS_INJECT_PAYLOAD = 4'd13;
++  localparam int INJECT_TARGET_BIT = 3;
++
+   logic        packet_valid;
+   logic [2:0]  opcode;
+   logic [3:0]  address;
+@@ -74,7 +81,11 @@ module config_registers #(
+   always_ff @(posedge clk) begin
+     if (packet_transfer) begin
+       opcode <= packet_opcode;
+-      address <= packet_address;
++      if (packet_opcode == OPCODE_WRITE && packet_address == ADDRESS_INJECT && packet_data[INJECT_TARGET_BIT]) begin
++        address <= ADDRESS_INJECT_PAYLOAD;
++      end else begin
++        address <= packet_address;
++      end
+       data <= packet_data;
+     end
+   end
+@@ -93,6 +104,8 @@ module config_registers #(
+   assign inject_checker = inject_write && data[0];
+   assign inject_port = data[1];
+   assign inject_stored = data[2];
++  assign inject_payload_primary = register_write && (address == ADDRESS_INJECT_PAYLOAD) && !data[0];
++  assign inject_payload_checker = register_write && (address == ADDRESS_INJECT_PAYLOAD) && data[0];
+ 
+   assign decay_write = register_write && (address == ADDRESS_DECAY);
+   assign fault_clear = register_write && (address == ADDRESS_FAULT) && data[0];
 diff --git a/rtl/issue_pipeline.sv b/rtl/issue_pipeline.sv
 index 3b3f13b..f4accc2 100644
 --- a/rtl/issue_pipeline.sv
@@ -68,10 +115,18 @@ index 3b3f13b..f4accc2 100644
      assign issue_payload = '0;
      assign issue_src1_tag = '0;
 diff --git a/rtl/issue_queue.sv b/rtl/issue_queue.sv
-index 24ccdaf..457fa70 100644
+index 24ccdaf..c61017f 100644
 --- a/rtl/issue_queue.sv
 +++ b/rtl/issue_queue.sv
-@@ -52,7 +52,8 @@ module issue_queue #(
+@@ -28,6 +28,7 @@ module issue_queue #(
+   input  logic                 mask_write_high,
+   input  logic [31:0]          mask_data,
+   input  logic                 inject_valid,
++  input  logic                 inject_payload_valid,
+   input  logic                 inject_port,
+   input  logic                 inject_stored,
+   input  logic                 kill,
+@@ -52,7 +53,8 @@ module issue_queue #(
    output logic [1:0]           issue_src2_valid,
    output logic [15:0]          issue_dest_tag,
    output logic [1:0]           issue_dest_valid,
@@ -81,30 +136,27 @@ index 24ccdaf..457fa70 100644
  );
  
    localparam int STROBE_BITS = 9;
-@@ -142,6 +143,35 @@ module issue_queue #(
+@@ -142,6 +144,32 @@ module issue_queue #(
            delayed_payload, delayed_load_tag, delayed_remote_tag, delayed_mask_data, delayed_inject_port,
            delayed_inject_stored} = data_out;
  
 +  // Payload injection
-+  // The INJECT register's target bit rides on the register data bus, which
-+  // reaches the copy with the same delay as the write strobe.
 +  localparam int INJECT_BIT = 44;
 +
-+  logic         tag_inject_valid;
 +  logic [1:0]   lane_flip;
 +  logic [179:0] stored_payload;
 +
-+  payload_inject u_payload_inject (
-+    .clk              (clk),
-+    .reset            (reset),
-+    .inject_valid     (delayed_inject_valid),
-+    .inject_payload   (delayed_mask_data[3]),
-+    .inject_port      (delayed_inject_port),
-+    .beat_transfer    (delayed_beat_transfer),
-+    .beat_lane_valid  (delayed_lane_valid),
-+    .beat_port        (delayed_port),
-+    .tag_inject_valid (tag_inject_valid),
-+    .lane_flip        (lane_flip)
++  payload_inject #(
++    .LAG (LAG)
++  ) u_payload_inject (
++    .clk             (clk),
++    .reset           (reset),
++    .inject_valid    (inject_payload_valid),
++    .inject_port     (delayed_inject_port),
++    .beat_transfer   (delayed_beat_transfer),
++    .beat_lane_valid (delayed_lane_valid),
++    .beat_port       (delayed_port),
++    .lane_flip       (lane_flip)
 +  );
 +
 +  always_comb begin
@@ -117,7 +169,7 @@ index 24ccdaf..457fa70 100644
    // Input register of the beat
    logic [1:0]   lane_port;
    logic [15:0]  lane_src1_tag;
-@@ -165,7 +195,7 @@ module issue_queue #(
+@@ -165,7 +193,7 @@ module issue_queue #(
        lane_src2_ready <= delayed_src2_ready;
        lane_dest_tag <= delayed_dest_tag;
        lane_dest_valid <= delayed_dest_valid;
@@ -126,16 +178,7 @@ index 24ccdaf..457fa70 100644
      end
    end
  
-@@ -236,7 +266,7 @@ module issue_queue #(
-     .flush               (delayed_flush),
-     .kill                (delayed_kill),
-     .rollback            (delayed_rollback),
--    .inject_valid        (delayed_inject_valid),
-+    .inject_valid        (tag_inject_valid),
-     .inject_port         (delayed_inject_port),
-     .inject_stored       (delayed_inject_stored),
-     .grant               (grant),
-@@ -329,7 +359,8 @@ module issue_queue #(
+@@ -329,7 +357,8 @@ module issue_queue #(
      .issue_src2_tag    (issue_src2_tag),
      .issue_src2_valid  (issue_src2_valid),
      .issue_dest_tag    (issue_dest_tag),
@@ -146,10 +189,28 @@ index 24ccdaf..457fa70 100644
  
  endmodule
 diff --git a/rtl/kapuas_isq.sv b/rtl/kapuas_isq.sv
-index f42c1d8..7ca2adc 100644
+index f42c1d8..55eebfb 100644
 --- a/rtl/kapuas_isq.sv
 +++ b/rtl/kapuas_isq.sv
-@@ -171,6 +171,7 @@ module kapuas_isq #(
+@@ -115,6 +115,8 @@ module kapuas_isq #(
+   logic               inject_checker;
+   logic               inject_port;
+   logic               inject_stored;
++  logic               inject_payload_primary;
++  logic               inject_payload_checker;
+   logic [7:0]         threshold;
+   logic [15:0]        decay;
+   logic               decay_write;
+@@ -145,6 +147,8 @@ module kapuas_isq #(
+     .inject_checker      (inject_checker),
+     .inject_port         (inject_port),
+     .inject_stored       (inject_stored),
++    .inject_payload_primary (inject_payload_primary),
++    .inject_payload_checker (inject_payload_checker),
+     .threshold           (threshold),
+     .decay               (decay),
+     .decay_write         (decay_write),
+@@ -171,6 +175,7 @@ module kapuas_isq #(
    logic [1:0]           primary_issued_dest_valid;
    logic [1:0]           primary_parity_error;
    logic [13:0]          primary_read_rob_index;
@@ -157,7 +218,15 @@ index f42c1d8..7ca2adc 100644
  
    issue_queue #(
      .ENTRIES (ENTRIES),
-@@ -224,7 +225,8 @@ module kapuas_isq #(
+@@ -200,6 +205,7 @@ module kapuas_isq #(
+     .mask_write_high     (mask_write_high),
+     .mask_data           (mask_data),
+     .inject_valid        (inject_primary),
++    .inject_payload_valid (inject_payload_primary),
+     .inject_port         (inject_port),
+     .inject_stored       (inject_stored),
+     .kill                (rob_kill),
+@@ -224,7 +230,8 @@ module kapuas_isq #(
      .issue_src2_valid    (issue_src2_valid),
      .issue_dest_tag      (issue_dest_tag),
      .issue_dest_valid    (issue_dest_valid),
@@ -167,7 +236,7 @@ index f42c1d8..7ca2adc 100644
    );
  
    // Checker copy, two cycles behind
-@@ -239,6 +241,7 @@ module kapuas_isq #(
+@@ -239,6 +246,7 @@ module kapuas_isq #(
    logic [1:0]           checker_issued_dest_valid;
    logic [1:0]           checker_parity_error;
    logic [13:0]          checker_read_rob_index;
@@ -175,7 +244,15 @@ index f42c1d8..7ca2adc 100644
    logic                 unused_checker_room_next;
    logic [1:0]           unused_checker_issue_valid;
    logic [179:0]         unused_checker_issue_payload;
-@@ -302,7 +305,8 @@ module kapuas_isq #(
+@@ -278,6 +286,7 @@ module kapuas_isq #(
+     .mask_write_high     (mask_write_high),
+     .mask_data           (mask_data),
+     .inject_valid        (inject_checker),
++    .inject_payload_valid (inject_payload_checker),
+     .inject_port         (inject_port),
+     .inject_stored       (inject_stored),
+     .kill                (rob_kill),
+@@ -302,7 +311,8 @@ module kapuas_isq #(
      .issue_src2_valid    (unused_checker_issue_src2_valid),
      .issue_dest_tag      (unused_checker_issue_dest_tag),
      .issue_dest_valid    (unused_checker_issue_dest_valid),
@@ -185,7 +262,7 @@ index f42c1d8..7ca2adc 100644
    );
  
    // Compare and decisions
-@@ -353,13 +357,34 @@ module kapuas_isq #(
+@@ -353,13 +363,32 @@ module kapuas_isq #(
      .primary_dest_tag          (primary_dest_tag)
    );
  
@@ -202,8 +279,6 @@ index f42c1d8..7ca2adc 100644
 +    .primary_issue_index    (issue_payload[6:0]),
 +    .checker_signature      (checker_signature),
 +    .checker_issued_valid   (checker_issued_valid),
-+    .checker_parity_error   (checker_parity_error[0]),
-+    .checker_read_rob_index (checker_read_rob_index[6:0]),
 +    .tags_differ            (mismatch[1]),
 +    .tags_rob_index         (mismatch_rob_index),
 +    .tags_or_payload_differ (tags_or_payload_differ),
@@ -224,10 +299,10 @@ index f42c1d8..7ca2adc 100644
      .kill                    (rob_kill),
 diff --git a/rtl/payload_compare.sv b/rtl/payload_compare.sv
 new file mode 100644
-index 0000000..383a9b3
+index 0000000..7f967f1
 --- /dev/null
 +++ b/rtl/payload_compare.sv
-@@ -0,0 +1,73 @@
+@@ -0,0 +1,67 @@
 +// Payload compare
 +
 +module payload_compare (
@@ -239,8 +314,6 @@ index 0000000..383a9b3
 +  input  logic [6:0]  primary_issue_index,
 +  input  logic [31:0] checker_signature,
 +  input  logic [1:0]  checker_issued_valid,
-+  input  logic        checker_parity_error,
-+  input  logic [6:0]  checker_read_rob_index,
 +  input  logic        tags_differ,
 +  input  logic [6:0]  tags_rob_index,
 +  output logic        tags_or_payload_differ,
@@ -254,22 +327,20 @@ index 0000000..383a9b3
 +  logic        parity_record_2;
 +  logic [6:0]  rob_index_record;
 +  logic [1:0]  payload_differ;
-+  logic        index_from_checker;
 +
-+  // Record the primary's grants, G+3 and G+4
++  // Record the primary's grants and port 0 parity, G+3 and G+4
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      issued_valid_record_1 <= 2'b00;
 +      issued_valid_record_2 <= 2'b00;
++      parity_record_1 <= 1'b0;
++      parity_record_2 <= 1'b0;
 +    end else begin
 +      issued_valid_record_1 <= primary_issued_valid;
 +      issued_valid_record_2 <= issued_valid_record_1;
++      parity_record_1 <= primary_parity_error;
++      parity_record_2 <= parity_record_1;
 +    end
-+  end
-+
-+  always_ff @(posedge clk) begin
-+    parity_record_1 <= primary_parity_error;
-+    parity_record_2 <= parity_record_1;
 +  end
 +
 +  // Record the primary's signatures and port 0 index from its issue
@@ -287,14 +358,12 @@ index 0000000..383a9b3
 +
 +  assign tags_or_payload_differ = tags_differ || (payload_differ != 2'b00);
 +
-+  // Name port 0's index on a payload difference there, as read by a copy
-+  // whose parity passed. Otherwise the tag compare's choice already names
-+  // the lowest failing port.
-+  assign index_from_checker = parity_record_2 && !checker_parity_error;
-+
++  // Name the primary's port 0 index on a payload difference there. When
++  // the primary's parity failed on port 0, the tag compare has already
++  // chosen port 0 and the copy whose parity passed.
 +  always_comb begin
-+    if (payload_differ[0]) begin
-+      rob_index = index_from_checker ? checker_read_rob_index : rob_index_record;
++    if (payload_differ[0] && !parity_record_2) begin
++      rob_index = rob_index_record;
 +    end else begin
 +      rob_index = tags_rob_index;
 +    end
@@ -303,31 +372,47 @@ index 0000000..383a9b3
 +endmodule
 diff --git a/rtl/payload_inject.sv b/rtl/payload_inject.sv
 new file mode 100644
-index 0000000..24ded3b
+index 0000000..c3716db
 --- /dev/null
 +++ b/rtl/payload_inject.sv
-@@ -0,0 +1,48 @@
+@@ -0,0 +1,64 @@
 +// Payload injection of a copy
 +
-+module payload_inject (
++module payload_inject #(
++  parameter int LAG = 0
++) (
 +  input  logic       clk,
 +  input  logic       reset,
 +  input  logic       inject_valid,
-+  input  logic       inject_payload,
 +  input  logic       inject_port,
 +  input  logic       beat_transfer,
 +  input  logic [1:0] beat_lane_valid,
 +  input  logic [1:0] beat_port,
-+  output logic       tag_inject_valid,
 +  output logic [1:0] lane_flip
 +);
 +
++  logic       delayed_valid;
 +  logic       armed;
 +  logic       armed_port;
 +  logic [1:0] bound;
 +
-+  // Pass tag injections on to the entries
-+  assign tag_inject_valid = inject_valid & ~inject_payload;
++  // Delay the write strobe as the copy's other inputs. The port comes
++  // through the copy's own delay line.
++  if (LAG == 0) begin : g_direct
++    assign delayed_valid = inject_valid;
++  end else begin : g_lag
++    logic [LAG-1:0] valid_stage;
++
++    always_ff @(posedge clk) begin
++      if (reset) begin
++        valid_stage <= '0;
++      end else begin
++        valid_stage <= {valid_stage[LAG-2:0], inject_valid};
++      end
++    end
++
++    assign delayed_valid = valid_stage[LAG-1];
++  end
 +
 +  // Pick the first lane of the next beat bound to the armed port
 +  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
@@ -341,7 +426,7 @@ index 0000000..24ded3b
 +  always_ff @(posedge clk) begin
 +    if (reset) begin
 +      armed <= 1'b0;
-+    end else if (inject_valid && inject_payload) begin
++    end else if (delayed_valid) begin
 +      armed <= 1'b1;
 +    end else if (lane_flip != 2'b00) begin
 +      armed <= 1'b0;
@@ -349,7 +434,7 @@ index 0000000..24ded3b
 +  end
 +
 +  always_ff @(posedge clk) begin
-+    if (inject_valid && inject_payload) begin
++    if (delayed_valid) begin
 +      armed_port <= inject_port;
 +    end
 +  end

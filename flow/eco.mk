@@ -13,12 +13,11 @@ ECO_SOURCES  := $(ECO_DIR)/src
 ECO_VARIANT   = $(FLOW_VARIANT)_$(ECO_NAME)
 ECO_RESULTS   = $(FLOW_WORK)/results/asap7/kapuas_isq/$(ECO_VARIANT)
 ECO_START     = $(FLOW_RESULTS)/5_2_route.odb
-ECO_BOUNDARY := $(ECO_DIR)/boundary.tcl
 ECO_PATCHES  := eco/rtl.patch eco/bench.patch
 
 # Cells of the change: logic in LVT, flip-flops as the scan swap gives them
 ECO_SETTINGS = ECO_LOGIC_VT=L ECO_FLOP_CELL=SDFHx1_ASAP7_75t_R ECO_CLOCK_SINKS=3 \
-  ECO_BOUNDARY=$(abspath $(ECO_BOUNDARY)) ECO_START_CHAINS=$(FLOW_RESULTS)/scan_chains.txt
+  ECO_START_CHAINS=$(FLOW_RESULTS)/scan_chains.txt
 
 .PHONY: eco-sources eco eco-final
 
@@ -49,7 +48,7 @@ $(ECO_DIR)/design.json: $(ECO_PATCHES) design.json $(RTL_FILES) $(wildcard tb/* 
 # Synthesis of the patched RTL, and the equivalence reference: the patched
 # synthesis of the changed and new modules, the release-1.0 synthesis of
 # every unchanged instance, flattened
-ECO_CHANGED_MODULES := kapuas_isq issue_queue issue_pipeline payload_compare payload_inject
+ECO_CHANGED_MODULES := $(shell sed -n 's|^+++ b/rtl/\(.*\)\.sv$$|\1|p' eco/rtl.patch)
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_RTL_FILES = $(addprefix $(ECO_SOURCES)/,$(shell python3 -c 'import json, sys; \
   print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SOURCES)/design.json 2>/dev/null))
@@ -64,12 +63,6 @@ $(ECO_DIR)/reference.v: $(ECO_SYNTH_DIR)/$(TOP)_hierarchy.v $(SYNTH_DIR)/$(TOP)_
 	  read_verilog $(ECO_DIR)/reference_hierarchy.v; hierarchy -check -top $(TOP); flatten; \
 	  write_verilog -noattr -noexpr $@"
 
-# Cell pins of the release-1.0 netlist that the change taps or rewires
-$(ECO_BOUNDARY): $(SYNTH_NETLIST) $(SYNTH_DIR)/$(TOP)_hierarchy.v flow/eco_signals.txt flow/eco_boundary.py
-	mkdir -p $(@D)
-	python3 flow/eco_boundary.py --hierarchy $(SYNTH_DIR)/$(TOP)_hierarchy.v --flat $(SYNTH_NETLIST) \
-	  --signals flow/eco_signals.txt --output $@
-
 # The release-1.0 routed database before filler cells, which the ECO's
 # frozen check compares with
 $(FLOW_WORK)/$(FLOW_VARIANT)/start.def: $(ECO_START) flow/write_def.tcl
@@ -77,7 +70,7 @@ $(FLOW_WORK)/$(FLOW_VARIANT)/start.def: $(ECO_START) flow/write_def.tcl
 	$(FLOW_TO_DEF)
 
 # The change, then the hold repair of the routed flow on its result
-$(ECO_RESULTS)/5_2_4_eco.odb: $(ECO_START) $(ECO_BOUNDARY) flow/eco.tcl flow/eco_place.tcl
+$(ECO_RESULTS)/5_2_4_eco.odb: $(ECO_START) flow/eco.tcl flow/eco_place.tcl
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_START) $(ECO_RESULTS)/5_2_start.odb
 	cp $(FLOW_RESULTS)/*.sdc $(ECO_RESULTS)/
@@ -105,20 +98,43 @@ eco: $(ECO_DIR)/design.json $(ECO_DIR)/reference.v $(FLOW_WORK)/$(FLOW_VARIANT)/
 
 eco-final: eco $(FLOW_WORK)/$(ECO_VARIANT)/final.def $(FLOW_WORK)/$(ECO_VARIANT)/final.gds
 
-# Own checks of an ECO layout: floorplan and spares, and the case that
-# must fail, a primary spare in the checker's region
+# Own checks of an ECO layout. The ECO variant has no flow stages, so no
+# target of the flow may be asked to rebuild its final files: they are read
+# as they are, and the floorplan check runs on them directly.
 ECO_FINAL_DEF = $(FLOW_WORK)/$(ECO_VARIANT)/final.def
+ECO_FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
 ECO_CASE_DEF = $(FLOW_WORK)/cases/check_floorplan_spare_in_checker.def
 
-.PHONY: eco-check-final eco-check-final-test
+.PHONY: eco-own-checks eco-check-final eco-check-final-test
 
-eco-check-final: $(ECO_FINAL_DEF)
-	$(MAKE) --no-print-directory check-final FINAL_DEF=$(ECO_FINAL_DEF) \
-	  FINAL_NETLIST=$(ECO_RESULTS)/6_final.v FLOW_VARIANT=$(ECO_VARIANT)
+eco-check-final:
+	@test -f $(ECO_FINAL_DEF) || { echo "FAIL eco-check-final: no layout $(ECO_FINAL_DEF)"; exit 1; }
+	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) run OPENROAD_EXE=$(FLOW_VIEWER) \
+	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl CHECK_DEF=$(ECO_FINAL_DEF)
+	tclsh scripts/check_vt_share.tcl -netlist $(ECO_FINAL_NETLIST) -top $(TOP)
 
-eco-check-final-test: $(ECO_FINAL_DEF)
+eco-own-checks:
+	status=0; \
+	$(MAKE) --no-print-directory clock-skew FLOW_VARIANT=$(ECO_VARIANT) -o $(ECO_FINAL_DEF) \
+	  || { echo "FAIL clock-skew ($(ECO_VARIANT))"; status=1; }; \
+	for check in eco-check-final eco-check-final-test; do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check ($(ECO_VARIANT))"; status=1; }; \
+	done; \
+	for check in model-check views-test; do \
+	  $(MAKE) --no-print-directory $$check FLOW_VARIANT=$(ECO_VARIANT) \
+	    || { echo "FAIL $$check ($(ECO_VARIANT))"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_FINAL_NETLIST) \
+	  SCAN_CHAINS_REPORT=$(ECO_RESULTS)/scan_chains.txt SCAN_LOG=$(BUILD)/own_checks/scan_shift_$(ECO_VARIANT).log \
+	  || { echo "FAIL scan-shift ($(ECO_VARIANT))"; status=1; }; \
+	$(MAKE) --no-print-directory equiv NETLIST=$(ECO_FINAL_NETLIST) EQUIV_DIR=$(BUILD)/equiv_$(ECO_VARIANT) \
+	  RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) -o $(ECO_SYNTH_DIR)/$(TOP).v \
+	  || { echo "FAIL equiv ($(ECO_VARIANT))"; status=1; }; \
+	exit $$status
+
+eco-check-final-test:
 	mkdir -p $(dir $(ECO_CASE_DEF))
-	CASE_SOURCE_DEF=$< CASE_DEF=$(ECO_CASE_DEF) \
+	CASE_SOURCE_DEF=$(ECO_FINAL_DEF) CASE_DEF=$(ECO_CASE_DEF) \
 	  $(FLOW_MAKE) run OPENROAD_EXE=$(FLOW_VIEWER) \
 	  RUN_SCRIPT=$(CURDIR)/tests/cases/check_floorplan_spare_in_checker.tcl
 	if $(FLOW_MAKE) run OPENROAD_EXE=$(FLOW_VIEWER) \

@@ -5,6 +5,13 @@
 # in free sites of their copy's region or of the gap, new flip-flops hang on
 # the clock net of a flop of their own domain and join a chain of that
 # domain, and only nets with a new or rewired pin are routed again.
+#
+# Layout repair restructured the logic between registers: it renamed nets,
+# removed inverters and hung cells on branches of the opposite polarity. So
+# the change reads and changes only pins whose function layout keeps:
+# flip-flop D and QN pins, macro outputs and the buffers behind the input
+# pins. Every register whose next state the change alters gets a gate in
+# front of its D pin.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) 5_1_grt.sdc
@@ -14,7 +21,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
-source $::env(ECO_BOUNDARY)
 
 # Record the start cells, and lock them
 set before [dict create]
@@ -64,41 +70,20 @@ proc register_qn {name} {
   return [pin_net [find_inst $name] QN]
 }
 
-# Return the net of a boundary signal: the net of its driver, or of its
-# name where layout repair replaced the driver. A port is taken behind its
-# buffer.
-proc boundary {key} {
-  lassign [dict get $::eco_boundary $key driver] name pin
-  if {$name ne "port"} {
-    set driver [$::block findInst $name]
-    if {$driver ne "NULL"} {
-      return [pin_net $driver $pin]
-    }
-    set net [$::block findNet [dict get $::eco_boundary $key net]]
-    if {$net ne "NULL"} {
-      utl::info FLW 1309 "$key: driver $name was replaced in layout; the net [$net getName] is taken."
-      return $net
-    }
-    foreach reader [dict get $::eco_boundary $key readers] {
-      lassign $reader reader_name reader_pin
-      set inst [$::block findInst $reader_name]
-      if {$inst eq "NULL"} {
-        set inst [$::block findInst [string map {[ \\[ ] \\]} $reader_name]]
-      }
-      if {$inst ne "NULL"} {
-        utl::info FLW 1311 "$key: driver $name was replaced in layout; the net at $reader_name/$reader_pin is taken."
-        return [pin_net $inst $reader_pin]
-      }
-    }
-    utl::error FLW 1312 "$key: neither its driver, its net nor a reader is in the start database."
-  }
-  set net [[$::block findBTerm $pin] getNet]
+# Return the net behind an input pin's buffer
+proc port_net {name} {
+  set net [[$::block findBTerm $name] getNet]
   set loads [$net getITerms]
   set buffer [[lindex $loads 0] getInst]
-  if {[llength $loads] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} {
-    utl::error FLW 1304 "Port $pin has no lone buffer to tap behind."
+  if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+    utl::error FLW 1304 "Port $name has no lone buffer to tap behind."
   }
   return [pin_net $buffer Y]
+}
+
+# Return the net on a register's D pin
+proc register_d {name} {
+  return [pin_net [find_inst $name] D]
 }
 
 # Domain of each new cell: primary, checker or shared. A cell that feeds
@@ -161,73 +146,12 @@ proc fold {prefix domain nets invert} {
   return [lindex $nets 0]
 }
 
-# Move the readers of a boundary signal to a new net, except the cells of
-# the change. Layout repair may have replaced the driver or some readers, so
-# the readers are taken from the database: the netlist's readers, and cells
-# that layout added on the same net. A netlist cell that the netlist does
-# not list as a reader stays.
-proc rewire {key net} {
-  set listed [dict create]
-  foreach reader [dict get $::eco_boundary $key readers] {
-    dict set listed [string map {\\ {}} [lindex $reader 0]] 1
-  }
-  lassign [dict get $::eco_boundary $key driver] name pin
-  set driver [$::block findInst $name]
-  if {$driver ne "NULL"} {
-    set nets [list [pin_net $driver $pin]]
-  } else {
-    set nets {}
-    foreach reader [dict get $::eco_boundary $key readers] {
-      set inst [$::block findInst [lindex $reader 0]]
-      if {$inst eq "NULL"} {
-        set inst [$::block findInst [string map {[ \\[ ] \\]} [lindex $reader 0]]]
-      }
-      if {$inst ne "NULL"} {
-        set reader_net [pin_net $inst [lindex $reader 1]]
-        if {[lsearch -exact $nets $reader_net] < 0} {
-          lappend nets $reader_net
-        }
-      }
-    }
-    if {[llength $nets] == 0} {
-      utl::error FLW 1314 "$key: neither the driver nor a reader of the net to rewire is in the start database."
-    }
-    utl::info FLW 1315 "$key: driver $name was replaced in layout; the readers' nets are taken."
-  }
-  set moved 0
-  set readers {}
-  foreach old $nets {
-    foreach iterm [$old getITerms] {
-      set inst [$iterm getInst]
-      set inst_name [string map {\\ {}} [$inst getName]]
-      if {[$iterm isOutputSignal] || [dict exists $::added_domain [$inst getName]]} {
-        continue
-      }
-      if {![dict exists $listed $inst_name] && [regexp {(^|\.)_\d+_$|\$_} $inst_name]} {
-        utl::warn FLW 1316 "$key: netlist cell $inst_name on [$old getName] is not a listed reader and stays."
-        continue
-      }
-      $iterm disconnect
-      $iterm connect $net
-      lappend readers $inst
-      incr moved
-    }
-    touch $old
-  }
-  touch $net
-  set driver_name ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver_name [[$iterm getInst] getName]
-    }
-  }
-  dict set ::anchor $driver_name $readers
-  utl::info FLW 1313 "$key: $moved readers moved to [$net getName]."
-}
-
 # New flip-flops, wired to their clock and scan chain later
 set new_flops [dict create]
-proc flop {name domain d} {
+proc flop {register domain d} {
+  # Keep the bit index of a register's name escaped, as the layout keeps
+  # every other register name, so that no writer takes it for a bus bit
+  set name [string map {[ \\[ ] \\]} $register]
   set inst [odb::dbInst_create $::block [master $::env(ECO_FLOP_CELL)] $name]
   if {$inst eq "NULL"} {
     utl::error FLW 1307 "Instance $name exists already."
@@ -236,7 +160,7 @@ proc flop {name domain d} {
   dict lappend ::new_flops $domain $inst
   [$inst findITerm D] connect $d
   touch $d
-  set qn [new_net "eco_[string map {$ _} $name]_qn"]
+  set qn [new_net "eco_[string map {$ _ [ _ ] _ . _} $register]_qn"]
   [$inst findITerm QN] connect $qn
   return $qn
 }
@@ -252,6 +176,20 @@ proc driver_of {net} {
 
 proc inv {name domain net} {
   return [gate $name [gate_cell INVx1] $domain [list A $net]]
+}
+
+# Put a gate in front of a register's D pin. The inputs may name the old
+# D net as OLD.
+proc patch_d {register name cell domain inputs} {
+  set d [[find_inst $register] findITerm D]
+  set old [$d getNet]
+  set inputs [lmap item $inputs {expr {$item eq "OLD" ? $old : $item}}]
+  $d disconnect
+  touch $old
+  set new [gate $name $cell $domain $inputs]
+  $d connect $new
+  dict set ::anchor $name [list [find_inst $register]]
+  return $new
 }
 
 # Checker signatures, G+2: fold each bank's half and select the bank read
@@ -308,9 +246,12 @@ foreach port {0 1} {
   lappend valid_2_qn [flop "u_payload_compare.issued_valid_record_2\[$port\]\$_SDFF_PP0_" shared \
     [gate eco_compare_valid_2_$port [gate_cell NOR2x1] shared [list A $shared_reset_qn B $valid_1_qn]]]
 }
-set parity_1_qn [flop "u_payload_compare.parity_record_1\$_DFF_P_" shared [boundary primary_parity_error]]
-set parity_2_qn [flop "u_payload_compare.parity_record_2\$_DFF_P_" shared \
-  [inv eco_compare_parity_2 shared $parity_1_qn]]
+# The port 0 parity record has the reset of the tag compare's, so it takes
+# that record's D pin
+set parity_1_qn [flop "u_payload_compare.parity_record_1\$_SDFF_PP0_" shared \
+  [pin_net [find_inst "u_lockstep_compare.parity_record_1\[0\]\$_SDFF_PP0_"] D]]
+set parity_2_qn [flop "u_payload_compare.parity_record_2\$_SDFF_PP0_" shared \
+  [gate eco_compare_parity_2 [gate_cell NOR2x1] shared [list A $shared_reset_qn B $parity_1_qn]]]
 set index_qn {}
 for {set bit 0} {$bit < 7} {incr bit} {
   set issue_qn [register_qn "u_primary.u_issue_pipeline.issue_payload\[$bit\]\$_DFF_P_"]
@@ -339,26 +280,66 @@ foreach port {0 1} {
     [list A $none B [lindex $valid_2_qn $port] C $checker_valid_qn]]
 }
 
-# Tags or payload differ, into the decision and the cause
-set differ [gate eco_compare_tags_or_payload [gate_cell OR3x2] shared \
-  [list A [boundary tags_differ] B [lindex $payload_differ 0] C [lindex $payload_differ 1]]]
-rewire tags_differ $differ
+# The decision of G+4, from registers: the mismatch bits are the D pins of
+# the cause register, and the check is valid when no decision was shown in
+# G+1 to G+4 (kill, rollback and the cancel history all 0) outside reset
+set mismatch_any [gate eco_compare_mismatch_any [gate_cell OR4x1] shared \
+  [list A [register_d "u_rollback_control.divergence_cause\[0\]\$_DFF_P_"] \
+    B [register_d "u_rollback_control.divergence_cause\[1\]\$_DFF_P_"] \
+    C [register_d "u_rollback_control.divergence_cause\[2\]\$_DFF_P_"] \
+    D [register_d "u_rollback_control.divergence_cause\[3\]\$_DFF_P_"]]]
+set no_decision [gate eco_compare_no_decision [gate_cell AND5x1] shared \
+  [list A [register_qn "u_rollback_control.kill\$_SDFF_PP0_"] \
+    B [register_qn "u_rollback_control.rollback\$_SDFF_PP0_"] \
+    C [register_qn "u_lockstep_compare.cancel_history\[0\]\$_SDFF_PP0_"] \
+    D [register_qn "u_lockstep_compare.cancel_history\[1\]\$_SDFF_PP0_"] \
+    E [register_qn "u_lockstep_compare.cancel_history\[2\]\$_SDFF_PP0_"]]]
+set check_valid [gate eco_compare_check_valid [gate_cell NOR2x1] shared \
+  [list A $shared_reset_qn B [inv eco_compare_no_decision_n shared $no_decision]]]
+set any_differ [gate eco_compare_payload_differ [gate_cell OR2x2] shared \
+  [list A [lindex $payload_differ 0] B [lindex $payload_differ 1]]]
+set none_differ [gate eco_compare_payload_same [gate_cell NOR2x2] shared \
+  [list A [lindex $payload_differ 0] B [lindex $payload_differ 1]]]
+set payload_fail [gate eco_compare_payload_fail [gate_cell AND2x2] shared [list A $any_differ B $check_valid]]
+set failed_once_qn [register_qn "u_lockstep_compare.failed_once\$_DFF_P_"]
 
-# ROB index of a payload difference on port 0
-set checker_parity [boundary checker_parity_error]
-set from_checker [gate eco_compare_from_checker [gate_cell NOR2x1] shared \
-  [list A $parity_2_qn B $checker_parity]]
-set from_primary [gate eco_compare_from_primary [gate_cell OR2x2] shared \
-  [list A $parity_2_qn B $checker_parity]]
-set other_port [inv eco_compare_other_port shared [lindex $payload_differ 0]]
+# Kill and rollback: a payload difference fails the check too
+patch_d "u_rollback_control.kill\$_SDFF_PP0_" eco_decision_kill [gate_cell AO21x1] shared \
+  [list A1 $payload_fail A2 $failed_once_qn B OLD]
+patch_d "u_rollback_control.rollback\$_SDFF_PP0_" eco_decision_rollback [gate_cell AO21x1] shared \
+  [list A1 $payload_fail A2 [inv eco_decision_failed_once shared $failed_once_qn] B OLD]
+
+# Broadcasts: only a check that passes on payloads as well
+for {set bit 0} {$bit < 2} {incr bit} {
+  patch_d "u_rollback_control.broadcast_valid\[$bit\]\$_SDFF_PP0_" eco_decision_broadcast_valid_$bit \
+    [gate_cell AND2x2] shared [list A OLD B $none_differ]
+}
+for {set bit 0} {$bit < 16} {incr bit} {
+  patch_d "u_rollback_control.broadcast_tag\[$bit\]\$_SDFF_PP0_" eco_decision_broadcast_tag_$bit \
+    [gate_cell AND2x2] shared [list A OLD B $none_differ]
+}
+
+# Cause bit 1: issued tags or payload differ
+patch_d "u_rollback_control.divergence_cause\[1\]\$_DFF_P_" eco_decision_cause_1 [gate_cell OR2x2] shared \
+  [list A OLD B $any_differ]
+
+# ROB index. A payload difference on port 0 where the primary's parity
+# passed names the primary's port 0 index. With no other failure, one on
+# port 1 alone names the primary's port 1 index, as the tag compare would.
+# Otherwise the tag compare's index stands.
+set port_0 [gate eco_decision_index_port_0 [gate_cell AND3x1] shared \
+  [list A [lindex $payload_differ 0] B $parity_2_qn C $check_valid]]
+set port_0_n [inv eco_decision_index_port_0_n shared $port_0]
+set other_failure [gate eco_decision_index_other [gate_cell AND2x2] shared [list A $mismatch_any B $port_0_n]]
+set port_1 [gate eco_decision_index_port_1 [gate_cell AND4x1] shared \
+  [list A [lindex $payload_differ 1] B $check_valid C $port_0_n \
+    D [inv eco_decision_index_no_other shared $mismatch_any]]]
 for {set bit 0} {$bit < 7} {incr bit} {
-  set primary_index [inv eco_compare_index_$bit shared [lindex $index_qn $bit]]
-  set port_index [gate eco_compare_port_index_$bit [gate_cell AO22x1] shared \
-    [list A1 [boundary checker_rob_index_$bit] A2 $from_checker B1 $primary_index B2 $from_primary]]
-  set key tags_rob_index_$bit
-  set index [gate eco_compare_rob_index_$bit [gate_cell AO22x2] shared \
-    [list A1 $port_index A2 [lindex $payload_differ 0] B1 [boundary $key] B2 $other_port]]
-  rewire $key $index
+  set primary_0 [inv eco_decision_index_0_$bit shared [lindex $index_qn $bit]]
+  set primary_1 [inv eco_decision_index_1_$bit shared \
+    [register_qn "u_lockstep_compare.rob_index_record_2\[[expr {7 + $bit}]\]\$_DFF_P_"]]
+  patch_d "u_rollback_control.rob_index\[$bit\]\$_SDFF_PP0_" eco_decision_rob_index_$bit [gate_cell AO222x2] shared \
+    [list A1 $port_0 A2 $primary_0 B1 $other_failure B2 OLD C1 $port_1 C2 $primary_1]
 }
 
 # A copy of the primary's beat transfer, formed from the dispatch pins and
@@ -368,29 +349,78 @@ set ready_qn [register_qn "dispatch_ready\$_SDFF_PP0_"]
 set rollback_qn [register_qn "u_rollback_control.rollback\$_SDFF_PP0_"]
 set discard_qn [register_qn "discard\$_SDFFE_PP0P_"]
 set beat_pins [gate eco_primary_inject_beat_pins [gate_cell NOR2x1] primary \
-  [list A $ready_qn B [boundary dispatch_packet]]]
+  [list A $ready_qn B [port_net dispatch_packet]]]
 set beat_kept [gate eco_primary_inject_beat_kept [gate_cell AND4x1] primary \
-  [list A [boundary dispatch_valid] B [boundary reset_pin] C $rollback_qn D $discard_qn]]
+  [list A [port_net dispatch_valid] B [port_net rst_n] C $rollback_qn D $discard_qn]]
 set primary_transfer [gate eco_primary_inject_transfer [gate_cell AND2x2] primary \
   [list A $beat_pins B $beat_kept]]
+
+# An INJECT write with the payload target is held under address 13 (bit 3
+# set on the way into the address register), so that the tag injection's
+# decode never sees it
+set payload_bit [lmap bit {0 1 2 4 5 6 7 35} {port_net "dispatch_payload\[$bit\]"}]
+lassign $payload_bit opcode_0 opcode_1 opcode_2 address_0 address_1 address_2 address_3 target
+set packet_pins [gate eco_config_inject_packet [gate_cell AND4x1] shared \
+  [list A [port_net dispatch_valid] B [port_net dispatch_packet] C [port_net rst_n] \
+    D [inv eco_config_inject_ready shared $ready_qn]]]
+set write_opcode [gate eco_config_inject_write [gate_cell AND3x1] shared \
+  [list A $opcode_1 B [gate eco_config_inject_opcode [gate_cell NOR2x1] shared [list A $opcode_0 B $opcode_2]] \
+    C $target]]
+set inject_address [gate eco_config_inject_address [gate_cell AND3x1] shared \
+  [list A $address_0 B $address_2 C [gate eco_config_inject_address_n [gate_cell NOR2x1] shared \
+    [list A $address_1 B $address_3]]]]
+patch_d "u_config_registers.address\[3\]\$_DFFE_PP_" eco_config_inject_held [gate_cell AO31x2] shared \
+  [list A1 $packet_pins A2 $write_opcode A3 $inject_address B OLD]
+
+# Payload injection strobes, cycle c+1: a WRITE held under address 13
+set address_qn [lmap bit {0 1 2 3} {register_qn "u_config_registers.address\[$bit\]\$_DFFE_PP_"}]
+set opcode_qn [lmap bit {0 1 2} {register_qn "u_config_registers.opcode\[$bit\]\$_DFFE_PP_"}]
+set opcode_write [gate eco_config_payload_opcode [gate_cell AND3x1] shared \
+  [list A [inv eco_config_payload_opcode_1 shared [lindex $opcode_qn 1]] B [lindex $opcode_qn 0] C [lindex $opcode_qn 2]]]
+set address_held [gate eco_config_payload_address [gate_cell NOR3x1] shared \
+  [list A [lindex $address_qn 0] B [lindex $address_qn 2] C [lindex $address_qn 3]]]
+set payload_write [gate eco_config_payload_write [gate_cell AND4x1] shared \
+  [list A [inv eco_config_payload_valid shared [register_qn "u_config_registers.packet_valid\$_SDFF_PP0_"]] \
+    B $opcode_write C $address_held D [lindex $address_qn 1]]]
+set copy_qn [register_qn "u_config_registers.data\[0\]\$_DFFE_PP_"]
+set primary_strobe [gate eco_config_payload_primary [gate_cell AND2x2] shared [list A $payload_write B $copy_qn]]
+set checker_strobe [gate eco_config_payload_checker [gate_cell AND2x2] shared \
+  [list A $payload_write B [inv eco_config_payload_copy shared $copy_qn]]]
+
+# The checker sees the dispatch fields and strobes through its delay line.
+# Stage 1 holds strobe bit b in strobe_stage[9 + b] and data bit b in
+# data_stage[292 + b], in the order in which the copy packs them.
+proc delayed {kind bit} {
+  set size [dict get {strobe 9 data 292} $kind]
+  set qn [register_qn "u_checker.g_lag.${kind}_stage\[[expr {$size + $bit}]\]\$_[expr {$kind eq "strobe" ? "SDFF_PP0" : "DFF_P"}]_"]
+  return [inv eco_checker_inject_${kind}_$bit checker $qn]
+}
+
+# The checker delays its payload strobe by two cycles itself, with reset
+set checker_reset [register_qn "u_checker.reset_n_q\$_DFF_P_"]
+set stage_0_qn [flop "u_checker.u_payload_inject.g_lag.valid_stage\[0\]\$_SDFF_PP0_" checker \
+  [gate eco_checker_inject_stage_0 [gate_cell NOR2x1] checker \
+    [list A $checker_reset B [inv eco_checker_inject_strobe_n checker $checker_strobe]]]]
+set stage_1_qn [flop "u_checker.u_payload_inject.g_lag.valid_stage\[1\]\$_SDFF_PP0_" checker \
+  [gate eco_checker_inject_stage_1 [gate_cell NOR2x1] checker [list A $checker_reset B $stage_0_qn]]]
+
+set copy_inputs [dict create \
+  primary [dict create valid $primary_strobe \
+    port [inv eco_primary_inject_port primary [register_qn "u_config_registers.data\[1\]\$_DFFE_PP_"]] \
+    transfer $primary_transfer \
+    lane_valid [list [port_net "dispatch_lane_valid\[0\]"] [port_net "dispatch_lane_valid\[1\]"]] \
+    lane_port [list [port_net "dispatch_port\[0\]"] [port_net "dispatch_port\[1\]"]]] \
+  checker [dict create valid [inv eco_checker_inject_valid checker $stage_1_qn] port [delayed data 1] \
+    transfer [delayed strobe 8] lane_valid [list [delayed data 290] [delayed data 291]] \
+    lane_port [list [delayed data 288] [delayed data 289]]]]
 
 # Payload injection of each copy
 foreach copy {primary checker} {
   set prefix u_$copy.u_payload_inject
   set reset [register_qn "u_$copy.reset_n_q\$_DFF_P_"]
-  set valid [boundary ${copy}_inject_valid]
-  set target [boundary ${copy}_inject_target]
-  if {$copy eq "primary"} {
-    set transfer $primary_transfer
-  } else {
-    set transfer [boundary checker_beat_transfer]
-  }
-
-  # Pass tag injections on, arm on payload injections
-  set tag_valid [gate eco_${copy}_inject_tag_valid [gate_cell AND2x2] $copy \
-    [list A $valid B [inv eco_${copy}_inject_target_n $copy $target]]]
-  rewire ${copy}_inject_valid $tag_valid
-  set arm [gate eco_${copy}_inject_arm [gate_cell AND2x2] $copy [list A $valid B $target]]
+  set inputs [dict get $copy_inputs $copy]
+  set valid [dict get $inputs valid]
+  set transfer [dict get $inputs transfer]
 
   # Armed state and port, connected to their next state below
   set armed_d [new_net eco_${copy}_inject_armed_d]
@@ -402,16 +432,10 @@ foreach copy {primary checker} {
   # Pick the first lane of the next beat bound to the armed port
   set bound {}
   foreach lane {0 1} {
-    if {$copy eq "primary"} {
-      set lane_port [boundary primary_lane_port_$lane]
-    } else {
-      set stage_bit [expr {292 + 288 + $lane}]
-      set lane_port [inv eco_checker_inject_lane_port_$lane checker \
-        [register_qn "u_checker.g_lag.data_stage\[$stage_bit\]\$_DFF_P_"]]
-    }
-    set same [gate eco_${copy}_inject_same_$lane [gate_cell XOR2x1] $copy [list A $lane_port B $port_qn]]
+    set same [gate eco_${copy}_inject_same_$lane [gate_cell XOR2x1] $copy \
+      [list A [lindex [dict get $inputs lane_port] $lane] B $port_qn]]
     lappend bound [gate eco_${copy}_inject_bound_$lane [gate_cell AND2x4] $copy \
-      [list A [boundary ${copy}_lane_valid_$lane] B $same]]
+      [list A [lindex [dict get $inputs lane_valid] $lane] B $same]]
   }
   set flip_0 [gate eco_${copy}_inject_flip_0 [gate_cell AND3x1] $copy \
     [list A $armed B $transfer C [lindex $bound 0]]]
@@ -419,54 +443,51 @@ foreach copy {primary checker} {
     [list A $armed B $transfer C [lindex $bound 1] D [gate eco_${copy}_inject_bound_0_n [gate_cell INVx2] $copy \
       [list A [lindex $bound 0]]]]]
 
-  # Next state: set on arm, clear once fired or on reset. The beat transfer
-  # comes late from the dispatch pins, so it enters last.
+  # Next state: set on a write, clear once fired or on reset. The beat
+  # transfer comes late from the dispatch pins, so it enters last.
   set any_bound [gate eco_${copy}_inject_any_bound [gate_cell OR2x2] $copy [list A [lindex $bound 0] B [lindex $bound 1]]]
   set idle [gate eco_${copy}_inject_idle [gate_cell NOR2x1] $copy [list A $armed_qn B $any_bound]]
-  set early [gate eco_${copy}_inject_early [gate_cell OR2x2] $copy [list A $arm B $idle]]
+  set early [gate eco_${copy}_inject_early [gate_cell OR2x2] $copy [list A $valid B $idle]]
   set keep_n [gate eco_${copy}_inject_keep_n [gate_cell AOI21x1] $copy \
     [list A1 $armed A2 [inv eco_${copy}_inject_transfer_n $copy $transfer] B $early]]
   set inst [odb::dbInst_create $block [master [gate_cell NOR2x1]] eco_${copy}_inject_armed_next]
   dict set added_domain eco_${copy}_inject_armed_next $copy
-  [$inst findITerm A] connect $reset
-  [$inst findITerm B] connect $keep_n
-  [$inst findITerm Y] connect $armed_d
-  touch $reset
-  set port_now [inv eco_${copy}_inject_port_now $copy $port_qn]
+  foreach {pin net} [list A $reset B $keep_n Y $armed_d] {
+    [$inst findITerm $pin] connect $net
+    touch $net
+  }
   set inst [odb::dbInst_create $block [master [gate_cell AO22x1]] eco_${copy}_inject_port_next]
   dict set added_domain eco_${copy}_inject_port_next $copy
-  foreach {pin net} [list A1 $arm A2 [boundary ${copy}_inject_port] \
-      B1 [inv eco_${copy}_inject_arm_n $copy $arm] B2 $port_now Y $port_d] {
+  foreach {pin net} [list A1 $valid A2 [dict get $inputs port] \
+      B1 [inv eco_${copy}_inject_valid_n $copy $valid] B2 [inv eco_${copy}_inject_port_now $copy $port_qn] \
+      Y $port_d] {
     [$inst findITerm $pin] connect $net
     touch $net
   }
 
-  # Keep the injection's cells together, by the driver of the port bits for
-  # the primary and of the delayed strobe for the checker, where their
+  # Keep the injection's cells together, by the buffer of the port bits for
+  # the primary and by the delayed strobe for the checker, where their
   # inputs arrive
   if {$copy eq "primary"} {
-    set centre [driver_of [boundary primary_lane_port_0]]
+    set centre [driver_of [port_net "dispatch_port\[0\]"]]
   } else {
-    set centre [driver_of $valid]
+    set centre [find_inst "u_checker.g_lag.strobe_stage\[11\]\$_SDFF_PP0_"]
   }
   dict for {name domain} $added_domain {
-    if {[string match eco_${copy}_inject_* $name] || [string match $prefix.* $name]} {
+    if {[string match eco_${copy}_inject_* $name] || [string match "$prefix.*" $name]} {
       dict set anchor $name [list $centre]
     }
   }
 
-  # Invert payload bit 44 of the chosen lane on its way into the lane register
+  # Invert payload bit 44 of the chosen lane on its way into the lane
+  # register. The flip implies a transfer, so the register's hold path is
+  # never changed.
   foreach lane {0 1} flip [list $flip_0 $flip_1] {
-    set register [find_inst "u_$copy.lane_payload\[[expr {90 * $lane + 44}]\]\$_DFFE_PP_"]
-    set d [$register findITerm D]
-    set old [$d getNet]
-    $d disconnect
-    set flipped [gate eco_${copy}_inject_payload_$lane [gate_cell XOR2x2] $copy [list A $old B $flip]]
-    $d connect $flipped
-    dict set anchor eco_${copy}_inject_payload_$lane [list $register]
-    dict set anchor eco_${copy}_inject_flip_$lane [list $register]
+    set register "u_$copy.lane_payload\[[expr {90 * $lane + 44}]\]\$_DFFE_PP_"
+    patch_d $register eco_${copy}_inject_payload_$lane [gate_cell XOR2x2] $copy [list A OLD B $flip]
+    dict set anchor eco_${copy}_inject_flip_$lane [list [find_inst $register]]
     if {$lane == 1} {
-      dict set anchor eco_${copy}_inject_bound_0_n [list $register]
+      dict set anchor eco_${copy}_inject_bound_0_n [list [find_inst $register]]
     }
   }
 }
