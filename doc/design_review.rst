@@ -119,10 +119,10 @@ DR-27   serious   No port can make the copies' payloads differ, so a compare   `
                   new logic survives.                                          are inverted in the chosen copy.                             the patched RTL
 DR-28   serious   A spare flop with a tied scan input sits on no chain, a      Spares are clusters of inverter, NAND, NOR, AOI, XOR and     check-final on both ECO layouts, with a
                   spare buffer with no sink counts as a shared buffer in a     AOI22 cells with tied inputs, named by region, and counted   case that puts a primary spare in the
-                  copy's region, and the record flops need a clock and a       per region by the floorplan check. The record flops and one  checker's region; scan shift through
-                  chain.                                                       spare flop hang on shared clock nets and join the shared     every chain of both ECO netlists
-                                                                               chain. The spare flop keeps that chain's length even, so
-                                                                               its output inverter stays right.
+                  copy's region, and the record flops need a clock and a       per region by the floorplan check. The record flops and the  checker's region; scan shift through
+                  chain.                                                       spare flops hang on shared clock nets and join the shared    every chain of both ECO netlists
+                                                                               chain. One or two spare flops keep that chain's length
+                                                                               even, so its output inverter stays right.
 DR-29   minor     On a payload difference ``rob_index`` names the primary's    The interface says so. A rollback restarts from the ROB's    interface, "Kill"; fault bench case f
                   index, which is wrong when the primary's row is the faulty   oldest micro-op that has not retired, not from
                   one.                                                         ``rob_index``.

@@ -7,6 +7,14 @@ gives up a full-width strip along the north edge. West, east and south pins
 keep their positions and layers in both revisions, and the north pins move
 with the edge in the same order.
 
+Release 1.1 changes no port, pin, macro or pipeline cycle. The block now
+also compares the payloads of both copies, so a divergence can come from a
+payload difference (cause bit 1), and ``INJECT`` bit 3 selects a payload
+injection for self-test software. Both revisions of release 1.1 are ECOs on
+the routed release-1.0 layouts, with every release-1.0 cell in place, and
+carry spare cell clusters for later fixes in metal. The figures on this page
+are those of release 1.1 unless a table says otherwise.
+
 What you connect
 ----------------
 

@@ -319,8 +319,10 @@ has failed before, ``rob_kill`` is 1 in cycle K = G+5, for one cycle.
   lowest-numbered port whose compare failed, as read by a copy whose parity
   passed (the primary when both passed). When the primary granted nothing
   on that port, the checker's index is given.
-* On a payload difference ``rob_index`` is the index that the primary read.
-  When the primary's row is the faulty one, this index can be wrong, since
+* From release 1.1, when payloads differ and no other compare failed,
+  ``rob_index`` is the index that the primary issued on the lowest port
+  whose payload differs. Alongside any other failure the rule above stands.
+  When the primary's row is the faulty one, the index can be wrong, since
   it comes from the same row. The ROB does not restart from ``rob_index``
   after a rollback, so this affects only what is reported.
 

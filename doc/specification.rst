@@ -494,10 +494,9 @@ pipeline and selects the bank read. The primary folds its issue registers in
 G+3, which covers its own bank select too, and ``payload_compare`` holds its
 signatures for one cycle. In G+4 each port where both copies issued compares
 the signatures beside the tags, and a difference joins the tag difference,
-which keeps cause bit 1. On a payload difference at port 0, ``rob_index``
-names the primary's port 0 index when the primary's parity passed there.
-Any other failure keeps the tag compare's choice of the lowest failing port
-and of the copy whose parity passed.
+which keeps cause bit 1. When payloads differ and nothing else failed,
+``rob_index`` names the primary's index on the lowest port whose payload
+differs. Alongside any other failure the tag compare's choice stands.
 
 A fold of a wrong row agrees with the right one only where their difference
 folds to 0. A difference within eight adjacent bits of a half never does.
@@ -524,9 +523,10 @@ metal alone. A cluster is a tie-low cell with one inverter, NAND2, NOR2,
 AOI21, AOI22 and XOR2, all inputs on the tie, named
 ``spare_<region>_<n>_<cell>``. Each copy has a cluster at 20, 40, 60 and 80%
 of the width of its loop region and one in each outer box. The gap has five,
-spread along the core. One spare scan flop (``spare_shared_flop``, data tied
-low) sits on a shared clock net in the shared chain: with it that chain gains
-an even number of flops, so its output inverter stays right. The floorplan
+spread along the core, and a sixth holds one or two spare scan flops with
+their data tied low (``spare_shared_5_flop0`` and ``_flop1``). They sit on
+shared clock nets in the shared chain, as many as make that chain gain an
+even number of flops, so its output inverter stays right. The floorplan
 check counts the spares of each region and fails on a spare outside its own.
 
 The change as an ECO
@@ -555,9 +555,9 @@ Registers                          New next state
 ``broadcast_valid``,               the old one, and no payload difference
 ``broadcast_tag``
 cause bit 1                        the old one, or a payload difference
-``rob_index``                      the primary's port 0 index on a payload difference
-                                   there with good parity, its port 1 index on one
-                                   there alone, else the old one
+``rob_index``                      the old one alongside another failure, else the
+                                   primary's index on the lowest port whose payload
+                                   differs
 ``address[3]`` of the registers    set for a ``WRITE`` to ``INJECT`` with bit 3 set
 bit 44 of each lane register       inverted when the payload injection fires
 =================================  =====================================================

@@ -189,7 +189,7 @@ index 24ccdaf..c61017f 100644
  
  endmodule
 diff --git a/rtl/kapuas_isq.sv b/rtl/kapuas_isq.sv
-index f42c1d8..55eebfb 100644
+index f42c1d8..603f355 100644
 --- a/rtl/kapuas_isq.sv
 +++ b/rtl/kapuas_isq.sv
 @@ -115,6 +115,8 @@ module kapuas_isq #(
@@ -262,7 +262,7 @@ index f42c1d8..55eebfb 100644
    );
  
    // Compare and decisions
-@@ -353,13 +363,32 @@ module kapuas_isq #(
+@@ -353,13 +363,31 @@ module kapuas_isq #(
      .primary_dest_tag          (primary_dest_tag)
    );
  
@@ -275,11 +275,10 @@ index f42c1d8..55eebfb 100644
 +    .rst_n                  (shared_rst_n),
 +    .primary_signature      (primary_signature),
 +    .primary_issued_valid   (primary_issued_valid),
-+    .primary_parity_error   (primary_parity_error[0]),
-+    .primary_issue_index    (issue_payload[6:0]),
++    .primary_issue_index    ({issue_payload[96:90], issue_payload[6:0]}),
 +    .checker_signature      (checker_signature),
 +    .checker_issued_valid   (checker_issued_valid),
-+    .tags_differ            (mismatch[1]),
++    .tags_mismatch          (mismatch),
 +    .tags_rob_index         (mismatch_rob_index),
 +    .tags_or_payload_differ (tags_or_payload_differ),
 +    .rob_index              (compare_rob_index)
@@ -299,10 +298,10 @@ index f42c1d8..55eebfb 100644
      .kill                    (rob_kill),
 diff --git a/rtl/payload_compare.sv b/rtl/payload_compare.sv
 new file mode 100644
-index 0000000..7f967f1
+index 0000000..a45621a
 --- /dev/null
 +++ b/rtl/payload_compare.sv
-@@ -0,0 +1,67 @@
+@@ -0,0 +1,62 @@
 +// Payload compare
 +
 +module payload_compare (
@@ -310,40 +309,33 @@ index 0000000..7f967f1
 +  input  logic        rst_n,
 +  input  logic [31:0] primary_signature,
 +  input  logic [1:0]  primary_issued_valid,
-+  input  logic        primary_parity_error,
-+  input  logic [6:0]  primary_issue_index,
++  input  logic [13:0] primary_issue_index,
 +  input  logic [31:0] checker_signature,
 +  input  logic [1:0]  checker_issued_valid,
-+  input  logic        tags_differ,
++  input  logic [3:0]  tags_mismatch,
 +  input  logic [6:0]  tags_rob_index,
 +  output logic        tags_or_payload_differ,
 +  output logic [6:0]  rob_index
 +);
 +
 +  logic [31:0] signature_record;
++  logic [13:0] rob_index_record;
 +  logic [1:0]  issued_valid_record_1;
 +  logic [1:0]  issued_valid_record_2;
-+  logic        parity_record_1;
-+  logic        parity_record_2;
-+  logic [6:0]  rob_index_record;
 +  logic [1:0]  payload_differ;
 +
-+  // Record the primary's grants and port 0 parity, G+3 and G+4
++  // Record the primary's grants, G+3 and G+4
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      issued_valid_record_1 <= 2'b00;
 +      issued_valid_record_2 <= 2'b00;
-+      parity_record_1 <= 1'b0;
-+      parity_record_2 <= 1'b0;
 +    end else begin
 +      issued_valid_record_1 <= primary_issued_valid;
 +      issued_valid_record_2 <= issued_valid_record_1;
-+      parity_record_1 <= primary_parity_error;
-+      parity_record_2 <= parity_record_1;
 +    end
 +  end
 +
-+  // Record the primary's signatures and port 0 index from its issue
++  // Record the primary's signatures and ROB indices from its issue
 +  // registers, G+4
 +  always_ff @(posedge clk) begin
 +    signature_record <= primary_signature;
@@ -356,16 +348,18 @@ index 0000000..7f967f1
 +                               && (signature_record[16*port +: 16] != checker_signature[16*port +: 16]);
 +  end
 +
-+  assign tags_or_payload_differ = tags_differ || (payload_differ != 2'b00);
++  assign tags_or_payload_differ = tags_mismatch[1] || (payload_differ != 2'b00);
 +
-+  // Name the primary's port 0 index on a payload difference there. When
-+  // the primary's parity failed on port 0, the tag compare has already
-+  // chosen port 0 and the copy whose parity passed.
++  // Alongside any other failure the tag compare's index stands. A payload
++  // difference alone names the primary's index on the lowest port whose
++  // payload differs.
 +  always_comb begin
-+    if (payload_differ[0] && !parity_record_2) begin
-+      rob_index = rob_index_record;
-+    end else begin
++    if (tags_mismatch != 4'd0) begin
 +      rob_index = tags_rob_index;
++    end else if (payload_differ[0]) begin
++      rob_index = rob_index_record[6:0];
++    end else begin
++      rob_index = rob_index_record[13:7];
 +    end
 +  end
 +

@@ -12,6 +12,7 @@ ECO_DIR      := $(BUILD)/$(ECO_NAME)
 ECO_SOURCES  := $(ECO_DIR)/src
 ECO_VARIANT   = $(FLOW_VARIANT)_$(ECO_NAME)
 ECO_RESULTS   = $(FLOW_WORK)/results/asap7/kapuas_isq/$(ECO_VARIANT)
+ECO_PICTURE   = $(FLOW_WORK)/$(ECO_VARIANT)/placement.png
 ECO_START     = $(FLOW_RESULTS)/5_2_route.odb
 ECO_PATCHES  := eco/rtl.patch eco/bench.patch
 
@@ -73,7 +74,7 @@ $(FLOW_WORK)/$(FLOW_VARIANT)/start.def: $(ECO_START) flow/write_def.tcl
 $(ECO_RESULTS)/5_2_4_eco.odb: $(ECO_START) flow/eco.tcl flow/eco_place.tcl
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_START) $(ECO_RESULTS)/5_2_start.odb
-	cp $(FLOW_RESULTS)/*.sdc $(ECO_RESULTS)/
+	cp $(FLOW_RESULTS)/*.sdc $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
 	$(FLOW_MAKE_CORNERS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 	  RUN_LOG_NAME_STEM=5_2_4_eco ECO_INPUT=5_2_start.odb ECO_OUTPUT=5_2_4_eco.odb $(ECO_SETTINGS)
 
@@ -96,7 +97,7 @@ $(FLOW_WORK)/$(ECO_VARIANT)/final.gds: $(ECO_RESULTS)/6_final.gds
 
 eco: $(ECO_DIR)/design.json $(ECO_DIR)/reference.v $(FLOW_WORK)/$(FLOW_VARIANT)/start.def $(ECO_RESULTS)/5_2_route.odb
 
-eco-final: eco $(FLOW_WORK)/$(ECO_VARIANT)/final.def $(FLOW_WORK)/$(ECO_VARIANT)/final.gds
+eco-final: eco $(FLOW_WORK)/$(ECO_VARIANT)/final.def $(FLOW_WORK)/$(ECO_VARIANT)/final.gds $(ECO_PICTURE)
 
 # Own checks of an ECO layout. The ECO variant has no flow stages, so no
 # target of the flow may be asked to rebuild its final files: they are read
@@ -135,9 +136,9 @@ eco-own-checks:
 eco-check-final-test:
 	mkdir -p $(dir $(ECO_CASE_DEF))
 	CASE_SOURCE_DEF=$(ECO_FINAL_DEF) CASE_DEF=$(ECO_CASE_DEF) \
-	  $(FLOW_MAKE) run OPENROAD_EXE=$(FLOW_VIEWER) \
+	  $(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) run OPENROAD_EXE=$(FLOW_VIEWER) \
 	  RUN_SCRIPT=$(CURDIR)/tests/cases/check_floorplan_spare_in_checker.tcl
-	if $(FLOW_MAKE) run OPENROAD_EXE=$(FLOW_VIEWER) \
+	if $(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) run OPENROAD_EXE=$(FLOW_VIEWER) \
 	    RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl CHECK_DEF=$(ECO_CASE_DEF) \
 	    > $(FLOW_WORK)/cases/check_floorplan_spare_in_checker.log 2>&1; then \
 	  echo "check_floorplan passed a primary spare in the checker's region"; exit 1; fi
@@ -191,7 +192,6 @@ eco-compare-pins:
 # outline that it gives up
 PLACEMENT_BASE_DIE := $(shell sed -n 's/^export BASE_DIE_AREA *= *//p' flow/config.mk)
 PLACEMENT_BASE_CORE := $(shell sed -n 's/^export BASE_CORE_AREA *= *//p' flow/config.mk)
-ECO_PICTURE = $(FLOW_WORK)/$(ECO_VARIANT)/placement.png
 
 .PHONY: eco-picture
 

@@ -174,8 +174,8 @@ proc driver_of {net} {
   utl::error FLW 1317 "Net [$net getName] has no driver."
 }
 
-proc inv {name domain net} {
-  return [gate $name [gate_cell INVx1] $domain [list A $net]]
+proc inv {name domain net {cell INVx2}} {
+  return [gate $name [gate_cell $cell] $domain [list A $net]]
 }
 
 # Put a gate in front of a register's D pin. The inputs may name the old
@@ -246,15 +246,10 @@ foreach port {0 1} {
   lappend valid_2_qn [flop "u_payload_compare.issued_valid_record_2\[$port\]\$_SDFF_PP0_" shared \
     [gate eco_compare_valid_2_$port [gate_cell NOR2x1] shared [list A $shared_reset_qn B $valid_1_qn]]]
 }
-# The port 0 parity record has the reset of the tag compare's, so it takes
-# that record's D pin
-set parity_1_qn [flop "u_payload_compare.parity_record_1\$_SDFF_PP0_" shared \
-  [pin_net [find_inst "u_lockstep_compare.parity_record_1\[0\]\$_SDFF_PP0_"] D]]
-set parity_2_qn [flop "u_payload_compare.parity_record_2\$_SDFF_PP0_" shared \
-  [gate eco_compare_parity_2 [gate_cell NOR2x1] shared [list A $shared_reset_qn B $parity_1_qn]]]
 set index_qn {}
-for {set bit 0} {$bit < 7} {incr bit} {
-  set issue_qn [register_qn "u_primary.u_issue_pipeline.issue_payload\[$bit\]\$_DFF_P_"]
+for {set bit 0} {$bit < 14} {incr bit} {
+  set payload_bit [expr {$bit < 7 ? $bit : 83 + $bit}]
+  set issue_qn [register_qn "u_primary.u_issue_pipeline.issue_payload\[$payload_bit\]\$_DFF_P_"]
   lappend index_qn [flop "u_payload_compare.rob_index_record\[$bit\]\$_DFF_P_" shared \
     [inv eco_compare_index_d_$bit shared $issue_qn]]
 }
@@ -323,23 +318,20 @@ for {set bit 0} {$bit < 16} {incr bit} {
 patch_d "u_rollback_control.divergence_cause\[1\]\$_DFF_P_" eco_decision_cause_1 [gate_cell OR2x2] shared \
   [list A OLD B $any_differ]
 
-# ROB index. A payload difference on port 0 where the primary's parity
-# passed names the primary's port 0 index. With no other failure, one on
-# port 1 alone names the primary's port 1 index, as the tag compare would.
-# Otherwise the tag compare's index stands.
+# ROB index. Alongside any other failure the tag compare's index stands. A
+# payload difference alone names the primary's index on the lowest port
+# whose payload differs.
+set no_other [inv eco_decision_index_no_other shared $mismatch_any]
 set port_0 [gate eco_decision_index_port_0 [gate_cell AND3x1] shared \
-  [list A [lindex $payload_differ 0] B $parity_2_qn C $check_valid]]
-set port_0_n [inv eco_decision_index_port_0_n shared $port_0]
-set other_failure [gate eco_decision_index_other [gate_cell AND2x2] shared [list A $mismatch_any B $port_0_n]]
+  [list A [lindex $payload_differ 0] B $check_valid C $no_other]]
 set port_1 [gate eco_decision_index_port_1 [gate_cell AND4x1] shared \
-  [list A [lindex $payload_differ 1] B $check_valid C $port_0_n \
-    D [inv eco_decision_index_no_other shared $mismatch_any]]]
+  [list A [lindex $payload_differ 1] B $check_valid C $no_other \
+    D [inv eco_decision_index_port_0_n shared [lindex $payload_differ 0]]]]
 for {set bit 0} {$bit < 7} {incr bit} {
   set primary_0 [inv eco_decision_index_0_$bit shared [lindex $index_qn $bit]]
-  set primary_1 [inv eco_decision_index_1_$bit shared \
-    [register_qn "u_lockstep_compare.rob_index_record_2\[[expr {7 + $bit}]\]\$_DFF_P_"]]
+  set primary_1 [inv eco_decision_index_1_$bit shared [lindex $index_qn [expr {7 + $bit}]]]
   patch_d "u_rollback_control.rob_index\[$bit\]\$_SDFF_PP0_" eco_decision_rob_index_$bit [gate_cell AO222x2] shared \
-    [list A1 $port_0 A2 $primary_0 B1 $other_failure B2 OLD C1 $port_1 C2 $primary_1]
+    [list A1 $port_0 A2 $primary_0 B1 $mismatch_any B2 OLD C1 $port_1 C2 $primary_1]
 }
 
 # A copy of the primary's beat transfer, formed from the dispatch pins and
@@ -393,7 +385,7 @@ set checker_strobe [gate eco_config_payload_checker [gate_cell AND2x2] shared \
 proc delayed {kind bit} {
   set size [dict get {strobe 9 data 292} $kind]
   set qn [register_qn "u_checker.g_lag.${kind}_stage\[[expr {$size + $bit}]\]\$_[expr {$kind eq "strobe" ? "SDFF_PP0" : "DFF_P"}]_"]
-  return [inv eco_checker_inject_${kind}_$bit checker $qn]
+  return [inv eco_checker_inject_${kind}_$bit checker $qn INVx4]
 }
 
 # The checker delays its payload strobe by two cycles itself, with reset

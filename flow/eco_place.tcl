@@ -182,21 +182,31 @@ foreach fraction {0.1 0.3 0.5 0.7 0.9} {
     [expr {($gap_low + $gap_high) / 2}]
 }
 
-# One spare flip-flop in the shared chain keeps its length even, so the
-# chain keeps its output inverter
-set spare_flop_d [new_net spare_shared_flop_low]
-set spare_tie [odb::dbInst_create $block [master [gate_cell TIELOx1]] spare_shared_flop_tie]
-[$spare_tie findITerm L] connect $spare_flop_d
-set spare_flop_qn [flop spare_shared_flop shared $spare_flop_d]
-set spare_flop [$block findInst spare_shared_flop]
+# Spare flip-flops, one or two, keep the number of flops added to the
+# shared chain even, so that the chain keeps its output inverter. They form
+# a cluster of their own.
+set number [dict get $spare_count shared]
+dict incr spare_count shared
+set spare_tie_net [new_net spare_shared_${number}_low]
+set spare_tie [odb::dbInst_create $block [master [gate_cell TIELOx1]] spare_shared_${number}_tie]
+[$spare_tie findITerm L] connect $spare_tie_net
 lassign [lindex [dict get $region_boxes primary_loop] 0] x0 y0 x1 y1
-$spare_flop setLocation [expr {($x0 + $x1) / 2}] [expr {($gap_low + $gap_high) / 2}]
-$spare_flop setPlacementStatus PLACED
-$spare_tie setLocation [expr {($x0 + $x1) / 2}] [expr {($gap_low + $gap_high) / 2}]
+set spare_x [expr {($x0 + $x1) / 2}]
+set spare_y [expr {($gap_low + $gap_high) / 2}]
+$spare_tie setLocation $spare_x $spare_y
 $spare_tie setPlacementStatus PLACED
-lappend spares $spare_flop $spare_tie
+lappend spares $spare_tie
+set spare_flops [expr {[llength [dict get $new_flops shared]] % 2 ? 1 : 2}]
+for {set index 0} {$index < $spare_flops} {incr index} {
+  flop spare_shared_${number}_flop$index shared $spare_tie_net
+  set spare_flop [$block findInst spare_shared_${number}_flop$index]
+  $spare_flop setLocation $spare_x $spare_y
+  $spare_flop setPlacementStatus PLACED
+  lappend spares $spare_flop
+}
 utl::info FLW 1322 "[llength $spares] spare cells: [dict get $spare_count primary] clusters in the primary,\
-  [dict get $spare_count checker] in the checker and [dict get $spare_count shared] in the gap, and a spare flip-flop."
+  [dict get $spare_count checker] in the checker and [dict get $spare_count shared] in the gap, the last with\
+  $spare_flops spare flip-flops."
 
 # Legalize the new cells with every start cell locked
 detailed_placement
