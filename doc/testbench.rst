@@ -402,6 +402,12 @@ injection                              injection for primary port 0. The op on p
 payload injection behind a tag         a ``stored`` tag injection for checker port 1, then a payload
 injection                              injection for checker port 0. Each port's op is killed and rolled
                                        back.
+tag and payload failure in one beat    a ``once`` tag injection for checker port 1 and a payload
+                                       injection for checker port 0, then one op on each port in one
+                                       two-lane beat granted in G. The kill in G+5 gives the ROB index
+                                       of the port-1 op, because the tag compare failed (interface
+                                       description, section "Kill"). The rollback in G+11 gives the
+                                       index of the port-0 op. Both ops survive.
 =====================================  ================================================================
 
 The ``resets`` run arms a payload injection in each copy, applies ``rst_n``

@@ -1,14 +1,15 @@
 diff --git a/design.json b/design.json
-index 7c49825..c123e94 100644
+index 7c49825..b17b770 100644
 --- a/design.json
 +++ b/design.json
-@@ -7,11 +7,13 @@
+@@ -7,11 +7,14 @@
      "rtl/age_matrix.sv",
      "rtl/select_port.sv",
      "rtl/allocator.sv",
 +    "rtl/payload_inject.sv",
      "rtl/entry_array.sv",
      "rtl/payload_store.sv",
++    "rtl/payload_signature.sv",
      "rtl/issue_pipeline.sv",
      "rtl/issue_queue.sv",
      "rtl/lockstep_compare.sv",
@@ -63,59 +64,8 @@ index 2f3d28f..114de67 100644
  
    assign decay_write = register_write && (address == ADDRESS_DECAY);
    assign fault_clear = register_write && (address == ADDRESS_FAULT) && data[0];
-diff --git a/rtl/issue_pipeline.sv b/rtl/issue_pipeline.sv
-index 3b3f13b..f4accc2 100644
---- a/rtl/issue_pipeline.sv
-+++ b/rtl/issue_pipeline.sv
-@@ -39,11 +39,23 @@ module issue_pipeline #(
-   output logic [15:0]          issue_src2_tag,
-   output logic [1:0]           issue_src2_valid,
-   output logic [15:0]          issue_dest_tag,
--  output logic [1:0]           issue_dest_valid
-+  output logic [1:0]           issue_dest_valid,
-+  output logic [31:0]          payload_signature
- );
- 
-   localparam int BANK_ENTRIES = ENTRIES / 2;
- 
-+  // Fold a 45-bit payload half into 8 bits, bit j into bit j mod 8
-+  function automatic logic [7:0] fold(input logic [44:0] half);
-+    logic [7:0] folded;
-+
-+    folded = 8'd0;
-+    for (int index = 0; index < 45; index++) begin
-+      folded[index % 8] = folded[index % 8] ^ half[index];
-+    end
-+    return folded;
-+  endfunction
-+
-   logic cancel;
-   logic [1:0] inject_once_q;
- 
-@@ -178,7 +190,21 @@ module issue_pipeline #(
-       issue_dest_tag <= issued_dest_tag;
-       issue_dest_valid <= issued_dest_valid;
-     end
-+
-+    // Sign the issued payload, G+3
-+    for (genvar port = 0; port < 2; port++) begin : g_sign
-+      for (genvar half = 0; half < 2; half++) begin : g_half
-+        assign payload_signature[16*port + 8*half +: 8] = fold(issue_payload[90*port + 45*half +: 45]);
-+      end
-+    end
-   end else begin : g_no_issue
-+    // Sign the payload read, G+2
-+    for (genvar port = 0; port < 2; port++) begin : g_sign
-+      for (genvar half = 0; half < 2; half++) begin : g_half
-+        assign payload_signature[16*port + 8*half +: 8] = fold(read_payload[port][45*half +: 45]);
-+      end
-+    end
-+
-     assign issue_valid = '0;
-     assign issue_payload = '0;
-     assign issue_src1_tag = '0;
 diff --git a/rtl/issue_queue.sv b/rtl/issue_queue.sv
-index 24ccdaf..c61017f 100644
+index 24ccdaf..e906e43 100644
 --- a/rtl/issue_queue.sv
 +++ b/rtl/issue_queue.sv
 @@ -28,6 +28,7 @@ module issue_queue #(
@@ -178,15 +128,22 @@ index 24ccdaf..c61017f 100644
      end
    end
  
-@@ -329,7 +357,8 @@ module issue_queue #(
-     .issue_src2_tag    (issue_src2_tag),
-     .issue_src2_valid  (issue_src2_valid),
-     .issue_dest_tag    (issue_dest_tag),
--    .issue_dest_valid  (issue_dest_valid)
-+    .issue_dest_valid  (issue_dest_valid),
-+    .payload_signature (payload_signature)
+@@ -332,4 +360,16 @@ module issue_queue #(
+     .issue_dest_valid  (issue_dest_valid)
    );
  
++  // Payload signatures: the primary signs its issue registers (G+3), the
++  // checker, which has none, the payload it reads (G+2)
++  payload_signature #(
++    .ISSUE_REGISTERS (LAG == 0)
++  ) u_payload_signature (
++    .clk           (clk),
++    .read_bank     (read_bank),
++    .read_data     (read_data),
++    .issue_payload (issue_payload),
++    .signature     (payload_signature)
++  );
++
  endmodule
 diff --git a/rtl/kapuas_isq.sv b/rtl/kapuas_isq.sv
 index f42c1d8..603f355 100644
@@ -430,6 +387,67 @@ index 0000000..c3716db
 +  always_ff @(posedge clk) begin
 +    if (delayed_valid) begin
 +      armed_port <= inject_port;
++    end
++  end
++
++endmodule
+diff --git a/rtl/payload_signature.sv b/rtl/payload_signature.sv
+new file mode 100644
+index 0000000..21fa6dd
+--- /dev/null
++++ b/rtl/payload_signature.sv
+@@ -0,0 +1,55 @@
++// Payload signatures of a copy
++
++module payload_signature #(
++  parameter bit ISSUE_REGISTERS = 1
++) (
++  input  logic         clk,
++  input  logic [1:0]   read_bank,
++  input  logic [367:0] read_data,
++  input  logic [179:0] issue_payload,
++  output logic [31:0]  signature
++);
++
++  // Fold a 45-bit payload half into 8 bits, bit j into bit j mod 8
++  function automatic logic [7:0] fold(input logic [44:0] half);
++    logic [7:0] folded;
++
++    folded = 8'd0;
++    for (int index = 0; index < 45; index++) begin
++      folded[index % 8] = folded[index % 8] ^ half[index];
++    end
++    return folded;
++  endfunction
++
++  if (ISSUE_REGISTERS) begin : g_issue
++    // Sign the issued payload, G+3
++    for (genvar port = 0; port < 2; port++) begin : g_port
++      for (genvar half = 0; half < 2; half++) begin : g_half
++        assign signature[16*port + 8*half +: 8] = fold(issue_payload[90*port + 45*half +: 45]);
++      end
++    end
++  end else begin : g_read
++    // Sign the payload read, G+2: fold both banks and select the one read
++    logic [1:0] read_bank_q;
++
++    always_ff @(posedge clk) begin
++      read_bank_q <= read_bank;
++    end
++
++    for (genvar port = 0; port < 2; port++) begin : g_port
++      logic [1:0][91:0] bank_data;
++
++      assign bank_data = read_data[184*port +: 184];
++
++      for (genvar half = 0; half < 2; half++) begin : g_half
++        logic [7:0] bank_0_fold;
++        logic [7:0] bank_1_fold;
++
++        assign bank_0_fold = fold(bank_data[0][46*half +: 45]);
++        assign bank_1_fold = fold(bank_data[1][46*half +: 45]);
++        assign signature[16*port + 8*half +: 8] = read_bank_q[port] ? bank_1_fold : bank_0_fold;
++      end
 +    end
 +  end
 +

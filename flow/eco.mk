@@ -71,7 +71,7 @@ $(FLOW_WORK)/$(FLOW_VARIANT)/start.def: $(ECO_START) flow/write_def.tcl
 	$(FLOW_TO_DEF)
 
 # The change, then the hold repair of the routed flow on its result
-$(ECO_RESULTS)/5_2_4_eco.odb: $(ECO_START) flow/eco.tcl flow/eco_place.tcl
+$(ECO_RESULTS)/5_2_4_eco.odb: $(ECO_START) flow/eco.tcl flow/eco_place.tcl flow/buffer_regions.tcl
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_START) $(ECO_RESULTS)/5_2_start.odb
 	cp $(FLOW_RESULTS)/*.sdc $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/

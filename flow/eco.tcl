@@ -192,10 +192,12 @@ proc patch_d {register name cell domain inputs} {
   return $new
 }
 
-# Checker signatures, G+2: fold each bank's half and select the bank read
+# Checker signatures, G+2: fold each bank's half and select the bank read,
+# with a bank register of their own beside the issue pipeline's
 set checker_signature {}
 foreach port {0 1} {
-  set bank_qn [register_qn "u_checker.u_issue_pipeline.read_bank_q\[$port\]\$_DFF_P_"]
+  set bank_qn [flop "u_checker.u_payload_signature.g_read.read_bank_q\[$port\]\$_DFF_P_" checker \
+    [register_d "u_checker.u_issue_pipeline.read_bank_q\[$port\]\$_DFF_P_"]]
   set bank [gate eco_checker_sign_bank_$port [gate_cell INVx2] checker [list A $bank_qn]]
   foreach half {0 1} {
     for {set bit 0} {$bit < 8} {incr bit} {
@@ -240,7 +242,9 @@ for {set index 0} {$index < 32} {incr index} {
 }
 set valid_2_qn {}
 foreach port {0 1} {
-  set issued_qn [register_qn "u_primary.u_issue_pipeline.issued_valid\[$port\]\$_SDFF_PP0_"]
+  set issued_register "u_primary.u_issue_pipeline.issued_valid\[$port\]\$_SDFF_PP0_"
+  set issued_qn [gate eco_compare_issued_$port [gate_cell BUFx2] primary [list A [register_qn $issued_register]]]
+  dict set anchor eco_compare_issued_$port [list [find_inst $issued_register]]
   set valid_1_qn [flop "u_payload_compare.issued_valid_record_1\[$port\]\$_SDFF_PP0_" shared \
     [gate eco_compare_valid_1_$port [gate_cell NOR2x1] shared [list A $shared_reset_qn B $issued_qn]]]
   lappend valid_2_qn [flop "u_payload_compare.issued_valid_record_2\[$port\]\$_SDFF_PP0_" shared \
@@ -270,7 +274,10 @@ foreach port {0 1} {
   }
   set none [inv eco_compare_none_$port shared [gate eco_compare_any_$port [gate_cell OR4x1] shared \
     [list A [lindex $groups 0] B [lindex $groups 1] C [lindex $groups 2] D [lindex $groups 3]]]]
-  set checker_valid_qn [register_qn "u_checker.u_issue_pipeline.issued_valid\[$port\]\$_SDFF_PP0_"]
+  set checker_register "u_checker.u_issue_pipeline.issued_valid\[$port\]\$_SDFF_PP0_"
+  set checker_valid_qn [gate eco_compare_checker_issued_$port [gate_cell BUFx2] checker \
+    [list A [register_qn $checker_register]]]
+  dict set anchor eco_compare_checker_issued_$port [list [find_inst $checker_register]]
   lappend payload_differ [gate eco_compare_payload_differ_$port [gate_cell NOR3x1] shared \
     [list A $none B [lindex $valid_2_qn $port] C $checker_valid_qn]]
 }

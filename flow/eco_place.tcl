@@ -315,9 +315,22 @@ foreach chain $chains {
 close $chain_report
 
 
-# Keep repair away from the spares
+# Keep the spares as they are
 foreach inst $spares {
-  set_dont_touch [$inst getName]
+  $inst setDoNotTouch 1
+}
+
+# Route again every net of a new cell
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      touch $net
+    }
+  }
 }
 
 # Unlock the start cells and check that none moved or changed
