@@ -30,7 +30,12 @@ Module                      Where      Function
 ``payload_store``           each copy  eight ``payload_ram`` macros with their write and
                                        read ports
 ``issue_pipeline``          each copy  tag and payload read, parity check, issue registers
+``payload_signature``       each copy  from release 1.1: folds the issued or read payload
+                                       into four 8-bit signatures
+``payload_inject``          each copy  from release 1.1: the payload injection
 ``lockstep_compare``        shared     compares grants, tags and parity of both copies
+``payload_compare``         shared     from release 1.1: records the primary's signatures
+                                       and compares them with the checker's
 ``rollback_control``        shared     kill and rollback decisions, ``rob_`` and
                                        ``broadcast_`` outputs
 ``divergence_counter``      shared     decayed divergence count, threshold, fault flag
@@ -568,7 +573,7 @@ history registers. New cells are placed at the centre of the cells that
 they connect to, in their copy's region or the gap. A gate in front of a D
 pin is placed by its register, and the injection logic by the pins or delay
 stage that feed it. New flops take the clock net of the nearest chain member
-of their domain, at most three to a clock net, and join that member's chain
+of their domain, at most two to a clock net, and join that member's chain
 in front of the next member, after the hold buffers of that hop. Only the
 new and changed nets are routed again, and the routed flow's hold stage then
 runs on the result.

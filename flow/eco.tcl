@@ -233,7 +233,8 @@ foreach port {0 1} {
   }
 }
 
-# Records of the primary, G+3 and G+4
+# Records of the primary, G+3 and G+4. The issue-valid registers are tapped
+# through an inverter beside them, because their nets already reach far.
 set shared_reset_qn [register_qn "shared_rst_n\$_DFF_P_"]
 set record_qn {}
 for {set index 0} {$index < 32} {incr index} {
@@ -243,8 +244,9 @@ for {set index 0} {$index < 32} {incr index} {
 set valid_2_qn {}
 foreach port {0 1} {
   set issued_register "u_primary.u_issue_pipeline.issued_valid\[$port\]\$_SDFF_PP0_"
-  set issued_qn [gate eco_compare_issued_$port [gate_cell BUFx2] primary [list A [register_qn $issued_register]]]
+  set issued [inv eco_compare_issued_$port primary [register_qn $issued_register]]
   dict set anchor eco_compare_issued_$port [list [find_inst $issued_register]]
+  set issued_qn [inv eco_compare_issued_n_$port shared $issued]
   set valid_1_qn [flop "u_payload_compare.issued_valid_record_1\[$port\]\$_SDFF_PP0_" shared \
     [gate eco_compare_valid_1_$port [gate_cell NOR2x1] shared [list A $shared_reset_qn B $issued_qn]]]
   lappend valid_2_qn [flop "u_payload_compare.issued_valid_record_2\[$port\]\$_SDFF_PP0_" shared \
@@ -275,9 +277,9 @@ foreach port {0 1} {
   set none [inv eco_compare_none_$port shared [gate eco_compare_any_$port [gate_cell OR4x1] shared \
     [list A [lindex $groups 0] B [lindex $groups 1] C [lindex $groups 2] D [lindex $groups 3]]]]
   set checker_register "u_checker.u_issue_pipeline.issued_valid\[$port\]\$_SDFF_PP0_"
-  set checker_valid_qn [gate eco_compare_checker_issued_$port [gate_cell BUFx2] checker \
-    [list A [register_qn $checker_register]]]
+  set checker_valid [inv eco_compare_checker_issued_$port checker [register_qn $checker_register]]
   dict set anchor eco_compare_checker_issued_$port [list [find_inst $checker_register]]
+  set checker_valid_qn [inv eco_compare_checker_issued_n_$port shared $checker_valid]
   lappend payload_differ [gate eco_compare_payload_differ_$port [gate_cell NOR3x1] shared \
     [list A $none B [lindex $valid_2_qn $port] C $checker_valid_qn]]
 }

@@ -214,8 +214,8 @@ check_placement -verbose
 
 # Hang each placed new flop on the clock net of the nearest chain member of
 # its domain, at most ECO_CLOCK_SINKS new flops to a clock net, and insert
-# it in the chain behind that member. The flops of a copy go in behind one
-# member, so that every chain grows by an even count.
+# it in the chain behind the nearest member. The flops of a copy go in
+# behind one member, so that every chain grows by an even count.
 proc distance {a b} {
   lassign [$a getLocation] ax ay
   lassign [$b getLocation] bx by
@@ -241,31 +241,42 @@ dict for {domain flops} $new_flops {
   set chains_used [dict create]
   foreach flop [lsort -command {apply {{a b} {
       expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $flops] {
-    set best ""
+    set scan ""
+    set clock ""
     foreach candidate $candidates {
       set member [lindex $candidate 2]
-      if {$domain ne "shared" && [dict size $chains_used] > 0
-          && ![dict exists $chains_used [lindex $candidate 0]:[lindex $candidate 1]]} {
-        continue
-      }
-      set clock_net [[$member findITerm CLK] getNet]
-      if {$domain eq "shared" && [dict exists $clock_sinks [$clock_net getName]]
-          && [dict get $clock_sinks [$clock_net getName]] >= $::env(ECO_CLOCK_SINKS)} {
-        continue
-      }
       set length [distance $flop $member]
-      if {$best eq "" || $length < [lindex $best 0]} {
-        set best [list $length {*}$candidate]
+
+      # Scan: the nearest member, or for a copy the member of its first flop
+      if {$domain eq "shared" || [dict size $chains_used] == 0
+          || [dict exists $chains_used [lindex $candidate 0]:[lindex $candidate 1]]} {
+        if {$scan eq "" || $length < [lindex $scan 0]} {
+          set scan [list $length {*}$candidate]
+        }
+      }
+
+      # Clock: the nearest member whose clock net has room, or else the
+      # one whose net has the fewest new flops
+      set clock_net [[$member findITerm CLK] getNet]
+      set added 0
+      if {[dict exists $clock_sinks [$clock_net getName]]} {
+        set added [dict get $clock_sinks [$clock_net getName]]
+      }
+      set rank [list [expr {max(0, $added - $::env(ECO_CLOCK_SINKS) + 1)}] $length]
+      if {$clock eq "" || [lindex $rank 0] < [lindex $clock 0 0]
+          || ([lindex $rank 0] == [lindex $clock 0 0] && $length < [lindex $clock 0 1])} {
+        set clock [list $rank $member]
       }
     }
-    lassign $best length index position member
+    lassign $scan length index position member
     dict set chains_used $index:$position 1
-    dict incr clock_sinks [[pin_net $member CLK] getName]
-    [$flop findITerm CLK] connect [pin_net $member CLK]
     [$flop findITerm SE] connect [pin_net $member SE]
-    touch [pin_net $member CLK]
     touch [pin_net $member SE]
     dict lappend insertions $index:$position $flop
+    set member [lindex $clock 1]
+    dict incr clock_sinks [[pin_net $member CLK] getName]
+    [$flop findITerm CLK] connect [pin_net $member CLK]
+    touch [pin_net $member CLK]
   }
 }
 
