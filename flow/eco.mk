@@ -82,10 +82,15 @@ $(ECO_RESULTS)/5_2_route.odb: $(ECO_RESULTS)/5_2_4_eco.odb flow/hold_eco.tcl flo
 	$(FLOW_MAKE_CORNERS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl \
 	  RUN_LOG_NAME_STEM=5_2_5_hold_eco ECO_INPUT=5_2_4_eco.odb ECO_OUTPUT=5_2_route.odb
 
-# Filler cells, the final database and the GDS of the changed layout
+# Filler cells, the final database and the GDS of the changed layout, one
+# step at a time, because the flow's steps name no order among themselves
+ECO_FINAL_STEPS := do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
+  do-6_final.sdc do-6_report do-gds
+
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_2_route.odb flow/layer_rc.tcl
-	$(FLOW_MAKE_CORNERS) FLOW_VARIANT=$(ECO_VARIANT) do-5_3_fillcell do-5_route do-5_route.sdc \
-	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	for step in $(ECO_FINAL_STEPS); do \
+	  $(FLOW_MAKE_CORNERS) FLOW_VARIANT=$(ECO_VARIANT) $$step || exit 1; \
+	done
 
 $(FLOW_WORK)/$(ECO_VARIANT)/final.def: $(ECO_RESULTS)/6_final.gds
 	mkdir -p $(@D)
