@@ -198,7 +198,8 @@ set checker_signature {}
 foreach port {0 1} {
   set bank_qn [flop "u_checker.u_payload_signature.g_read.read_bank_q\[$port\]\$_DFF_P_" checker \
     [register_d "u_checker.u_issue_pipeline.read_bank_q\[$port\]\$_DFF_P_"]]
-  set bank [gate eco_checker_sign_bank_$port [gate_cell INVx2] checker [list A $bank_qn]]
+  set bank [gate eco_checker_sign_bank_$port [gate_cell INVx4] checker [list A $bank_qn]]
+  set bank_n [gate eco_checker_sign_bank_n_$port [gate_cell INVx4] checker [list A $bank]]
   foreach half {0 1} {
     for {set bit 0} {$bit < 8} {incr bit} {
       set folds {}
@@ -211,7 +212,7 @@ foreach port {0 1} {
         lappend folds [fold eco_checker_sign_${port}_${half}_${bit}_$memory_bank checker $nets 0]
       }
       lappend checker_signature [gate eco_checker_sign_${port}_${half}_${bit} [gate_cell AO22x1] checker \
-        [list A1 [lindex $folds 1] A2 $bank B1 [lindex $folds 0] B2 $bank_qn]]
+        [list A1 [lindex $folds 1] A2 $bank B1 [lindex $folds 0] B2 $bank_n]]
     }
   }
 }

@@ -212,10 +212,39 @@ utl::info FLW 1322 "[llength $spares] spare cells: [dict get $spare_count primar
 detailed_placement
 check_placement -verbose
 
-# Hang each placed new flop on the clock net of the nearest chain member of
-# its domain, at most ECO_CLOCK_SINKS new flops to a clock net, and insert
-# it in the chain behind the nearest member. The flops of a copy go in
-# behind one member, so that every chain grows by an even count.
+# Hang each placed new flop on the ungated clock net of the nearest chain
+# member of its domain, at most ECO_CLOCK_SINKS new flops to a clock net,
+# and insert it in the chain behind the nearest member.
+# Return whether a clock net comes from the clock pin through buffers and
+# inverters alone, not through a clock gate
+set ungated [dict create]
+proc ungated {net} {
+  set name [$net getName]
+  if {[dict exists $::ungated $name]} {
+    return [dict get $::ungated $name]
+  }
+  set result 0
+  set walk $net
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$walk getBTerms]] > 0} {
+      set result 1
+      break
+    }
+    set driver ""
+    foreach iterm [$walk getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set walk [[$driver findITerm A] getNet]
+  }
+  dict set ::ungated $name $result
+  return $result
+}
+
 proc distance {a b} {
   lassign [$a getLocation] ax ay
   lassign [$b getLocation] bx by
@@ -238,26 +267,50 @@ dict for {domain flops} $new_flops {
   if {[llength $candidates] == 0} {
     utl::error FLW 1323 "No scan chain of domain $domain."
   }
-  set chains_used [dict create]
-  foreach flop [lsort -command {apply {{a b} {
-      expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $flops] {
+  # The flops of a copy go in by pairs of neighbours, so that every chain
+  # grows by an even count; the shared chain takes them one by one
+  set sorted [lsort -command {apply {{a b} {
+      expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $flops]
+  set groups {}
+  if {$domain eq "shared"} {
+    foreach flop $sorted {
+      lappend groups [list $flop]
+    }
+  } else {
+    if {[llength $sorted] % 2} {
+      utl::error FLW 1329 "Domain $domain has an odd number of new flops."
+    }
+    foreach {first second} $sorted {
+      lappend groups [list $first $second]
+    }
+  }
+  foreach group $groups {
     set scan ""
+    foreach candidate $candidates {
+      set length [distance [lindex $group 0] [lindex $candidate 2]]
+      if {$scan eq "" || $length < [lindex $scan 0]} {
+        set scan [list $length {*}$candidate]
+      }
+    }
+    lassign $scan length index position member
+    foreach flop $group {
+      [$flop findITerm SE] connect [pin_net $member SE]
+      touch [pin_net $member SE]
+      dict lappend insertions $index:$position $flop
+    }
+  }
+
+  # Clock: the nearest member on an ungated clock net with room, or else
+  # the one whose net has the fewest new flops
+  foreach flop $sorted {
     set clock ""
     foreach candidate $candidates {
       set member [lindex $candidate 2]
-      set length [distance $flop $member]
-
-      # Scan: the nearest member, or for a copy the member of its first flop
-      if {$domain eq "shared" || [dict size $chains_used] == 0
-          || [dict exists $chains_used [lindex $candidate 0]:[lindex $candidate 1]]} {
-        if {$scan eq "" || $length < [lindex $scan 0]} {
-          set scan [list $length {*}$candidate]
-        }
-      }
-
-      # Clock: the nearest member whose clock net has room, or else the
-      # one whose net has the fewest new flops
       set clock_net [[$member findITerm CLK] getNet]
+      if {![ungated $clock_net]} {
+        continue
+      }
+      set length [distance $flop $member]
       set added 0
       if {[dict exists $clock_sinks [$clock_net getName]]} {
         set added [dict get $clock_sinks [$clock_net getName]]
@@ -268,11 +321,9 @@ dict for {domain flops} $new_flops {
         set clock [list $rank $member]
       }
     }
-    lassign $scan length index position member
-    dict set chains_used $index:$position 1
-    [$flop findITerm SE] connect [pin_net $member SE]
-    touch [pin_net $member SE]
-    dict lappend insertions $index:$position $flop
+    if {$clock eq ""} {
+      utl::error FLW 1330 "No ungated clock net in domain $domain."
+    }
     set member [lindex $clock 1]
     dict incr clock_sinks [[pin_net $member CLK] getName]
     [$flop findITerm CLK] connect [pin_net $member CLK]
