@@ -542,3 +542,27 @@ path of the input register                             the bit reaches no output
 read enable of one primary macro stuck at 1            An idle read changes only the macro's output while no
                                                        issue uses it.
 =====================================================  ==========================================================
+
+On the patched RTL of release 1.1 the draw is caught at 28 of 30 and at 20 of
+20 in control logic (sign-off's ``mutants`` check in ``signoff_8``, the
+whole run of the base ECO configuration, ``runs/signoff_8_9.rst``). The
+checker allocator's row code is not among the 30 drawn this time, so the
+draw does not show whether the payload compare catches it; the fault bench's
+case b forces such a wrong write row in each copy and half, and is caught.
+Two mutants survive, the last two of the table above, drawn again on the
+patched text of the same lines:
+
+=====================================================  ==========================================================
+Survivor on the patched RTL                            Why the bench does not see it
+=====================================================  ==========================================================
+``u_primary.lane_payload[86]`` stuck at 1 on the hold  As in release 1.0: the input register is written to the
+path of the input register (``issue_queue.sv``)        payload store only in the cycle after a transfer, so its
+                                                       held value reaches no output.
+``u_primary`` read enable of the bank 0, half 1,       As in release 1.0: an idle read changes only the macro's
+port 0 macro stuck at 1 (``payload_store.sv``)         output, which neither the issue registers nor the primary's
+                                                       signature take while another bank is read.
+=====================================================  ==========================================================
+
+Both look equivalent to the design, but the draw's proof did not settle them
+within its time, so they stand as survivors, and no test is written for
+them.

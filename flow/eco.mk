@@ -18,6 +18,7 @@ ECO_PATCHES  := eco/rtl.patch eco/bench.patch
 
 # Cells of the change: logic in LVT, flip-flops as the scan swap gives them
 ECO_SETTINGS = ECO_LOGIC_VT=L ECO_FLOP_CELL=SDFHx1_ASAP7_75t_R ECO_CLOCK_SINKS=2 \
+  ECO_CLOCK_CLUSTER=10 ECO_CLOCK_BUFFER=BUFx4_ASAP7_75t_SL \
   ECO_START_CHAINS=$(FLOW_RESULTS)/scan_chains.txt
 
 .PHONY: eco-sources eco eco-final

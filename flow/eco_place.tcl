@@ -252,6 +252,7 @@ proc distance {a b} {
 }
 set insertions [dict create]
 set clock_sinks [dict create]
+set clock_pin [dict create]
 dict for {domain flops} $new_flops {
   set candidates {}
   for {set index 0} {$index < [llength $chains]} {incr index} {
@@ -300,9 +301,39 @@ dict for {domain flops} $new_flops {
     }
   }
 
+  # The shared flops come in clusters of neighbours, each on a clock buffer
+  # of its own beside them, because the shared leaf nets are few and their
+  # wires to the records long
+  set clocked $sorted
+  if {$domain eq "shared"} {
+    set clocked {}
+    set size $::env(ECO_CLOCK_CLUSTER)
+    for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+      set cluster [lrange $sorted $first [expr {$first + $size - 1}]]
+      set name eco_clock_[expr {$first / $size}]
+      set buffer [odb::dbInst_create $block [master $::env(ECO_CLOCK_BUFFER)] $name]
+      set sum_x 0
+      set sum_y 0
+      foreach flop $cluster {
+        lassign [$flop getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      place_in_domain $buffer shared [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
+      set leaf [new_net ${name}_leaf]
+      [$buffer findITerm Y] connect $leaf
+      foreach flop $cluster {
+        [$flop findITerm CLK] connect $leaf
+      }
+      touch $leaf
+      lappend clocked $buffer
+      dict set clock_pin $buffer A
+    }
+  }
+
   # Clock: the nearest member on an ungated clock net with room, or else
   # the one whose net has the fewest new flops
-  foreach flop $sorted {
+  foreach flop $clocked {
     set clock ""
     foreach candidate $candidates {
       set member [lindex $candidate 2]
@@ -326,7 +357,8 @@ dict for {domain flops} $new_flops {
     }
     set member [lindex $clock 1]
     dict incr clock_sinks [[pin_net $member CLK] getName]
-    [$flop findITerm CLK] connect [pin_net $member CLK]
+    set pin [expr {[dict exists $clock_pin $flop] ? [dict get $clock_pin $flop] : "CLK"}]
+    [$flop findITerm $pin] connect [pin_net $member CLK]
     touch [pin_net $member CLK]
   }
 }
@@ -376,6 +408,10 @@ foreach chain $chains {
 }
 close $chain_report
 
+
+# Legalize the clock buffers of the new flops
+detailed_placement
+check_placement -verbose
 
 # Keep the spares as they are
 foreach inst $spares {
