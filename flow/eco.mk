@@ -107,7 +107,8 @@ eco-final: eco $(FLOW_WORK)/$(ECO_VARIANT)/final.def $(FLOW_WORK)/$(ECO_VARIANT)
 
 # Own checks of an ECO layout. The ECO variant has no flow stages, so no
 # target of the flow may be asked to rebuild its final files: they are read
-# as they are, and the floorplan check runs on them directly.
+# as they are, and the floorplan check runs on them directly, with the
+# targets and netlist of the release-1.0 revision.
 ECO_FINAL_DEF = $(FLOW_WORK)/$(ECO_VARIANT)/final.def
 ECO_FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
 ECO_CASE_DEF = $(FLOW_WORK)/cases/check_floorplan_spare_in_checker.def
@@ -116,7 +117,7 @@ ECO_CASE_DEF = $(FLOW_WORK)/cases/check_floorplan_spare_in_checker.def
 
 eco-check-final:
 	@test -f $(ECO_FINAL_DEF) || { echo "FAIL eco-check-final: no layout $(ECO_FINAL_DEF)"; exit 1; }
-	$(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) run OPENROAD_EXE=$(FLOW_VIEWER) \
+	$(FLOW_MAKE) run OPENROAD_EXE=$(FLOW_VIEWER) \
 	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl CHECK_DEF=$(ECO_FINAL_DEF)
 	tclsh scripts/check_vt_share.tcl -netlist $(ECO_FINAL_NETLIST) -top $(TOP)
 
@@ -142,9 +143,9 @@ eco-own-checks:
 eco-check-final-test:
 	mkdir -p $(dir $(ECO_CASE_DEF))
 	CASE_SOURCE_DEF=$(ECO_FINAL_DEF) CASE_DEF=$(ECO_CASE_DEF) \
-	  $(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) run OPENROAD_EXE=$(FLOW_VIEWER) \
+	  $(FLOW_MAKE) run OPENROAD_EXE=$(FLOW_VIEWER) \
 	  RUN_SCRIPT=$(CURDIR)/tests/cases/check_floorplan_spare_in_checker.tcl
-	if $(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) run OPENROAD_EXE=$(FLOW_VIEWER) \
+	if $(FLOW_MAKE) run OPENROAD_EXE=$(FLOW_VIEWER) \
 	    RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl CHECK_DEF=$(ECO_CASE_DEF) \
 	    > $(FLOW_WORK)/cases/check_floorplan_spare_in_checker.log 2>&1; then \
 	  echo "check_floorplan passed a primary spare in the checker's region"; exit 1; fi
@@ -175,6 +176,7 @@ eco-payload-faults: $(ECO_DIR)/design.json
 	  $(OWN_CLOCK_GATE_MODEL) $(OWN_MACRO_MODEL) $(PAYLOAD_FAULTS_RTL) $(ECO_SOURCES)/tests/unit/payload_fault_tb.sv)
 
 eco-payload-faults-test: $(ECO_DIR)/design.json
+	@mkdir -p $(OWN_CASES)
 	@$(call own_expect_failure,eco-payload-faults,the release-1.0 RTL,PAYLOAD_FAULTS_RTL="$(RTL_FILES)" \
 	  PAYLOAD_FAULTS_LOG=$(OWN_CASES)/payload_faults_release_1_0.log,$(OWN_CASES)/payload_faults_test.log,FAIL cycle)
 

@@ -346,7 +346,8 @@ for {set bit 0} {$bit < 7} {incr bit} {
 
 # A copy of the primary's beat transfer, formed from the dispatch pins and
 # registers. Layout repair buffered the original into a tree whose branches
-# arrive too late to gate the injection.
+# arrive too late to gate the injection. The injection's nets reach both
+# lane registers, about 140 um apart, so their drivers are strong.
 set ready_qn [register_qn "dispatch_ready\$_SDFF_PP0_"]
 set rollback_qn [register_qn "u_rollback_control.rollback\$_SDFF_PP0_"]
 set discard_qn [register_qn "discard\$_SDFFE_PP0P_"]
@@ -354,7 +355,7 @@ set beat_pins [gate eco_primary_inject_beat_pins [gate_cell NOR2x1] primary \
   [list A $ready_qn B [port_net dispatch_packet]]]
 set beat_kept [gate eco_primary_inject_beat_kept [gate_cell AND4x1] primary \
   [list A [port_net dispatch_valid] B [port_net rst_n] C $rollback_qn D $discard_qn]]
-set primary_transfer [gate eco_primary_inject_transfer [gate_cell AND2x2] primary \
+set primary_transfer [gate eco_primary_inject_transfer [gate_cell AND2x6] primary \
   [list A $beat_pins B $beat_kept]]
 
 # An INJECT write with the payload target is held under address 13 (bit 3
@@ -395,7 +396,7 @@ set checker_strobe [gate eco_config_payload_checker [gate_cell AND2x2] shared \
 proc delayed {kind bit} {
   set size [dict get {strobe 9 data 292} $kind]
   set qn [register_qn "u_checker.g_lag.${kind}_stage\[[expr {$size + $bit}]\]\$_[expr {$kind eq "strobe" ? "SDFF_PP0" : "DFF_P"}]_"]
-  return [inv eco_checker_inject_${kind}_$bit checker $qn INVx4]
+  return [inv eco_checker_inject_${kind}_$bit checker $qn INVx8]
 }
 
 # The checker delays its payload strobe by two cycles itself, with reset
@@ -429,14 +430,14 @@ foreach copy {primary checker} {
   set port_d [new_net eco_${copy}_inject_port_d]
   set armed_qn [flop "$prefix.armed\$_SDFFE_PP0P_" $copy $armed_d]
   set port_qn [flop "$prefix.armed_port\$_DFFE_PP_" $copy $port_d]
-  set armed [gate eco_${copy}_inject_armed [gate_cell INVx3] $copy [list A $armed_qn]]
+  set armed [gate eco_${copy}_inject_armed [gate_cell INVx8] $copy [list A $armed_qn]]
 
   # Pick the first lane of the next beat bound to the armed port
   set bound {}
   foreach lane {0 1} {
     set same [gate eco_${copy}_inject_same_$lane [gate_cell XOR2x1] $copy \
       [list A [lindex [dict get $inputs lane_port] $lane] B $port_qn]]
-    lappend bound [gate eco_${copy}_inject_bound_$lane [gate_cell AND2x4] $copy \
+    lappend bound [gate eco_${copy}_inject_bound_$lane [gate_cell AND2x6] $copy \
       [list A [lindex [dict get $inputs lane_valid] $lane] B $same]]
   }
   set flip_0 [gate eco_${copy}_inject_flip_0 [gate_cell AND3x1] $copy \
