@@ -28,3 +28,7 @@ signoff_5,f4619de,sign-off,+16.9,0,+14.8,0,0,8215.6,"whole run on the base layou
 signoff_6,22bbf15,sign-off,+15.2,0,+12.9,0,0,8248.0,"make signoff from a clean checkout, base revision; SIGNOFF PASS with 28 passed; every own check passes"
 signoff_7,22bbf15,sign-off,+22.5,0,+16.0,0,0,8193.1,"make signoff from a clean checkout, narrowed revision; SIGNOFF PASS with 29 passed, frozen ports and pin order held; every own check passes"
 release_1,22bbf15,release,+15.2,0,+12.9,0,0,8248.0,"signoff run --release on both configurations after make signoff of the same clean clone; base SIGNOFF PASS with 29 passed, narrowed SIGNOFF PASS with 30 passed (narrowed: +22.5 / +16.0 ps)"
+eco_3,2764fd8,ECO stage,+16.7,0,-14.4,,0,,"release 1.1 ECO on the base release-1.0 routed database (make signoff); hold after the stage's routing, before the hold stage; new paths at least +49.7 ps"
+eco_4,2764fd8,ECO stage,+19.5,0,-13.4,,0,,"the same on the narrowed database; new paths at least +45.0 ps"
+signoff_8,2764fd8,sign-off,+15.6,0,+12.9,0,0,8392.0,"make signoff from a clean checkout, release 1.1 base revision; SIGNOFF PASS with 29 passed; own clock-skew check over its limits (301.1 ps insertion, 65.1 ps across)"
+signoff_9,2764fd8,sign-off,+22.2,0,+16.4,0,0,,"make signoff from a clean checkout, release 1.1 narrowed revision; SIGNOFF FAIL, electrical: 4 pins over the slew limit on one ECO net (350.1 ps at SS)"

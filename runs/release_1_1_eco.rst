@@ -83,10 +83,27 @@ member, made long scan hops. The bank register now drives two INVx4, and a
 copy's flops go into the chains by pairs of neighbours, each pair behind its
 nearest member, so that every chain still grows by an even count.
 
-Scan hops into the new records leave hold at -10.6 ps in the base revision
-after the stage, and +11.9 ps in the narrowed one. The routed flow's hold
-stage then repairs them with delay buffers: 52 and 210 of them, ending at
-+13.3 and +17.0 ps in the flow's timing.
+The next whole run of the base configuration passed every check but
+``clocks``: six new record flops had a clock slew of 72.3 ps at TT against
+the limit of 60 ps, on shared leaf nets whose wires to them were long. The
+shared new flops now come in clusters of ten, each on a BUFx4 clock buffer
+placed among them and fed from the nearest ungated shared leaf net. Their
+worst clock slew at SS in the flow's timing is then 55.9 ps, against 71.2 ps
+for the existing flops.
+
+Scan hops into the new records leave hold at -14.4 ps in the base revision
+after the stage, and -13.4 ps in the narrowed one (``make signoff`` at
+``2764fd8``). The routed flow's hold stage then repairs them with delay
+buffers: 83 and 275 of them, ending at +13.4 and +17.1 ps in the flow's
+timing.
+
+In that run the narrowed configuration failed ``electrical``: the copy of
+the primary's beat transfer, an AND2x2 beside the dispatch pins, drives the
+injection gates at both lane registers, 140 um apart, with a slew of 350 ps
+at SS against 320 ps. The injection's long-net drivers are AND2x6 and INVx8 since; on both
+layouts rebuilt with them, ``signoff run --only electrical`` passed, with
+the worst slew at SS 270.2 ps (base) and 268.1 ps (narrowed). No whole run
+of that version has been made.
 
 Not checked here
 ----------------

@@ -9,66 +9,122 @@ core back. A decayed count of divergences raises a fault report on its own
 200 MHz clock. The block is one flat level in ASAP7, built for 850 MHz at the
 slow corner, with about 50,000 cells and 16 payload SRAM macros.
 
-It is delivered in two revisions of one frozen netlist: `base`, and
-`narrow`, which gives the vector unit to the north a full-width strip of
-8.1 um along the north edge.
+It is delivered in two revisions: `base`, and `narrow`, which gives the
+vector unit to the north a full-width strip of 8.1 um along the north edge.
+Release 1.1 adds a compare of the two copies' payloads and spare cells, made
+as an ECO on both routed layouts of release 1.0.
 
-![Routed narrowed revision, north up](runs/final_narrow.png)
+![Placement of the narrowed revision of release 1.1, north up: copy regions, loop fences, macros, spare clusters and the strip given up](runs/placement_narrow_eco1.png)
 
 The design is described in `doc/`: the specification (`doc/specification.rst`,
-with floorplan, clocking and budgets of both revisions), the interface
-(`doc/interface.rst`, every port and register), the design review
-(`doc/design_review.rst`), the testbench (`doc/testbench.rst`), the protocol
-model (`doc/protocol_model.rst`) and the integration notes
+with floorplan, clocking and budgets of both revisions and the release 1.1
+change), the interface (`doc/interface.rst`, every port and register), the
+design review (`doc/design_review.rst`), the testbench (`doc/testbench.rst`),
+the protocol model (`doc/protocol_model.rst`) and the integration notes
 (`doc/integration.rst`). Run records are in `runs/`.
 
 ## Status
 
-Both revisions are routed to GDS and **signed off**. `make signoff`, run
-from a clean checkout of commit `22bbf15`, rebuilt both from the RTL and
-ended with `SIGNOFF PASS` on both configurations: `signoff_6` (base, 28
-checks passed) and `signoff_7` (narrowed, 29 passed, its frozen ports and
-pin order held). Every own check passed on both layouts, and
-`signoff/pending` is empty. Record: `runs/signoff_6_7.rst`.
+**Release 1.1** is commit `2764fd8`. `make signoff` from a clean checkout of that commit built both
+release-1.0 revisions, applied both ECOs and ran the whole sign-off command
+on both ECO configurations (`runs/signoff_8_9.rst`): the base revision is
+**signed off** (`signoff_8`, `SIGNOFF PASS`, 29 checks passed); the
+narrowed revision is **not signed off** (`signoff_9`, 28 passed, `electrical`
+failed on four pins of one net that the ECO added). The drivers of that net
+and of the injection's other long nets were made stronger afterwards, and
+`signoff run --only electrical` passes on both layouts rebuilt with them
+(worst slew at SS 270.2 ps in the base layout and 268.1 ps in the narrowed one, against 320 ps), but no whole run of that version has been made, and the release
+run of release 1.1 (`signoff run --release`) has not been made either. The
+narrowed revision's item stands in `signoff/pending`.
 
-**Release 1.0** is commit `22bbf15`. On the same clean clone, `signoff run
---release` passed on both configurations: `SIGNOFF PASS` with 29 checks
-for the base revision and 30 for the narrowed one, with the record check
-judged against `runs/signoff.csv` (`runs/release_1.rst`). The figures in
-this README come from that commit.
+**Release 1.0** is commit `22bbf15`, signed off in both revisions: `make
+signoff` from a clean checkout gave `SIGNOFF PASS` on both configurations
+(`signoff_6`, `signoff_7`, `runs/signoff_6_7.rst`), and `signoff run
+--release` passed on both (`runs/release_1.rst`). Its RTL, constraints,
+flow scripts and sign-off configurations are unchanged in release 1.1, so
+`make signoff-1.0` rebuilds and signs it off again; that was not rerun for
+release 1.1.
 
-**RTL freeze.** The RTL is frozen at commit `f511e3a`. The narrowed revision
-is placed and routed again from the same synthesized netlist; only
-placement, clock tree, scan order, sizing and buffering differ.
+The counts of checks passed in this README include the lock compare, which
+compares the project's copy of the locked limits with the lock folder beside
+the checkout. In a checkout without that folder the compare reads not
+applicable, and each verdict counts one check fewer.
 
-CI (`make ci`) passed on a clean clone of commit `22bbf15`: 23 steps
-passed, 0 failed, in 23 minutes at four threads.
+CI (`make ci`) passed on a clean clone of commit `f1adafa`: 27
+steps passed, 0 failed, in 20 minutes at four threads.
 
 | Item | State |
 | --- | --- |
-| Specification, interface, design review | written; `doc/` |
-| RTL, full size, `ENTRIES` = 48 | frozen at `f511e3a`; 48,630 cells after synthesis |
-| Testbench, coverage, mutants | 12 runs pass on the RTL and on both netlists; 100% of lines and branches; mutants 27 of 30, control 20 of 20 (3 survivors listed in `doc/testbench.rst`) |
-| Protocol model | 4 configurations pass; `doc/protocol_model.rst` |
-| Equivalence | both routed netlists proved equal to the synthesized netlist at every compare point (equiv) and to the RTL (rtl) but for 20 of 29,595 points, the ten bits of each copy's free-entry count, which rest on 64 random runs of 20,000 cycles because the check's proof engine leaves that count of 48 next-state bits undecided; both proved equal to the RTL with the scan enable off (`make equiv`) |
-| Floorplan, scan, placement | pass on both routed layouts (`make check-final`) |
-| Routing, GDS | 0 overflow at global route, 0 router violations, 0 opens or shorts in both |
-| Hand-off views | built by `make views` for both revisions; models within 2.27 ps of the block (`make model-check`) |
-| Pin comparison | 603 ports: west, east and south unchanged, north in order on the new edge (`make compare-pins`) |
+| Specification, interface, design review | written; `doc/`; release 1.1 findings DR-25 to DR-30 with their coverage |
+| RTL, full size, `ENTRIES` = 48 | release 1.0 frozen at `f511e3a`; release 1.1 as `eco/rtl.patch` |
+| Testbench, coverage, mutants | 12 runs pass on the patched RTL and on both ECO netlists; 100% of lines and branches; mutants 28 of 30, control 20 of 20 on the patched RTL (2 survivors listed in `doc/testbench.rst`) |
+| Payload fault bench | 39 cases pass on the patched RTL, 38 fail on the release-1.0 RTL (`make eco-payload-faults`) |
+| Equivalence | both ECO netlists proved equal to the reference (equiv, every point) and to the patched RTL (rtl) but for 19 of 29,770 points, the allocators' free counts, on 64 random runs of 20,000 cycles; both proved equal to the patched RTL with the scan enable off (own check) |
+| ECO | every release-1.0 cell in place: 942 cells added to the base revision and 1,134 to the narrowed one, none removed, resized or moved (`runs/signoff_8_9.rst`) |
+| Floorplan, spares, scan | floorplan and spare checks, spare case and scan shift through every chain pass on both ECO layouts (`make eco-own-checks`); spares per region 42 in the primary, 42 in the checker, 38 in the gap |
+| Clock tree (own targets) | narrowed ECO layout passes; base ECO layout misses them: shared insertion 301.1 ps (300), 65.1 ps across branches (60), from the clock buffers of the new record flops |
+| Routing, GDS | 0 router violations, 0 opens or shorts in both |
+| Hand-off views | built for both ECO revisions; models within 2.19 ps (base) and 2.16 ps (narrowed) of the block (`make model-check`) of the block |
+| Pin comparison | 603 ports of the two ECO layouts: west, east and south unchanged, north in order on the new edge (`make eco-compare-pins`) |
 
-Open: three mutants survive, each listed with its reason in
-`doc/testbench.rst`. Setup at SS in the base revision fell from +44.1 ps
-(first full pass) to +15.2 ps, on a south input path; the cause has not
-been analysed. The DRC deck judges only 40 of the 200 windows that
-the sign-off command draws, and LVS traces metal without device
-extraction (below). The payload macros have a typical timing view only, so
-paths through them are estimates.
+Open: the narrowed revision of release 1.1 is not signed off (above); the
+base ECO layout misses the own clock-tree targets (table above); the release
+run of release 1.1 has not been made. Both stand in `signoff/pending`. Two mutants survive on the
+patched RTL (`doc/testbench.rst`). The DRC deck judges only 40 of the 200
+windows that the sign-off command draws, and LVS traces metal without
+device extraction. The payload macros have a typical timing view only, so
+paths through them are estimates. The cause of the setup loss of release
+1.0 since `signoff_4` is in `runs/setup_loss.rst`; no change was made for
+it.
+
+## What changed in release 1.1
+
+Each copy folds both 45-bit halves of every payload that it issues or reads
+into 8-bit signatures, and the shared logic compares them with the issued
+tags in G+4. A row read or written at the wrong address, in either copy,
+and a row left stale by a lost write, then fail the check as a tag
+difference does (cause bit 1). Release 1.0 compared only parity, which such
+a row keeps, so a fault in a copy's payload addressing went unseen; the
+mutant draw of release 1.0 had shown one (the design review, DR-25 to
+DR-30). `INJECT` bit 3 selects a payload injection, so that software can
+exercise the compare. No port, macro or pipeline cycle is added.
+
+Spare cell clusters (inverter, NAND, NOR, AOI, XOR, tie) in each copy's
+regions and the gap allow later fixes in metal.
+
+The change is an ECO on each revision's routed release-1.0 database: `make`
+rebuilds release 1.0 from its unchanged sources, applies the patches in
+`eco/` to a copy, and runs the ECO stage (`flow/eco.tcl`) on the routed
+database before filler cells. Only flip-flop, macro and input-buffer pins
+are read or changed, because layout repair restructured the logic between
+registers; registers whose next state changes get a gate in front of their
+D pins (`runs/release_1_1_eco.rst`).
 
 ## Targets
 
-Measured figures come from the `make signoff` run at commit `22bbf15`:
-`signoff_6` for the base revision and `signoff_7` for the narrowed one
-(`runs/signoff_6_7.rst`), and from the project's own checks of the same run.
+Release 1.1 figures come from the `make signoff` run at commit `2764fd8`:
+`signoff_8` for the base revision and `signoff_9` for the narrowed one
+(`runs/signoff_8_9.rst`), and from the project's own checks of the same run.
+
+| Target | Limit | Base (`signoff_8`) | Narrowed (`signoff_9`) |
+| --- | --- | --- | --- |
+| Verdict | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed | SIGNOFF FAIL, 28 passed; `electrical` failed (below) |
+| `clk` setup, SS, 5% OCV, extracted | slack >= 0 | +15.6 ps (func), +7462 ps (shift) | +22.2 ps (func), +7512 ps (shift) |
+| Hold, FF, both modes | slack >= 0; 10 ps kept | +12.9 ps | +16.4 ps |
+| Slew and load | Liberty and SDC limits | 0.269 ns (0.32), 12.4 fF (23.0) | 4 pins over: 0.350 ns (0.32) on the ECO's beat-transfer net |
+| Clock slew at TT, port skew at SS | 60 ps; 58.8 ps | 47.5 ps; 17.0 ps | 48.2 ps; 20.0 ps |
+| Throughput | 2 issues per cycle | `issues_per_kcycle` 2000 | 2000 |
+| Frozen start (placement, ports, pins, pin order, outline) | 0 changes | 0 of each | 0 of each |
+| ECO size | every start cell in place | 942 cells added (731 logic, 122 spares, 6 clock buffers, 83 hold buffers), 0 removed, resized or moved; 1,844 nets routed again | 1,134 added (731, 122, 6, 275), 0, 0, 0; 2,465 nets |
+| Die area (goal) | 19,804 / 18,198 um2 | 19,804 um2 | 18,198 um2 |
+| Static IR drop | under 2% per rail | 1.22% VDD, 1.14% VSS | 1.20% VDD, 1.17% VSS |
+| DRC, the kit's deck | no class of error beyond a stock block's | 0 judged, on 40 of the 200 windows drawn | 0 judged, the same |
+| LVS | every pin and port on its net | pass, metal traced, no device extraction | pass, the same way |
+| Power | (none stated) | 129.9 mW at TT, 107.6 in the macros | 129.6 mW, 107.6 in the macros |
+| Size | about 50,000 cells | 49,030 in the reference netlist, 58,496 placed | 49,030, 58,330 placed |
+
+Release 1.0 figures, from `make signoff` at commit `22bbf15` (`signoff_6`
+and `signoff_7`, `runs/signoff_6_7.rst`):
 
 | Target | Limit | Base (`signoff_6`) | Narrowed (`signoff_7`) |
 | --- | --- | --- | --- |
@@ -95,11 +151,13 @@ Measured figures come from the `make signoff` run at commit `22bbf15`:
 
 ## What each check covers
 
-Checks that were not applicable in both runs: antenna (the kit has no
-antenna rules), rebuilt (no view is committed), levels (one flat level),
-faults (the project plants no fault of its own) and record (written by
-`--record`, not compared). The base configuration freezes nothing; the
-narrowed one freezes ports and pin order against the base layout.
+Checks that were not applicable: antenna (the kit has no antenna rules),
+rebuilt (no view is committed), levels (one flat level), faults (the
+project plants no fault of its own) and record in the runs that write it
+(`--record`). Each release 1.1 configuration freezes placement, ports,
+pins, pin order and outline against its release-1.0 database before filler
+cells; of release 1.0, the narrowed configuration freezes ports and pin
+order against the base layout.
 
 - **DRC** figures (0 judged violations) cover 40 of the 200 windows that the
   sign-off command draws over each die. The rest of each layout was checked
@@ -110,9 +168,13 @@ narrowed one freezes ports and pin order against the base layout.
   LVS deck, so no device was extracted.
 - **Timing** through the payload macros rests on their typical view,
   derated by 10%, and one RC rule set serves the slow and the fast corner.
-- **Equivalence** of 20 compare points of the RTL check rests on random
-  cycles; the own equivalence check proves each routed netlist equal to the
-  RTL with scan held off.
+- **Equivalence** of the allocators' free counts rests on random cycles in
+  the RTL check (20 points in release 1.0, 19 in release 1.1); the own
+  equivalence check proves each routed netlist equal to its RTL with scan
+  held off. The reference of the release 1.1 `equiv` check takes the
+  release-1.0 synthesis of every unchanged instance.
+- **Forces** on internal nets are used only by the payload fault bench,
+  which runs on the RTL, never on a netlist.
 
 ## Building
 
@@ -140,7 +202,12 @@ runs.
 | `make arc-report` | the timing arcs of every cell of the routed netlist at SS and FF |
 | `make model` | runs the protocol models (outside CI) |
 | `make ci` | the integration checks that CI runs |
-| `make signoff` | both revisions to GDS and views, the sign-off command on both configurations, and every own check (outside CI) |
+| `make eco-sources` | applies `eco/rtl.patch` and `eco/bench.patch` to a copy of the sources in `build/eco1/src`; fails if a patch no longer applies |
+| `make eco-final` | the release 1.1 ECO on the routed release-1.0 database of `FLOW_VARIANT`, to GDS and a placement picture |
+| `make eco-bench`, `make eco-payload-faults` | the testbench on the patched RTL, and the payload fault bench (`eco-payload-faults-test` shows it failing on the release-1.0 RTL) |
+| `make eco-own-checks` | skew, floorplan and spares (with a failing case), views and model check, scan shift and equivalence to the patched RTL, on an ECO layout |
+| `make signoff` | release 1.1: both release-1.0 revisions to their routed databases, both ECOs to GDS and views, the sign-off command on both ECO configurations, and every own check (outside CI) |
+| `make signoff-1.0` | the same for release 1.0 alone |
 
 The project's own checks cover what the sign-off command does not
 measure: utilization and aspect ratio, region separation and buffer
