@@ -245,6 +245,20 @@ proc ungated {net} {
   return $result
 }
 
+# Return the input net of the buffer that drives a clock net
+proc parent_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {![regexp {^BUF} [[$driver getMaster] getName]]} {
+        utl::error FLW 1331 "Clock net [$net getName] is driven by [[$driver getMaster] getName], not a buffer."
+      }
+      return [[$driver findITerm A] getNet]
+    }
+  }
+  utl::error FLW 1332 "Clock net [$net getName] has no driving cell."
+}
+
 proc distance {a b} {
   lassign [$a getLocation] ax ay
   lassign [$b getLocation] bx by
@@ -356,10 +370,18 @@ dict for {domain flops} $new_flops {
       utl::error FLW 1330 "No ungated clock net in domain $domain."
     }
     set member [lindex $clock 1]
-    dict incr clock_sinks [[pin_net $member CLK] getName]
-    set pin [expr {[dict exists $clock_pin $flop] ? [dict get $clock_pin $flop] : "CLK"}]
-    [$flop findITerm $pin] connect [pin_net $member CLK]
-    touch [pin_net $member CLK]
+    set net [pin_net $member CLK]
+    dict incr clock_sinks [$net getName]
+    set pin CLK
+    if {[dict exists $clock_pin $flop]} {
+      # A clock buffer of new flops stands at the level of the leaf buffer
+      # that drives the member, on that buffer's input net, so that its
+      # flops get a leaf's latency and not one buffer more
+      set pin [dict get $clock_pin $flop]
+      set net [parent_net $net]
+    }
+    [$flop findITerm $pin] connect $net
+    touch $net
   }
 }
 
