@@ -91,6 +91,17 @@ placed among them and fed from the nearest ungated shared leaf net. Their
 worst clock slew at SS in the flow's timing is then 55.9 ps, against 71.2 ps
 for the existing flops.
 
+That run's own clock-skew check of the base layout missed its targets: the
+largest shared insertion delay was 301.1 ps at SS (target 300) and the
+spread across branches 65.1 ps (target 60). The record flops behind the
+clock buffers came last, a whole buffer stage below the leaf nets. Each
+clock buffer of the new flops now takes its input from the net that feeds
+the leaf buffer it was hung below, so that it stands at the leaf level. On
+both layouts rebuilt at ``999b663`` the check passes: base shared insertion
+at most 279.6 ps and 43.6 ps across branches, narrowed 266.9 ps and 37.3 ps.
+The hold stage then adds 29 delay buffers in the base revision and 207 in
+the narrowed one.
+
 Scan hops into the new records leave hold at -14.4 ps in the base revision
 after the stage, and -13.4 ps in the narrowed one (``make signoff`` at
 ``2764fd8``). The routed flow's hold stage then repairs them with delay

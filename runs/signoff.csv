@@ -20,19 +20,19 @@ kapuas_isq_eco1,bench_cycles,3661
 kapuas_isq_eco1,bench_issues_per_kcycle,2000
 kapuas_isq_eco1,bench_workload_end_ns,4282
 kapuas_isq_eco1,bench_workload_start_ns,754
-kapuas_isq_eco1,cell_area_um2,8392.01
+kapuas_isq_eco1,cell_area_um2,8388.19
 kapuas_isq_eco1,core_area_um2,19164.3
 kapuas_isq_eco1,die_area_um2,19803.6
 kapuas_isq_eco1,excepted_endpoints,10
 kapuas_isq_eco1,exceptions,4
-kapuas_isq_eco1,hold_slack_ns,0.012917
+kapuas_isq_eco1,hold_slack_ns,0.012882
 kapuas_isq_eco1,max_delays_ns,1.176
 kapuas_isq_eco1,period_ns,1.176
-kapuas_isq_eco1,power_mw,129.88
-kapuas_isq_eco1,setup_slack_ns,0.015624
+kapuas_isq_eco1,power_mw,129.873
+kapuas_isq_eco1,setup_slack_ns,0.016322
 kapuas_isq_eco1,synth_cells,49030
 kapuas_isq_eco1,timed_endpoints,39716
-kapuas_isq_eco1,wire_length_um,577515
+kapuas_isq_eco1,wire_length_um,577408
 kapuas_isq_narrow,bench_cycles,3661
 kapuas_isq_narrow,bench_issues_per_kcycle,2000
 kapuas_isq_narrow,bench_workload_end_ns,4282
@@ -55,17 +55,17 @@ kapuas_isq_narrow_eco1,bench_cycles,3661
 kapuas_isq_narrow_eco1,bench_issues_per_kcycle,2000
 kapuas_isq_narrow_eco1,bench_workload_end_ns,4282
 kapuas_isq_narrow_eco1,bench_workload_start_ns,754
-kapuas_isq_narrow_eco1,cell_area_um2,8351.12
+kapuas_isq_narrow_eco1,cell_area_um2,8346.25
 kapuas_isq_narrow_eco1,core_area_um2,17576.1
 kapuas_isq_narrow_eco1,die_area_um2,18197.9
 kapuas_isq_narrow_eco1,excepted_endpoints,10
 kapuas_isq_narrow_eco1,exceptions,4
-kapuas_isq_narrow_eco1,hold_slack_ns,0.016355
+kapuas_isq_narrow_eco1,hold_slack_ns,0.016303
 kapuas_isq_narrow_eco1,max_delays_ns,1.176
 kapuas_isq_narrow_eco1,period_ns,1.176
-kapuas_isq_narrow_eco1,power_mw,129.64
-kapuas_isq_narrow_eco1,setup_slack_ns,0.022218
+kapuas_isq_narrow_eco1,power_mw,129.629
+kapuas_isq_narrow_eco1,setup_slack_ns,0.022682
 kapuas_isq_narrow_eco1,starting_utilization_pct,47.9732
 kapuas_isq_narrow_eco1,synth_cells,49030
 kapuas_isq_narrow_eco1,timed_endpoints,39716
-kapuas_isq_narrow_eco1,wire_length_um,557744
+kapuas_isq_narrow_eco1,wire_length_um,557607
