@@ -14,7 +14,7 @@ injection for self-test software. Both revisions of release 1.1 are ECOs on
 the routed release-1.0 layouts, with every release-1.0 cell in place, and
 carry spare cell clusters for later fixes in metal. The figures on this page
 are those of release 1.0 (commit ``22bbf15``); the release 1.1 figures of
-power, clock and timing are in its sign-off record, ``runs/signoff_8_9.rst``,
+power, clock and timing are in its sign-off record, ``runs/signoff_10_11.rst``,
 and its views are built by ``make views FLOW_VARIANT=base_eco1`` (or
 ``narrow_eco1``).
 

@@ -544,8 +544,9 @@ read enable of one primary macro stuck at 1            An idle read changes only
 =====================================================  ==========================================================
 
 On the patched RTL of release 1.1 the draw is caught at 28 of 30 and at 20 of
-20 in control logic (sign-off's ``mutants`` check in ``signoff_8``, the
-whole run of the base ECO configuration, ``runs/signoff_8_9.rst``). The
+20 in control logic (sign-off's ``mutants`` check in ``signoff_8`` and
+again in ``signoff_10``, the whole runs of the base ECO configuration,
+``runs/signoff_8_9.rst`` and ``runs/signoff_10_11.rst``). The
 checker allocator's row code is not among the 30 drawn this time, so the
 draw does not show whether the payload compare catches it; the fault bench's
 case b forces such a wrong write row in each copy and half, and is caught.

@@ -7,7 +7,7 @@ The first versions of the ECO stage were judged on the release-1.0
 databases of ``make signoff`` at ``22bbf15``, with ``signoff run --only``
 and the own checks, before any whole run. Each finding below changed the
 stage or the RTL patch. The figures of the final stage are in
-``runs/signoff_8_9.rst``.
+``runs/signoff_10_11.rst``.
 
 Taps on the synthesized nets
 ----------------------------
@@ -120,5 +120,6 @@ Not checked here
 ----------------
 
 These runs used only the sign-off groups named above and the own checks;
-the whole runs are in ``runs/signoff_8_9.rst``. The intermediate layouts
+the whole runs are in ``runs/signoff_8_9.rst`` and
+``runs/signoff_10_11.rst``. The intermediate layouts
 were not kept.

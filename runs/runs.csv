@@ -32,3 +32,8 @@ eco_3,2764fd8,ECO stage,+16.7,0,-14.4,,0,,"release 1.1 ECO on the base release-1
 eco_4,2764fd8,ECO stage,+19.5,0,-13.4,,0,,"the same on the narrowed database; new paths at least +45.0 ps"
 signoff_8,2764fd8,sign-off,+15.6,0,+12.9,0,0,8392.0,"make signoff from a clean checkout, release 1.1 base revision; SIGNOFF PASS with 29 passed; own clock-skew check over its limits (301.1 ps insertion, 65.1 ps across)"
 signoff_9,2764fd8,sign-off,+22.2,0,+16.4,0,0,,"make signoff from a clean checkout, release 1.1 narrowed revision; SIGNOFF FAIL, electrical: 4 pins over the slew limit on one ECO net (350.1 ps at SS)"
+eco_5,999b663,ECO stage,+16.7,0,+0.7,,0,,"release 1.1 ECO on the base release-1.0 routed database (make signoff); clock buffers of the new flops one tree level up; hold after the stage's routing, before the hold stage; new paths at least +47.4 ps"
+eco_6,999b663,ECO stage,+19.3,0,+6.8,,0,,"the same on the narrowed database; new paths at least +44.3 ps"
+signoff_10,999b663,sign-off,+16.3,0,+12.9,0,0,8388.2,"make signoff from a clean checkout, release 1.1 base revision; SIGNOFF PASS with 29 passed; own clock-skew check passes (279.6 ps insertion, 43.6 ps across)"
+signoff_11,999b663,sign-off,+22.7,0,+16.3,0,0,8346.3,"make signoff from a clean checkout, release 1.1 narrowed revision; SIGNOFF FAIL with 28 passed: every item passed, electrical failed only on a stale pending row"
+release_1_1,4b2d4ec,release,+16.3,0,+12.9,0,0,8388.2,"signoff run --release on both ECO configurations after make signoff at 999b663 of the same clean clone; base SIGNOFF PASS with 30 passed, narrowed SIGNOFF PASS with 30 passed (narrowed: +22.7 / +16.3 ps)"

@@ -25,17 +25,17 @@ the protocol model (`doc/protocol_model.rst`) and the integration notes
 
 ## Status
 
-**Release 1.1** is commit `2764fd8`. `make signoff` from a clean checkout of that commit built both
-release-1.0 revisions, applied both ECOs and ran the whole sign-off command
-on both ECO configurations (`runs/signoff_8_9.rst`): the base revision is
-**signed off** (`signoff_8`, `SIGNOFF PASS`, 29 checks passed); the
-narrowed revision is **not signed off** (`signoff_9`, 28 passed, `electrical`
-failed on four pins of one net that the ECO added). The drivers of that net
-and of the injection's other long nets were made stronger afterwards, and
-`signoff run --only electrical` passes on both layouts rebuilt with them
-(worst slew at SS 270.2 ps in the base layout and 268.1 ps in the narrowed one, against 320 ps), but no whole run of that version has been made, and the release
-run of release 1.1 (`signoff run --release`) has not been made either. The
-narrowed revision's item stands in `signoff/pending`.
+**Release 1.1** is commit `4b2d4ec`, signed off in both revisions.
+`make signoff` from a clean checkout of `999b663` built both release-1.0
+revisions, applied both ECOs and ran the whole sign-off command on both ECO
+configurations (`runs/signoff_10_11.rst`): the base revision gave `SIGNOFF
+PASS` (`signoff_10`, 29 checks passed); in the narrowed revision every item
+passed, and the verdict read `SIGNOFF FAIL` (`signoff_11`, 28 passed) only
+because the pending list still held the row of an earlier run's slew miss,
+under which nothing failed any more. Commit `4b2d4ec` adds only the run
+records and empties the pending list. On the same build at that commit,
+`signoff run --release` gave `SIGNOFF PASS` on both configurations
+(30 checks passed in each, `runs/release_1_1.rst`).
 
 **Release 1.0** is commit `22bbf15`, signed off in both revisions: `make
 signoff` from a clean checkout gave `SIGNOFF PASS` on both configurations
@@ -60,22 +60,20 @@ steps passed, 0 failed, in 20 minutes at four threads.
 | Testbench, coverage, mutants | 12 runs pass on the patched RTL and on both ECO netlists; 100% of lines and branches; mutants 28 of 30, control 20 of 20 on the patched RTL (2 survivors listed in `doc/testbench.rst`) |
 | Payload fault bench | 39 cases pass on the patched RTL, 38 fail on the release-1.0 RTL (`make eco-payload-faults`) |
 | Equivalence | both ECO netlists proved equal to the reference (equiv, every point) and to the patched RTL (rtl) but for 19 of 29,770 points, the allocators' free counts, on 64 random runs of 20,000 cycles; both proved equal to the patched RTL with the scan enable off (own check) |
-| ECO | every release-1.0 cell in place: 942 cells added to the base revision and 1,134 to the narrowed one, none removed, resized or moved (`runs/signoff_8_9.rst`) |
+| ECO | every release-1.0 cell in place: 888 cells added to the base revision and 1,066 to the narrowed one, none removed, resized or moved (`runs/signoff_10_11.rst`) |
 | Floorplan, spares, scan | floorplan and spare checks, spare case and scan shift through every chain pass on both ECO layouts (`make eco-own-checks`); spares per region 42 in the primary, 42 in the checker, 38 in the gap |
-| Clock tree (own targets) | narrowed ECO layout passes; base ECO layout misses them: shared insertion 301.1 ps (300), 65.1 ps across branches (60), from the clock buffers of the new record flops |
+| Clock tree (own targets) | both ECO layouts pass: insertion at most 279.6 ps (base) and 275.7 ps (narrowed) against 300, 43.6 and 37.3 ps across branches against 60 |
 | Routing, GDS | 0 router violations, 0 opens or shorts in both |
-| Hand-off views | built for both ECO revisions; models within 2.19 ps (base) and 2.16 ps (narrowed) of the block (`make model-check`) of the block |
+| Hand-off views | built for both ECO revisions; models within 2.19 ps (base) and 2.16 ps (narrowed) of the block (`make model-check`) |
 | Pin comparison | 603 ports of the two ECO layouts: west, east and south unchanged, north in order on the new edge (`make eco-compare-pins`) |
 
-Open: the narrowed revision of release 1.1 is not signed off (above); the
-base ECO layout misses the own clock-tree targets (table above); the release
-run of release 1.1 has not been made. Both stand in `signoff/pending`. Two mutants survive on the
-patched RTL (`doc/testbench.rst`). The DRC deck judges only 40 of the 200
-windows that the sign-off command draws, and LVS traces metal without
-device extraction. The payload macros have a typical timing view only, so
-paths through them are estimates. The cause of the setup loss of release
-1.0 since `signoff_4` is in `runs/setup_loss.rst`; no change was made for
-it.
+Open: two mutants survive on the patched RTL (`doc/testbench.rst`). The
+DRC deck judges only 40 of the 200 windows that the sign-off command draws,
+and LVS traces metal without device extraction. The payload macros have a
+typical timing view only, so paths through them are estimates. The cause of
+the setup loss of release 1.0 since `signoff_4` is in `runs/setup_loss.rst`;
+no change was made for it. The release-1.0 configurations were not run
+again for release 1.1. `signoff/pending` is empty.
 
 ## What changed in release 1.1
 
@@ -102,26 +100,29 @@ D pins (`runs/release_1_1_eco.rst`).
 
 ## Targets
 
-Release 1.1 figures come from the `make signoff` run at commit `2764fd8`:
-`signoff_8` for the base revision and `signoff_9` for the narrowed one
-(`runs/signoff_8_9.rst`), and from the project's own checks of the same run.
+Release 1.1 figures come from the `make signoff` run at commit `999b663`:
+`signoff_10` for the base revision and `signoff_11` for the narrowed one
+(`runs/signoff_10_11.rst`), and from the project's own checks of the same
+run; the release runs at `4b2d4ec` gave the same figures
+(`runs/release_1_1.rst`).
 
-| Target | Limit | Base (`signoff_8`) | Narrowed (`signoff_9`) |
+| Target | Limit | Base (`signoff_10`) | Narrowed (`signoff_11`) |
 | --- | --- | --- | --- |
-| Verdict | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed | SIGNOFF FAIL, 28 passed; `electrical` failed (below) |
-| `clk` setup, SS, 5% OCV, extracted | slack >= 0 | +15.6 ps (func), +7462 ps (shift) | +22.2 ps (func), +7512 ps (shift) |
-| Hold, FF, both modes | slack >= 0; 10 ps kept | +12.9 ps | +16.4 ps |
-| Slew and load | Liberty and SDC limits | 0.269 ns (0.32), 12.4 fF (23.0) | 4 pins over: 0.350 ns (0.32) on the ECO's beat-transfer net |
-| Clock slew at TT, port skew at SS | 60 ps; 58.8 ps | 47.5 ps; 17.0 ps | 48.2 ps; 20.0 ps |
+| Verdict | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed; release run SIGNOFF PASS, 30 passed | every item passed; `electrical` failed on a stale pending row only (above); release run SIGNOFF PASS, 30 passed |
+| `clk` setup, SS, 5% OCV, extracted | slack >= 0 | +16.3 ps (func), +7462 ps (shift) | +22.7 ps (func), +7512 ps (shift) |
+| Hold, FF, both modes | slack >= 0; 10 ps kept | +12.9 ps | +16.3 ps |
+| Slew and load | Liberty and SDC limits | 0.258 ns (0.32), 12.7 fF (23.0) | 0.255 ns (0.32), 10.9 fF (23.0) |
+| Clock slew at TT, port skew at SS | 60 ps; 58.8 ps | 47.5 ps; 17.0 ps | 48.1 ps; 20.0 ps |
+| Clock tree (own targets) | 60 ps per branch and across, 300 ps at SS | 43.6 ps across, 279.6 ps | 37.3 ps across, 275.7 ps |
 | Throughput | 2 issues per cycle | `issues_per_kcycle` 2000 | 2000 |
 | Frozen start (placement, ports, pins, pin order, outline) | 0 changes | 0 of each | 0 of each |
-| ECO size | every start cell in place | 942 cells added (731 logic, 122 spares, 6 clock buffers, 83 hold buffers), 0 removed, resized or moved; 1,844 nets routed again | 1,134 added (731, 122, 6, 275), 0, 0, 0; 2,465 nets |
+| ECO size | every start cell in place | 888 cells added (731 logic, 122 spares, 6 clock buffers, 29 hold buffers), 0 removed, resized or moved; 1,790 nets routed again | 1,066 added (731, 122, 6, 207), 0, 0, 0; 2,366 nets |
 | Die area (goal) | 19,804 / 18,198 um2 | 19,804 um2 | 18,198 um2 |
 | Static IR drop | under 2% per rail | 1.22% VDD, 1.14% VSS | 1.20% VDD, 1.17% VSS |
 | DRC, the kit's deck | no class of error beyond a stock block's | 0 judged, on 40 of the 200 windows drawn | 0 judged, the same |
 | LVS | every pin and port on its net | pass, metal traced, no device extraction | pass, the same way |
 | Power | (none stated) | 129.9 mW at TT, 107.6 in the macros | 129.6 mW, 107.6 in the macros |
-| Size | about 50,000 cells | 49,030 in the reference netlist, 58,496 placed | 49,030, 58,330 placed |
+| Size | about 50,000 cells | 49,030 in the reference netlist, 58,442 placed | 49,030, 58,262 placed |
 
 Release 1.0 figures, from `make signoff` at commit `22bbf15` (`signoff_6`
 and `signoff_7`, `runs/signoff_6_7.rst`):
