@@ -50,8 +50,8 @@ compares the project's copy of the locked limits with the lock folder beside
 the checkout. In a checkout without that folder the compare reads not
 applicable, and each verdict counts one check fewer.
 
-CI (`make ci`) passed on a clean clone of commit `f1adafa`: 27
-steps passed, 0 failed, in 20 minutes at four threads.
+CI (`make ci`) passed on a clean clone of commit `36de672`: 27
+steps passed, 0 failed, in 18 minutes, the sign-off steps at eight threads.
 
 | Item | State |
 | --- | --- |
