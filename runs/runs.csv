@@ -37,3 +37,5 @@ eco_6,999b663,ECO stage,+19.3,0,+6.8,,0,,"the same on the narrowed database; new
 signoff_10,999b663,sign-off,+16.3,0,+12.9,0,0,8388.2,"make signoff from a clean checkout, release 1.1 base revision; SIGNOFF PASS with 29 passed; own clock-skew check passes (279.6 ps insertion, 43.6 ps across)"
 signoff_11,999b663,sign-off,+22.7,0,+16.3,0,0,8346.3,"make signoff from a clean checkout, release 1.1 narrowed revision; SIGNOFF FAIL with 28 passed: every item passed, electrical failed only on a stale pending row"
 release_1_1,4b2d4ec,release,+16.3,0,+12.9,0,0,8388.2,"signoff run --release on both ECO configurations after make signoff at 999b663 of the same clean clone; base SIGNOFF PASS with 30 passed, narrowed SIGNOFF PASS with 30 passed (narrowed: +22.7 / +16.3 ps)"
+signoff_12,89c1334,sign-off,+16.3,0,+12.9,0,0,8388.2,"make signoff from a clean checkout on a replacement machine, release 1.1 base revision; SIGNOFF PASS with 29 passed; runs/signoff.csv written the same as committed"
+signoff_13,89c1334,sign-off,+22.7,0,+16.3,0,0,8346.3,"the same run, narrowed revision; SIGNOFF PASS with 29 passed"

@@ -176,3 +176,32 @@ DRC covers 40 of the 200 windows that the sign-off command draws, LVS
 traces metal without extracting devices, and the macros have a typical
 timing view only, as in release 1.0. The release-1.0 configurations were
 not run again.
+
+Repeated at the record commit
+-----------------------------
+
+``make signoff`` ran again on a clean clone of ``89c1334`` (the records of
+this file and ``runs/release_1_1.rst`` on top of ``4b2d4ec``), beside the
+lock folder, on a replacement machine of the same kind, in 100 minutes,
+exit 0 (``signoff_12`` base, ``signoff_13`` narrowed). With the pending
+list empty both verdicts pass. The ``runs/signoff.csv`` that ``--record``
+wrote is byte for byte the committed one, so every recorded figure above
+came out the same. Excerpts of the run's log::
+
+  SIGNOFF PASS kapuas_isq_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS kapuas_isq_narrow_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  clock skew: clk        slow        9251        236.0        249.0        279.6       43.6
+  clock skew: clk        slow        9251        238.4        255.7        275.7       37.3
+  pins: PASS 603 ports (west 278 same, east 236 same, south 36 same, north 51 follows edge, supply 2 listed)
+  SCAN SHIFT PASS: 16 chains shift their input through unchanged
+  PASS eco-payload-faults fails on the release-1.0 RTL, as it must
+
+and of each run's report (slack in ns, base then narrowed)::
+
+  cells_added 888, removed 0, resized 0, moved 0; setup_slack_func_SS_ns 0.016322, hold_slack_func_FF_ns 0.012882
+  cells_added 1066, removed 0, resized 0, moved 0; setup_slack_func_SS_ns 0.022682, hold_slack_func_FF_ns 0.016303
+
+The placement pictures of both ECO layouts came out byte for byte the
+committed ones. The own checks of the run passed as listed above, both equivalence runs
+ended ``EQUIVALENT``, and the failing cases of the views test failed as
+they must. The release runs were not repeated on this build.

@@ -35,7 +35,10 @@ because the pending list still held the row of an earlier run's slew miss,
 under which nothing failed any more. Commit `4b2d4ec` adds only the run
 records and empties the pending list. On the same build at that commit,
 `signoff run --release` gave `SIGNOFF PASS` on both configurations
-(30 checks passed in each, `runs/release_1_1.rst`).
+(30 checks passed in each, `runs/release_1_1.rst`). `make signoff` on a
+clean clone of `89c1334`, which adds only records, gave `SIGNOFF PASS` on
+both configurations (`signoff_12`, `signoff_13`, 29 checks passed each)
+with every recorded figure the same (`runs/signoff_10_11.rst`).
 
 **Release 1.0** is commit `22bbf15`, signed off in both revisions: `make
 signoff` from a clean checkout gave `SIGNOFF PASS` on both configurations
