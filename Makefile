@@ -42,6 +42,7 @@ include tools/tools.mk
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_THREADS ?= 4
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_SDC ?= constraints/func.sdc
 
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/$(TOP).sdc $(SYNTH_DIR)/cells_by_unit.txt \
     $(SYNTH_DIR)/copies.txt $(SYNTH_DIR)/vt_share.txt
@@ -54,7 +55,7 @@ $(SYNTH_NETLIST) $(SYNTH_DIR)/$(TOP)_hierarchy.v &: design.json $(RTL_FILES) $(S
 	LIB_FILES="$(LIB_FILES)" MACRO_LIB_FILES="$(MACRO_LIB_FILES)" \
 	LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)" RTL_FILES="$(RTL_FILES)" \
-	SDC_FILE=constraints/func.sdc SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	SDC_FILE=$(SYNTH_SDC) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
 	$(SYNTHESIZE) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
 # Write the functional constraints as one file for the layout flow, which reads a copy
@@ -62,7 +63,7 @@ $(SYNTH_DIR)/$(TOP).sdc: $(SDC_FILES)
 	mkdir -p $(SYNTH_DIR)
 	awk '/^set constraints / { next } /^source \$$constraints\// { file = $$2; sub(/^\$$constraints/, "constraints", file); \
 	    while ((getline line < file) > 0) print line; close(file); next } { print }' \
-	    constraints/func.sdc > $@
+	    $(SYNTH_SDC) > $@
 
 $(SYNTH_DIR)/cells_by_unit.txt: $(SYNTH_NETLIST) scripts/cells_by_unit.tcl scripts/netlist.tcl
 	tclsh scripts/cells_by_unit.tcl -netlist $< -top $(TOP) -output $@ \
@@ -118,6 +119,7 @@ clean-equiv:
 -include flow/compare_pins.mk
 -include flow/views.mk
 -include flow/eco.mk
+-include flow/grade.mk
 -include tb/bench.mk
 -include model/murphi/model.mk
 -include tests/tests.mk

@@ -45,7 +45,7 @@ export BASE_DIE_AREA       = 0 0 198.234 99.900
 # strip line at 1.080 + 97.740 x 44 / 48 = 90.675 um.
 export NARROW_UTILIZATION  = 48
 
-ifeq ($(FLOW_VARIANT),narrow)
+ifneq ($(filter narrow narrow_900,$(FLOW_VARIANT)),)
 export OUTLINE_UTILIZATION = $(NARROW_UTILIZATION)
 export OUTLINE_ASPECT      = 2.19
 export CORE_AREA           = 1.080 1.080 197.154 90.720
@@ -192,3 +192,23 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)global_route_repair.tcl
 export PORT_BUFFER_DISTANCE = 20
 export PORT_BUFFER_CELL    = BUFx4_ASAP7_75t_R
 export PORT_BUFFER_SKIP    = clk fault_clk scan_enable
+
+# 900 MHz grade
+#
+# The grade keeps both dies of release 1.0 and is laid out from its own
+# netlist, synthesized at 1111 ps: 6886.7 um2 of standard cells and the
+# same 1634.3 um2 of macros, 8521.0 um2 together. That starts the base core
+# (19163.7 um2) at 44.46% and the narrowed core (17576.1 um2) at 48.48%.
+ifneq ($(filter base_900 narrow_900,$(FLOW_VARIANT)),)
+export OUTLINE_CELL_AREA   = 6886.7
+ifeq ($(FLOW_VARIANT),narrow_900)
+export OUTLINE_UTILIZATION = 48.48
+else
+export OUTLINE_UTILIZATION = 44.46
+endif
+
+# Repair setup to 30 ps beyond the limit, at the tree and on global routes.
+# At a margin of 0 the global-route repair stopped once the block was met
+# and left the south tag trees weak.
+export SETUP_SLACK_MARGIN  = 30
+endif

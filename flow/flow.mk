@@ -10,8 +10,13 @@ FLOW_RESULTS := $(FLOW_WORK)/results/asap7/kapuas_isq/$(FLOW_VARIANT)
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/kapuas_isq/$(FLOW_VARIANT)
 FLOW_PLACED  := $(FLOW_WORK)/$(FLOW_VARIANT)/placed.def
 FLOW_PLACED_NETLIST := $(FLOW_WORK)/$(FLOW_VARIANT)/placed.v
+ifneq ($(filter %_900,$(FLOW_VARIANT)),)
+FLOW_NETLIST ?= $(CURDIR)/build/g900/synth/kapuas_isq.v
+FLOW_SDC     ?= $(CURDIR)/build/g900/synth/kapuas_isq.sdc
+else
 FLOW_NETLIST ?= $(CURDIR)/build/synth/kapuas_isq.v
 FLOW_SDC     ?= $(CURDIR)/build/synth/kapuas_isq.sdc
+endif
 FLOW_THREADS ?= 6
 
 # Pictures and checks read DEF in the open OpenROAD
