@@ -120,6 +120,7 @@ clean-equiv:
 -include flow/views.mk
 -include flow/eco.mk
 -include flow/grade.mk
+-include flow/spares.mk
 -include tb/bench.mk
 -include model/murphi/model.mk
 -include tests/tests.mk
@@ -129,20 +130,20 @@ clean-equiv:
 ci:
 	bash scripts/ci.sh
 
-# Whole build and sign-off of both revisions of release 1.1, outside CI.
-# Each release-1.0 revision is built to its routed database, the ECO of
-# release 1.1 is made on it and taken to GDS and its views, the sign-off
-# command runs on each ECO configuration, and the own checks run on each
-# ECO layout and netlist. Every step runs whatever the others give; the
-# target fails if any failed. signoff-1.0 signs off release 1.0 alone.
+# Whole builds and sign-off, outside CI. Every step runs whatever the
+# others give, and the target fails if any failed. signoff builds the 900
+# MHz grade in both outlines from the release 1.1 sources (flow/grade.mk).
+# signoff-1.1 builds each release-1.0 revision to its routed database,
+# makes the release 1.1 ECO on it and signs off the two ECO layouts.
+# signoff-1.0 signs off release 1.0 alone.
 SIGNOFF_THREADS ?= 10
 REVISIONS := base narrow
 FINAL_NETLIST ?= $(BUILD)/flow/results/asap7/kapuas_isq/$(FLOW_VARIANT)/6_final.v
 FINAL_DEF ?= $(BUILD)/flow/$(FLOW_VARIANT)/final.def
-SIGNOFF_CONFIGS := signoff/$(TOP)_eco1.toml signoff/$(TOP)_narrow_eco1.toml
+SIGNOFF_1_1_CONFIGS := signoff/$(TOP)_eco1.toml signoff/$(TOP)_narrow_eco1.toml
 SIGNOFF_1_0_CONFIGS := signoff/$(TOP).toml signoff/$(TOP)_narrow.toml
 
-.PHONY: signoff signoff-1.0 check-final final-base final-narrow eco-base eco-narrow own-checks
+.PHONY: signoff signoff-1.1 signoff-1.0 check-final final-base final-narrow eco-base eco-narrow own-checks
 
 final-base final-narrow: final-%:
 	$(MAKE) final FLOW_VARIANT=$*
@@ -164,13 +165,15 @@ own-checks:
 	  || { echo "FAIL equiv ($(FLOW_VARIANT))"; status=1; }; \
 	exit $$status
 
-signoff:
+signoff: grade-signoff
+
+signoff-1.1:
 	$(MAKE) synth
 	$(MAKE) eco-sources
 	$(MAKE) $(ECO_DIR)/reference.v
 	$(MAKE) -j 2 eco-base eco-narrow
 	status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
+	for config in $(SIGNOFF_1_1_CONFIGS); do \
 	  signoff run $$config -j $(SIGNOFF_THREADS) --record || status=1; \
 	done; \
 	for revision in $(REVISIONS); do \

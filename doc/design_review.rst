@@ -131,3 +131,42 @@ DR-30   minor     A fresh synthesis of the patched RTL restructures the        T
                   undecided in release 1.0, and ``equiv`` fails on any         changed modules only.
                   undecided point.
 ======  ========  ===========================================================  ===========================================================  ==========================================
+
+Review of release 1.2
+---------------------
+
+The plan's section for the 900 MHz grade was reviewed once, apart from its
+writing, against the grade's limits and the sign-off figures of release
+1.1. The findings and the fixes that the grade carries are below. Where the
+grade differs from the plan, the fix column or the text below the table
+says so and why.
+
+======  ========  ===========================================================  ===========================================================  ==========================================
+No.     Severity  Failing case                                                 Fix                                                          Covered by
+======  ========  ===========================================================  ===========================================================  ==========================================
+DR-31   serious   The list of paths that release 1.1's layouts would miss at   A budget row for the path from the checker's macros through  sign-off timing at SS of both grade
+                  1111 ps left out the payload compare. From the checker's     signature and compare to the decision registers, with the    layouts; the grade's run record names the
+                  macros, ``rob_index`` had +58.7 ps at 850 MHz (sign-off,     cross-branch charge. The compare is synthesized with the     worst path into ``rob_index`` and
+                  SS), so about -6.3 ps at 900 MHz, and ``broadcast_tag``      rest of the design, and the checker's signature folds stand  ``broadcast_tag``
+                  +64.4 ps, so about -0.6 ps. The path starts at a macro       beside its macros.
+                  whose typical view is derated by 10%.
+DR-32   serious   The kill row was budgeted at about 940 ps, like a path       The row is corrected to about 910 ps. Placing the registers  sign-off timing at SS of both grade
+                  inside one copy. ``kill`` is on the shared branch and its    elsewhere in the 10.8 um gap gains only a few ps, so it is   layouts; the run record gives the kill
+                  loads on the primary's, so the path also pays 30 ps of       not counted as margin. The registers' inputs had +177 ps,    endpoints' worst slack and the kill
+                  derate on 300 ps of insertion, which leaves about 910 ps.    so their clock could be taken earlier. If the layout can't   registers' clock arrival
+                  Its worst endpoint trailed the loop's by 28.3 ps at 850 MHz  close the fan-out, the RTL change is a copy of ``kill`` and
+                  (+44.4 against +72.7 ps).                                    ``rollback`` in each copy's region on that copy's branch.
+                                                                               The grade needed neither (see below).
+DR-33   minor     Release 1.0's narrowed utilization goal computes ``100 *     Each grade configuration computes the starting utilization   the grade's synthesis record
+                  8431.8 / core_area_um2`` from release 1.0's synthesized      from the grade's own synthesized area. The dies stay         (``synth_g900``); goals of both grade
+                  area. Copied into the grade, it reads 47.97% whatever the    release 1.0's, and the grade's synthesized area may exceed   configurations
+                  grade's netlist is.                                          release 1.0's by at most 5%, so the starting utilization is
+                                                                               at most 46.2% on the base die and 50.4% on the narrowed
+                                                                               die.
+======  ========  ===========================================================  ===========================================================  ==========================================
+
+The grade differs from the plan on DR-32. The kill and rollback registers
+keep the shared branch's mean arrival and the RTL is unchanged, because the
+first grade layouts gave the kill fan-out +83.2 ps (base) and +85.3 ps
+(narrowed) at SS. A copy of the registers in each copy's region stays an
+option for a layout that can't close the fan-out.

@@ -18,6 +18,10 @@ power, clock and timing are in its sign-off record, ``runs/signoff_10_11.rst``,
 and its views are built by ``make views FLOW_VARIANT=base_eco1`` (or
 ``narrow_eco1``).
 
+Release 1.2 is a 900 MHz grade of the release 1.1 function, laid out again
+on the same dies with the same pins. What changes for you at that grade is
+in the section "Release 1.2: the 900 MHz grade" below.
+
 What you connect
 ----------------
 
@@ -239,6 +243,84 @@ Revision    Worst difference at SS              Worst difference at FF
 Base        1.97 ps (dispatch inputs, hold)     2.27 ps (rob outputs, setup)
 Narrowed    2.06 ps (scan_out outputs, setup)   2.16 ps (rob outputs, setup)
 ==========  ==================================  ==================================
+
+Release 1.2: the 900 MHz grade
+------------------------------
+
+Release 1.2 runs ``clk`` at 900 MHz for the core's faster speed bin. It has
+the function, ports and pipeline cycles of release 1.1, and both outlines
+are synthesized and laid out again from the release 1.1 sources. The
+neighbours close at the same grade, so every budget outside the block
+shrinks with the period. The rules under "What the neighbours must do" and
+the 10 ps hold margin are unchanged.
+
+Clocks
+~~~~~~
+
+=============  ============  ============
+Clock          850 MHz       900 MHz
+=============  ============  ============
+``clk``        1176 ps       1111 ps
+``fault_clk``  5000 ps       the same
+scan shift     10,000 ps     the same
+=============  ============  ============
+
+The uncertainty stays 30 ps for setup and 8 ps for hold, with 5% OCV at SS.
+The tree keeps its targets: at most 300 ps of insertion at SS, and at most
+60 ps of skew within each branch and across branches. The port budgets
+count from the mean arrival of ``clk`` at the block's registers, as at
+850 MHz.
+
+Outside delays
+~~~~~~~~~~~~~~
+
+Each delay of the grade is the 850 MHz one times 850/900, rounded up to the
+next ps. Drivers and loads are those of release 1.0.
+
+=========================  ==========  ==========================  ==========================
+Interface                  Direction   850 MHz                     900 MHz
+=========================  ==========  ==========================  ==========================
+``dispatch_``              in and out  530 ps                      501 ps
+``issue_``                 out         590 ps                      558 ps
+``wakeup_``                in          765 ps                      723 ps
+``broadcast_``             out         765 ps                      723 ps
+``rob_``                   out         470 ps                      444 ps
+``fault_report_``          out         2200 ps on ``fault_clk``    the same
+``rst_n``, scan ports on   in and out  530 ps                      501 ps
+``clk``
+``fault_rst_n``            in          2200 ps on ``fault_clk``    the same
+=========================  ==========  ==========================  ==========================
+
+In scan shift the scan ports keep 530 ps and every other port 470 ps,
+because the shift clock is unchanged.
+
+Pins
+~~~~
+
+The grade has the pins of release 1.0, at the same positions and on the
+same layers in both outlines, so the pin table above holds for it. The
+sign-off of the narrowed grade freezes its ports and pin order against the
+base grade's layout.
+
+Power
+~~~~~
+
+Supplies, straps and layers are those of release 1.0, and the block alone
+must stay under 2% of drop per rail. The grade's drop analysis counts every
+payload macro at its Liberty power plus 2.12 mW, the 2 mW of release 1.0
+scaled with the clock.
+
+Views
+~~~~~
+
+``make views FLOW_VARIANT=base_900`` (or ``narrow_900``) writes the grade's
+views into ``build/views/base_900/`` (or ``build/views/narrow_900/``) from
+the grade's final database. They are the views of "Hand-off views" above:
+GDS, LEF, netlist, Liberty at SS and FF, SPEF at SS and FF, and an SDC per
+mode. The functional SDC is written from the grade's constraints
+(``constraints/func_900.sdc``) and the shift SDC from
+``constraints/shift.sdc``, as in release 1.0. The advice on the model's
+derates holds unchanged.
 
 What was not run
 ----------------

@@ -8,7 +8,8 @@ stream. The checker runs exactly two cycles behind the primary, and the shared
 logic between them compares both copies' grants every cycle. A mismatch kills
 the unchecked issues and both copies reissue them. A second mismatch of the
 same entry rolls the core back. The block is one flat level with about 50,000
-cells and 16 payload SRAM macros.
+cells and 16 payload SRAM macros. Release 1.2 adds a 900 MHz grade of the
+same function.
 
 What you see at the ports is given in the interface description. This page
 gives the structure behind it, the pipeline, the floorplan and clocking, and
@@ -587,8 +588,214 @@ the synthesis of the patched RTL for the changed and new modules only,
 because a fresh synthesis restructures the allocator, whose free-entry count
 the prover left undecided in release 1.0 (``flow/eco_reference.py``).
 
+Release 1.2: the 900 MHz grade
+------------------------------
+
+Release 1.2 is a 900 MHz grade of the block for the core's faster speed
+bin, at 1111 ps under the same slow-corner conditions. It carries the
+function of release 1.1, the sources with the patches in ``eco/`` applied,
+synthesized again at the grade's clock and laid out again in both outlines.
+Release 1.1's layouts can't be reused, because at 1111 ps they would miss
+on the payload compare and the kill fan-out (DR-31 and DR-32 of the design
+review). The dies are release 1.0's, and every pin stays where release 1.0
+put it. Ports, pipeline cycles, the kill bound of five cycles after the
+primary's grant and the two issues per cycle are unchanged.
+
+Targets
+~~~~~~~
+
+============================  ========================  ========================
+Item                          850 MHz                   900 MHz
+============================  ========================  ========================
+``clk`` period at SS          1176 ps                   1111 ps
+Uncertainty, setup and hold   30 ps and 8 ps            the same
+``fault_clk``, scan shift     200 MHz and 100 MHz       the same
+``dispatch_`` in and out      530 ps                    501 ps
+``issue_`` out                590 ps                    558 ps
+``wakeup_`` in,               765 ps                    723 ps
+``broadcast_`` out
+``rob_`` out                  470 ps                    444 ps
+``fault_report_`` out         2.2 ns on ``fault_clk``   the same
+Macro power in the drop       2 mW per macro            2.12 mW per macro
+analysis
+============================  ========================  ========================
+
+The neighbours close at the same grade, so each outside delay is the
+850 MHz one times 850/900, rounded up to the next ps. The macros' power is
+scaled with the clock. Everything else holds as in release 1.0: 5% OCV at
+SS, SLVT on at most 35% of cells, signals on M1 to M7, IR drop under 2% per
+rail, copy regions at least 10 um apart, 10 ps of hold margin at FF in both
+modes, and the clock tree's targets of 300 ps insertion at SS and 60 ps of
+skew within each branch and across branches.
+
+Timing budgets at 1111 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets are formed as in "Timing budgets" above. A path between two
+branches of the clock tree pays 30 ps more, the 5% early and late derates
+on 300 ps of insertion delay. Two such paths are long: the kill fan-out
+runs from the shared branch into the primary's, and the payload compare
+from the checker's macros into the shared logic.
+
+==================================  ==============================  ====================================
+Path                                Period less outside delay       Left for cells and wires
+                                    and uncertainty
+==================================  ==============================  ====================================
+Wakeup-select loop, inside one      1111 - 30 = 1081 ps             (1081 - clock-to-output - setup)
+copy                                                                / 1.05, about 940 ps
+``kill`` and ``rollback`` into      1081 ps                         (1081 - 30 - clock-to-output -
+every entry, shared to copy                                         setup) / 1.05, about 910 ps
+Checker macro through signature     1081 ps                         (1081 - 30 - 1.10 x 218 - setup)
+and compare to ``rob_index`` and                                    / 1.05, about 750 ps
+``broadcast_tag``, copy to shared
+Checker macro through compare       1081 ps                         the same
+into ``kill`` and ``rollback``
+South pins to south flops           1111 - 723 - 30 = 358 ps        (358 - 30 - setup) / 1.05,
+                                                                    about 293 ps
+Flip-flops to ``broadcast_``        358 ps                          (358 - 30) / 1.05, about 312 ps
+West pins to input registers        1111 - 501 - 30 = 580 ps        about 496 ps
+Flip-flops to ``issue_``            1111 - 558 - 30 = 523 ps        about 469 ps
+Flip-flops to ``rob_``              1111 - 444 - 30 = 637 ps        about 578 ps
+Flip-flops to ``fault_report_``     5000 - 2200 - 30 = 2770 ps      about 2600 ps, unchanged
+==================================  ==============================  ====================================
+
+In the macro rows the macro's clock-to-output takes the place of a
+flip-flop's. The macro has a typical timing view only, so its 218 ps are
+derated by 10% instead of 5%. The paths from the checker's macros through
+the compare therefore leave the least for cells and wires of the paths
+between registers.
+
+Outline
+~~~~~~~
+
+The grade's synthesis (run ``synth_g900``) gives 49,319 cells, 9,257 of
+them registers, with SLVT on 14.13% of the cells:
+
+================================  ==========  ======================  ===============
+Unit                              Cells       Standard cells (um2)    Macros (um2)
+================================  ==========  ======================  ===============
+``u_primary``                     23,261      3,221.0                 8, 817.2
+``u_checker``                     23,989      3,349.5                 8, 817.2
+Shared logic                      2,069       316.2                   none
+Shared, ``u_lockstep_compare``    949         162.2
+Shared, ``u_rollback_control``    285         36.1
+Shared, ``u_payload_compare``     123         23.9
+Total                             49,319      6,886.7                 16, 1,634.3
+================================  ==========  ======================  ===============
+
+Cells and macros come to 8,521.0 um2, 1.1% more than release 1.0's
+8,431.8 um2. The grade may exceed release 1.0's synthesized area by at most
+5% (8,853 um2), which bounds its starting utilization on each die.
+
+====================  ===============================  ===============================
+Item                  Base outline                     Narrowed outline
+====================  ===============================  ===============================
+Die                   198.234 x 99.900 um,             198.234 x 91.800 um,
+                      19,804 um2                       18,198 um2
+Core                  196.074 x 97.740 um,             196.074 x 89.640 um,
+                      19,163.7 um2                     17,576.1 um2
+Cells and macros      6886.7 + 1634.3 = 8521.0 um2     the same netlist
+Starting              8521.0 / 19,163.7 = 44.46%       8521.0 / 17,576.1 = 48.48%
+utilization
+Bound                 8853 / 19,163.7 = 46.2%          8853 / 17,576.1 = 50.4%
+Release 1.0           44.00%                           47.97%
+====================  ===============================  ===============================
+
+Floorplan and flow
+~~~~~~~~~~~~~~~~~~
+
+The floorplan scripts of release 1.0 build both outlines of the grade: the
+copy bands with their 10.8 um gap, regions 3 um short of the die edges,
+loop fences sized at a density of 0.48 from the grade's own area of the loop
+units, four macro columns per copy at the east end with the edge channel,
+the pins at release 1.0's positions and layers, and the power grid. The
+flow variants are ``base_900`` and ``narrow_900`` (``flow/config.mk``,
+section "900 MHz grade").
+
+Setup is repaired to a margin of 30 ps (``SETUP_SLACK_MARGIN``) after the
+clock tree and on global routes, where releases 1.0 and 1.1 used 0 ps. At
+0 ps the repair on global routes stops as soon as the block is met, and in
+release 1.0 it left the south tag trees weak (``runs/setup_loss.rst``).
+A margin of 30 ps keeps it working on paths that are only just met.
+
+The payload compare is synthesized with the rest of the design, where
+release 1.1 built it gate by gate in the ECO. The kill and rollback
+registers stay on the shared branch at its mean arrival. Their clock is not
+taken earlier and they are not duplicated into the copies, because the
+grade's layouts close the kill fan-out with margin (DR-32 of the design
+review).
+
+The functional mode is constrained by ``constraints/func_900.sdc``. Scan
+shift keeps ``constraints/shift.sdc`` unchanged, since its clock is
+unchanged.
+
+Spare cells
+~~~~~~~~~~~
+
+Every region of the grade carries spare cells, so that a later fix can be
+made in metal alone. The flow places them (``flow/spares.tcl``) in
+clusters, each one row of a tie-low cell, INVx2, NAND2x1, NOR2x1, AOI21x1,
+AOI22x1, XOR2x1 and one spare scan flip-flop. The gates' inputs and the
+flop's data input are tied low. A cluster is named ``spare_<region>_<n>_<cell>``. The clusters stand on a
+grid:
+
+============================  ===================================================
+Region                        Clusters
+============================  ===================================================
+Each copy's band, inside and  one every 20 um from west to east and every 40 rows
+outside its loop fence        (10.8 um) from south to north
+Gap                           one every 20 um along its centre line
+============================  ===================================================
+
+A cluster that would cover a macro, its halo, a blockage or a tap cell
+moves to the nearest free sites of its own region within its grid tile, and
+is left out when the tile has none. A copy's cluster joins that copy's
+region, so its flop hangs on that copy's clock branch and sits in that
+copy's scan chains. The gap's clusters are shared, on the shared branch
+and in the shared chains. A metal fix inside a
+copy therefore never needs a register of the other copy or of the gap. The
+floorplan check (``check-final``) counts spare cells and spare flops per
+region and fails on one in the wrong region.
+
+Sign-off
+~~~~~~~~
+
+The base outline is signed off by ``signoff/kapuas_isq_900.toml`` and the
+narrowed one by ``signoff/kapuas_isq_narrow_900.toml``, which freezes the
+ports and pin order against the base grade's layout. Both include the
+grade's limits, ``signoff/kapuas_isq_900.limits.toml``. The ``equiv`` check
+holds each routed netlist to the grade's own synthesized netlist, and the
+``rtl`` check to the patched RTL.
+
+=================================  ====================  ====================
+Goal                               Base                  Narrowed
+=================================  ====================  ====================
+Die area                           at most 19,804 um2    at most 18,198 um2
+Starting utilization,              43.5 to 46.2%         47.5 to 50.4%
+100 x 8521.0 / core area
+Worst hold slack                   at least 10 ps        at least 10 ps
+=================================  ====================  ====================
+
+The configurations set the budgets of the ports that the limits leave to
+the block. The shift clock is unchanged, so shift mode keeps the budgets of
+release 1.0.
+
+============================  =====  ================================
+Ports                         Mode   Budget
+============================  =====  ================================
+``rst_n``, scan ports on      func   501 ps, the dispatch link's
+``clk``
+``fault_rst_n``               func   2.2 ns on ``fault_clk``
+Scan ports                    shift  530 ps
+Every other port              shift  470 ps
+============================  =====  ================================
+
+``make signoff`` builds and signs off the grade in both outlines with every
+own check. ``make signoff-1.1`` and ``make signoff-1.0`` rebuild and sign
+off the 850 MHz releases.
+
 Change history
-~~~~~~~~~~~~~~
+--------------
 
 =======  ===================================================================
 Release  Change
@@ -598,6 +805,10 @@ Release  Change
          target, spare cells; made as an ECO on both release-1.0 layouts
          because of the mutant survivor above and findings DR-25 to DR-30
          of the design review
+1.2      900 MHz grade of the release 1.1 function, synthesized and laid
+         out again in both outlines on release 1.0's dies, with setup
+         repaired to a 30 ps margin and spare cells on a grid in every
+         region; findings DR-31 to DR-33 of the design review
 =======  ===================================================================
 
 Verification

@@ -14,3 +14,76 @@ GRADE_NETLIST   := $(GRADE_SYNTH_DIR)/$(TOP).v
 
 grade-synth: $(ECO_DIR)/design.json
 	$(MAKE) --no-print-directory synth BUILD=$(GRADE_DIR) RTL_FILES="$(ECO_RTL_FILES)" SYNTH_SDC=$(GRADE_SDC)
+
+# Worst path of each group and the kill registers' clock arrival, on
+# extracted wires at one corner
+.PHONY: group-report
+
+GROUP_CORNER ?= slow
+
+group-report: $(FLOW_RESULTS)/6_final.odb flow/group_paths.tcl
+	$(FLOW_MAKE) CORNERS=$(GROUP_CORNER) run RUN_SCRIPT=$(CURDIR)/flow/group_paths.tcl \
+	  RUN_LOG_NAME_STEM=group_paths_$(GROUP_CORNER) REPORT_ODB=$< REPORT_SDC=$(FLOW_SDC) \
+	  REPORT_FILE=$(FLOW_REPORTS)/group_paths_$(GROUP_CORNER).txt
+	cat $(FLOW_REPORTS)/group_paths_$(GROUP_CORNER).txt
+
+# Layouts of the grade: the routed database, GDS and views of each outline
+.PHONY: grade-base grade-narrow grade-own-checks grade-compare-pins grade-signoff
+
+grade-base grade-narrow: grade-%:
+	$(MAKE) final FLOW_VARIANT=$*_900
+	$(MAKE) views FLOW_VARIANT=$*_900
+
+# Own checks of one grade layout, FLOW_VARIANT base_900 or narrow_900. The
+# equivalence check holds the routed netlist to the release 1.1 sources.
+grade-own-checks:
+	status=0; \
+	for check in clock-skew check-final check-floorplan-spare-flop-test model-check views-test group-report; do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check ($(FLOW_VARIANT))"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) \
+	  SCAN_LOG=$(BUILD)/own_checks/scan_shift_$(FLOW_VARIANT).log \
+	  || { echo "FAIL scan-shift ($(FLOW_VARIANT))"; status=1; }; \
+	$(MAKE) --no-print-directory equiv NETLIST=$(FINAL_NETLIST) EQUIV_DIR=$(BUILD)/equiv_$(FLOW_VARIANT) \
+	  RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(GRADE_SYNTH_DIR) -o $(GRADE_NETLIST) \
+	  || { echo "FAIL equiv ($(FLOW_VARIANT))"; status=1; }; \
+	exit $$status
+
+# Pins of the two grade layouts against each other, and of each against
+# release 1.0's layout of its outline
+grade-compare-pins:
+	status=0; \
+	$(MAKE) --no-print-directory compare-pins PINS_BASE_DEF=$(FLOW_WORK)/base_900/final.def \
+	  PINS_NARROW_DEF=$(FLOW_WORK)/narrow_900/final.def PINS_DIR=$(BUILD)/pins_900 || status=1; \
+	for outline in base narrow; do \
+	  $(MAKE) --no-print-directory compare-pins PINS_BASE_DEF=$(FLOW_WORK)/$$outline/final.def \
+	    PINS_NARROW_DEF=$(FLOW_WORK)/$${outline}_900/final.def PINS_DIR=$(BUILD)/pins_900_$$outline || status=1; \
+	done; \
+	exit $$status
+
+# Whole build and sign-off of the grade in both outlines. The release-1.0
+# layouts are built to their final DEF for the pin comparison.
+GRADE_CONFIGS := signoff/$(TOP)_900.toml signoff/$(TOP)_narrow_900.toml
+
+.PHONY: release-1.0-base release-1.0-narrow
+
+release-1.0-base release-1.0-narrow: release-1.0-%:
+	$(MAKE) $(FLOW_WORK)/$*/final.def FLOW_VARIANT=$*
+
+grade-signoff:
+	$(MAKE) synth
+	$(MAKE) eco-sources
+	$(MAKE) grade-synth
+	$(MAKE) -j 2 grade-base grade-narrow
+	$(MAKE) -j 2 release-1.0-base release-1.0-narrow
+	status=0; \
+	for config in $(GRADE_CONFIGS); do \
+	  signoff run $$config -j $(SIGNOFF_THREADS) --record || status=1; \
+	done; \
+	for outline in base narrow; do \
+	  $(MAKE) grade-own-checks FLOW_VARIANT=$${outline}_900 || status=1; \
+	done; \
+	for check in eco-reset-known eco-upset grade-compare-pins; do \
+	  $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	exit $$status

@@ -47,10 +47,13 @@ $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_FINAL) $(VIEWS_DIR)/$(TOP).v flow/abstract.tcl 
 # Constraints of each mode, written by the timer with both corners loaded.
 # The drivers lose their library, which is the slow corner's and missing
 # from a session at the fast corner.
-$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_FINAL) constraints/%.sdc $(SDC_FILES) flow/mode_constraints.tcl
+# The 900 MHz grade has functional constraints of its own
+views_mode_sdc = constraints/$(1)$(if $(and $(filter func,$(1)),$(filter %_900,$(FLOW_VARIANT))),_900).sdc
+
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_FINAL) $(SDC_FILES) flow/mode_constraints.tcl
 	mkdir -p $(@D)
 	$(VIEWS_RUN) CORNERS='slow fast' RUN_SCRIPT=$(CURDIR)/flow/mode_constraints.tcl RUN_LOG_NAME_STEM=mode_$* \
-	  MODE_CONSTRAINTS=$(CURDIR)/constraints/$*.sdc MODE_SDC=$(abspath $@)
+	  MODE_CONSTRAINTS=$(CURDIR)/$(call views_mode_sdc,$*) MODE_SDC=$(abspath $@)
 	sed -i -E 's/^set_driving_cell -library [^ ]+ /set_driving_cell /' $@
 	grep -q '^create_clock' $@
 

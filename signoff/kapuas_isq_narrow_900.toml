@@ -40,6 +40,11 @@ value = "100 * 8521.0 / core_area_um2"
 min = 47.5
 max = 50.4
 
+# Run the power workload at the grade's clock. The testbench takes its
+# period as a plusarg and defaults to 850 MHz.
+[power]
+workload = "test=workload +period_ns=1.111"
+
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["sim/fakeregfile_32x46.sv"]
