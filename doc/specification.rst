@@ -736,24 +736,28 @@ Every region of the grade carries spare cells, so that a later fix can be
 made in metal alone. The flow places them (``flow/spares.tcl``) in
 clusters, each one row of a tie-low cell, INVx2, NAND2x1, NOR2x1, AOI21x1,
 AOI22x1, XOR2x1 and one spare scan flip-flop. The gates' inputs and the
-flop's data input are tied low. A cluster is named ``spare_<region>_<n>_<cell>``. The clusters stand on a
-grid:
+flop's data input are tied low. A cluster is named
+``spare_<region>_<n>_<cell>``. The clusters stand on a grid:
 
 ============================  ===================================================
 Region                        Clusters
 ============================  ===================================================
 Each copy's band, inside and  one every 20 um from west to east and every 40 rows
-outside its loop fence        (10.8 um) from south to north
+outside its loop fence, west  (10.8 um) from south to north
+of the macro columns
 Gap                           one every 20 um along its centre line
 ============================  ===================================================
 
-A cluster that would cover a macro, its halo, a blockage or a tap cell
-moves to the nearest free sites of its own region within its grid tile, and
-is left out when the tile has none. A copy's cluster joins that copy's
+No cluster stands in the macro columns or the channels between them,
+because the macros' pin wires and their buffers need those rows. In a trial
+with clusters there, placed timing lost 66 ps in the base outline and
+137 ps in the narrowed one, on the macros' write data and the dispatch
+fan-out. A cluster that would cover a blockage or a tap cell moves to the
+nearest free sites of its own region within its grid tile, and is left out
+when the tile has none. A copy's cluster joins that copy's
 region, so its flop hangs on that copy's clock branch and sits in that
 copy's scan chains. The gap's clusters are shared, on the shared branch
-and in the shared chains. A metal fix inside a
-copy therefore never needs a register of the other copy or of the gap. The
+and in the shared chains. A metal fix inside a copy therefore never needs a register of the other copy or of the gap. The
 floorplan check (``check-final``) counts spare cells and spare flops per
 region and fails on one in the wrong region.
 

@@ -207,6 +207,11 @@ else
 export OUTLINE_UTILIZATION = 44.46
 endif
 
+# Spare cells stand in every region from the floorplan on, so that the
+# tree builder and the stitcher put each copy's spare flops on its own
+# branch and chains
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)spares.tcl
+
 # Repair setup to 30 ps beyond the limit, at the tree and on global routes.
 # At a margin of 0 the global-route repair stopped once the block was met
 # and left the south tag trees weak.

@@ -76,7 +76,7 @@ $(FLOW_RESULTS)/2_floorplan.def: $(FLOW_RESULTS)/2_floorplan.odb flow/write_def.
 
 # Scan swap, first placement and stitching
 $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_RESULTS)/2_floorplan.odb \
-    flow/scan_swap.tcl flow/scan_stitch.tcl
+    flow/scan_swap.tcl flow/scan_stitch.tcl $(if $(filter %_900,$(FLOW_VARIANT)),flow/spares.tcl)
 	$(FLOW_MAKE) do-3_1_place_gp_skip_io
 
 # The pins are placed with the floorplan, so pin placement is skipped

@@ -33,6 +33,7 @@ group-report: $(FLOW_RESULTS)/6_final.odb flow/group_paths.tcl
 grade-base grade-narrow: grade-%:
 	$(MAKE) final FLOW_VARIANT=$*_900
 	$(MAKE) views FLOW_VARIANT=$*_900
+	$(MAKE) grade-picture FLOW_VARIANT=$*_900
 
 # Own checks of one grade layout, FLOW_VARIANT base_900 or narrow_900. The
 # equivalence check holds the routed netlist to the release 1.1 sources.
@@ -87,3 +88,12 @@ grade-signoff:
 	  $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status
+
+# Placement picture of a grade layout: regions, loop fences, macros, spare
+# clusters and spare flops, and the strip that the narrowed outline gives up
+.PHONY: grade-picture
+
+grade-picture: $(FLOW_WORK)/$(FLOW_VARIANT)/final.def flow/placement_picture.py
+	PICTURE_BASE_DIE='$(PLACEMENT_BASE_DIE)' PICTURE_BASE_CORE='$(PLACEMENT_BASE_CORE)' \
+	  python3 flow/placement_picture.py $< $(FLOW_WORK)/$(FLOW_VARIANT)/placement.png --title "$(FLOW_VARIANT)" \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)

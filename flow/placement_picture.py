@@ -16,7 +16,9 @@ REGION_COLOURS = {
     "checker_loop": 0x7B3FA0,
 }
 SPARE_COLOUR = 0xFF0022
-SPARE_NAME = re.compile(r"spare_(primary|checker|shared)_(\d+)_")
+SPARE_FLOP_COLOUR = 0xFFC000
+SPARE_NAME = re.compile(r"spare_(primary|checker|shared)_(\d+)_([a-z0-9]+)$")
+SPARE_TAGS = {"primary": "P", "checker": "C", "shared": "S"}
 OTHER_COLOURS = [0x8C564B, 0x6B8E23, 0xBC8F00, 0x17BECF]
 SHARED_COLOUR = 0x8A8A8A
 MACRO_COLOUR = 0x3C3C3C
@@ -214,6 +216,23 @@ def region_of_cells(design):
     return owner
 
 
+def first_clear(spots, width, height, obstacles):
+    """Return the index of the first lower-left corner whose label overlaps no obstacle, or None."""
+    for index, (x, y) in enumerate(spots):
+        label = db.DBox(x, y, x + width, y + height).enlarged(0.3, 0.3)
+        if not any(label.overlaps(other) for other in obstacles):
+            return index
+    return None
+
+
+def cluster_order(cluster):
+    """Sort clusters by region, then by number."""
+    match = re.fullmatch(r"spare_(primary|checker|shared)_(\d+)", cluster)
+    if not match:
+        return (len(SPARE_TAGS), 0)
+    return (list(SPARE_TAGS).index(match.group(1)), int(match.group(2)))
+
+
 def parse_box(variable):
     text = os.environ.get(variable, "").strip()
     if not text:
@@ -247,6 +266,11 @@ class Picture:
 
     def um(self, value):
         return int(round(value * self.units))
+
+    def size(self, string, height):
+        """Return the width and height in um of a label."""
+        bounds = self.generator.text(string, self.layout.dbu, height / 0.7).bbox()
+        return bounds.width() / self.units, bounds.height() / self.units
 
     def text(self, layer, halo, string, x, y, height, anchor="left"):
         """Write a label with its lower left (or lower centre) at x, y in um."""
@@ -332,7 +356,9 @@ def main():
     core_layer = picture.layer(0x707070, dither=1, width=1)
     die_layer = picture.layer(0x000000, dither=1, width=2)
     spare_layer = picture.layer(SPARE_COLOUR)
+    flop_layer = picture.layer(SPARE_FLOP_COLOUR, frame=0x000000, width=2)
     cluster_layer = picture.layer(SPARE_COLOUR, dither=1, width=2)
+    leader_layer = picture.layer(0xB00018)
     halo_layer = picture.layer(0xFFFFFF, frame=0xFFFFFF)
     text_layer = picture.layer(0x000000)
     spare_text_layer = picture.layer(0xB00018)
@@ -348,6 +374,8 @@ def main():
     macros = 0
     unplaced = 0
     spares = {}
+    spare_flops = []
+    macro_boxes = []
     for name, (master_name, location) in design["components"].items():
         master = masters.get(master_name)
         if master is None:
@@ -365,14 +393,18 @@ def main():
         box = db.Box(x, y, x + width, y + height)
         if kind.startswith("BLOCK"):
             picture.box(macro_layer, box)
+            macro_boxes.append(db.DBox(box.left / units, box.bottom / units, box.right / units, box.top / units))
             macros += 1
         elif name.startswith("spare_"):
-            # Draw a spare at least 0.8 um across, so that a single cell shows at 1600 px
-            grow_x = max(0, picture.um(0.8) - box.width()) // 2
-            grow_y = max(0, picture.um(0.8) - box.height()) // 2
-            picture.box(spare_layer, box.enlarged(grow_x, grow_y))
             match = SPARE_NAME.match(name)
-            cluster = match.group(0).rstrip("_") if match else "spare_unnamed"
+            if match and match.group(3).startswith("flop"):
+                spare_flops.append(box)
+            else:
+                # Draw a spare at least 0.8 um across, so that a single cell shows at 1600 px
+                grow_x = max(0, picture.um(0.8) - box.width()) // 2
+                grow_y = max(0, picture.um(0.8) - box.height()) // 2
+                picture.box(spare_layer, box.enlarged(grow_x, grow_y))
+            cluster = f"spare_{match.group(1)}_{match.group(2)}" if match else "spare_unnamed"
             spares.setdefault(cluster, []).append((name, box, owner.get(name, "shared")))
         elif name in owner:
             picture.box(cell_layers[owner[name]], box)
@@ -380,6 +412,13 @@ def main():
         else:
             picture.box(shared_layer, box)
             shared += 1
+    # Draw each spare flop as a diamond 1.6 um across over its cell
+    reach = picture.um(0.8)
+    for box in spare_flops:
+        centre = box.center()
+        picture.top.shapes(flop_layer).insert(db.Polygon([
+            db.Point(centre.x - reach, centre.y), db.Point(centre.x, centre.y + reach),
+            db.Point(centre.x + reach, centre.y), db.Point(centre.x, centre.y - reach)]))
     placed = sum(counts.values()) + shared + macros + sum(len(cells) for cells in spares.values())
     if placed == 0:
         fail("the DEF has no placed cell")
@@ -393,23 +432,6 @@ def main():
     print(f"placement picture: macros: {macros}")
     if unplaced:
         print(f"placement picture: WARNING {unplaced} cells are not placed and are not drawn")
-
-    # Mark each spare cluster with a frame and its name
-    margin = picture.um(1.0)
-    for cluster, cells in sorted(spares.items()):
-        bounds = db.Box()
-        for _, box, _ in cells:
-            bounds += box
-        bounds = bounds.enlarged(margin, margin)
-        picture.box(cluster_layer, bounds)
-        picture.text(spare_text_layer, halo_layer, cluster, bounds.left / units, bounds.top / units + 0.3, 1.6)
-        places = sorted({region for _, _, region in cells})
-        print(f"placement picture: {cluster}: {len(cells)} cells in {', '.join(places)}")
-        if cluster == "spare_unnamed":
-            print("placement picture: WARNING spare cells outside the spare_<region>_<n>_<cell> pattern: "
-                  + " ".join(name for name, _, _ in cells[:5]))
-    spare_total = sum(len(cells) for cells in spares.values())
-    print(f"placement picture: spare cells: {spare_total} in {len(spares)} clusters")
 
     # Outline the die, the core, and the strip given up from the base outline
     picture.box(die_layer, die)
@@ -438,14 +460,80 @@ def main():
             print(f"placement picture: {strip_label[0]}, ({bounds.left / units:.3f} {bounds.bottom / units:.3f}) "
                   f"({bounds.right / units:.3f} {bounds.top / units:.3f}) um")
 
-    # Label the largest box of each region
+    # Frame each spare cluster
+    margin = picture.um(1.0)
+    frames = {}
+    for cluster, cells in spares.items():
+        bounds = db.Box()
+        for _, box, _ in cells:
+            bounds += box
+        frames[cluster] = bounds.enlarged(margin, margin)
+        picture.box(cluster_layer, frames[cluster])
+    frame_boxes = [db.DBox(frame.left / units, frame.bottom / units, frame.right / units, frame.top / units)
+                   for frame in frames.values()]
+
+    # Label the largest box of each region near its north-west corner, where
+    # the label covers no cluster and no macro
+    taken = []
     for name, boxes in design["regions"].items():
         largest = max(boxes, key=lambda box: box.area())
-        picture.text(text_layer, halo_layer, name, largest.left / units + 0.8, largest.top / units - 3.0, 2.0)
+        left, top, right = largest.left / units, largest.top / units, largest.right / units
+        width, height = picture.size(name, 2.0)
+        spots = [(left + 0.8 + shift / 2, top - 3.0 - drop) for drop in (0.0, 3.0, 6.0)
+                 for shift in range(0, max(1, int(2 * (right - left - width - 1.6))))]
+        chosen = first_clear(spots, width, height, frame_boxes + macro_boxes)
+        x, y = spots[0 if chosen is None else chosen]
+        picture.text(text_layer, halo_layer, name, x, y, 2.0)
+        taken.append(db.DBox(x, y, x + width, y + height).enlarged(0.3, 0.3))
     if strip_label:
         text, bounds = strip_label
-        picture.text(text_layer, halo_layer, text, bounds.center().x / units, bounds.center().y / units - 1.0,
-                     2.0, anchor="centre")
+        x, y = bounds.center().x / units, bounds.center().y / units - 1.0
+        width, height = picture.size(text, 2.0)
+        picture.text(text_layer, halo_layer, text, x, y, 2.0, anchor="centre")
+        taken.append(db.DBox(x - width / 2, y, x + width / 2, y + height).enlarged(0.3, 0.3))
+
+    # Tag each cluster with its region's letter and its number. A tag goes
+    # to the first place around its frame that is clear of other labels and
+    # frames, and one set farther off gets a leader line.
+    crowded = 0
+    for cluster in sorted(spares, key=cluster_order):
+        cells = spares[cluster]
+        match = re.fullmatch(r"spare_(primary|checker|shared)_(\d+)", cluster)
+        tag = f"{SPARE_TAGS[match.group(1)]}{match.group(2)}" if match else "?"
+        frame = frames[cluster]
+        left, bottom, right, top = (value / units for value in (frame.left, frame.bottom, frame.right, frame.top))
+        width, height = picture.size(tag, 1.6)
+        middle = (bottom + top - height) / 2
+        near = [(left, top + 0.3), (right - width, top + 0.3), (right + 0.4, middle), (left - 0.4 - width, middle),
+                (left, bottom - 0.3 - height), (right - width, bottom - 0.3 - height)]
+        far = []
+        for step in range(1, 5):
+            lift = step * (height + 0.8)
+            far += [(left, top + 0.3 + lift), (left, bottom - 0.3 - height - lift),
+                    (right + 0.4 + lift, middle), (left - 0.4 - width - lift, middle)]
+        spots = near + far
+        chosen = first_clear(spots, width, height, taken + frame_boxes)
+        if chosen is None:
+            chosen = 0
+            crowded += 1
+        x, y = spots[chosen]
+        picture.text(spare_text_layer, halo_layer, tag, x, y, 1.6)
+        taken.append(db.DBox(x, y, x + width, y + height).enlarged(0.3, 0.3))
+        if chosen >= len(near):
+            start = db.DPoint(min(max(x + width / 2, left), right), min(max(y + height / 2, bottom), top))
+            end = db.DPoint(min(max(start.x, x), x + width), min(max(start.y, y), y + height))
+            picture.top.shapes(leader_layer).insert(
+                db.Path([db.Point(picture.um(start.x), picture.um(start.y)),
+                         db.Point(picture.um(end.x), picture.um(end.y))], picture.um(0.15)))
+        places = sorted({region for _, _, region in cells})
+        print(f"placement picture: {cluster} ({tag}): {len(cells)} cells in {', '.join(places)}")
+        if cluster == "spare_unnamed":
+            print("placement picture: WARNING spare cells outside the spare_<region>_<n>_<cell> pattern: "
+                  + " ".join(name for name, _, _ in cells[:5]))
+    if crowded:
+        print(f"placement picture: WARNING {crowded} cluster tags found no clear place and may overlap")
+    spare_total = sum(len(cells) for cells in spares.values())
+    print(f"placement picture: spare cells: {spare_total} in {len(spares)} clusters, {len(spare_flops)} flops")
 
     # Draw the legend in rows below the die, and the title above it
     left = extent.left / units
@@ -453,23 +541,29 @@ def main():
     entries = [(cell_layers[name], tint_layers[name], f"{name} ({counts[name]})") for name in region_names]
     entries.append((shared_layer, None, f"no region ({shared})"))
     entries.append((macro_layer, None, f"macro ({macros})"))
-    entries.append((spare_layer, None, f"spare ({spare_total})"))
+    entries.append((spare_layer, None, f"spare ({spare_total - len(spare_flops)})"))
+    if spare_flops:
+        entries.append((flop_layer, None, f"spare flop ({len(spare_flops)})"))
     if strip_label:
         entries.append((strip_layer, None, "strip given up"))
+    if spares:
+        entries.append((None, None, "spare clusters: P<n>, C<n>, S<n> for spare_primary_<n>, "
+                                    "spare_checker_<n>, spare_shared_<n>"))
     text_height = 2.2
     row_height = 4.5
     x = left
     y = extent.bottom / units - 5.0
     for fill, tint, text in entries:
-        width = 4.0 + 1.0 + len(text) * text_height * 0.75
+        width = (5.0 if fill is not None else 0.0) + picture.size(text, text_height)[0]
         if x + width > right and x > left:
             x = left
             y -= row_height
-        swatch = db.Box(picture.um(x), picture.um(y), picture.um(x + 4.0), picture.um(y + 2.5))
-        picture.box(fill, swatch)
-        if tint is not None:
-            picture.box(tint, swatch.enlarged(picture.um(0.4), picture.um(0.4)))
-        x += 5.0
+        if fill is not None:
+            swatch = db.Box(picture.um(x), picture.um(y), picture.um(x + 4.0), picture.um(y + 2.5))
+            picture.box(fill, swatch)
+            if tint is not None:
+                picture.box(tint, swatch.enlarged(picture.um(0.4), picture.um(0.4)))
+            x += 5.0
         x += picture.text(text_layer, None, text, x, y + 0.2, text_height) + 3.0
     bottom = y - 1.5
     title = f"{design['name']} placement {options.title}".strip()

@@ -281,6 +281,46 @@ foreach region {primary checker shared} {
     [expr {[dict get $spares_misplaced $region] == 0}]
 }
 
+# Spare flops of the grade, named spare_<region>_<cluster>_flop: at least
+# one in each copy, and each in its own region. Release 1.1 named its two
+# gap flops flop0 and flop1, so its layouts are judged as before.
+set spare_flops [dict create primary {} checker {} shared {}]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(primary|checker|shared)_[0-9]+_flop$} [$inst getName] -> region]} {
+    dict lappend spare_flops $region $inst
+  }
+}
+set spare_flop_total [llength [concat {*}[dict values $spare_flops]]]
+if {$spare_flop_total > 0} {
+  puts [format "  spare flops: %d in the primary, %d in the checker, %d in the gap" \
+    [llength [dict get $spare_flops primary]] [llength [dict get $spare_flops checker]] \
+    [llength [dict get $spare_flops shared]]]
+  foreach copy {primary checker} {
+    set count [llength [dict get $spare_flops $copy]]
+    judge spare_flops_in_$copy $count ">= 1" [expr {$count >= 1}]
+  }
+  foreach region {primary checker shared} {
+    set misplaced 0
+    foreach inst [dict get $spare_flops $region] {
+      set box [$inst getBBox]
+      if {$region eq "shared"} {
+        foreach copy_box [concat {*}[dict values $copy_boxes]] {
+          if {[overlaps $box $copy_box]} {
+            incr misplaced
+            puts "         [$inst getName] lies in a copy's region"
+            break
+          }
+        }
+      } elseif {![inside_copy $box $region]} {
+        incr misplaced
+        puts "         [$inst getName] lies outside the $region regions"
+      }
+    }
+    judge spare_flops_of_${region}_misplaced $misplaced "0 of [llength [dict get $spare_flops $region]]" \
+      [expr {$misplaced == 0}]
+  }
+}
+
 # Macros
 puts "macros"
 set row [lindex [$block getRows] 0]
@@ -488,6 +528,8 @@ foreach inst [$block getInsts] {
   }
 }
 set chain_count $::env(SCAN_CHAINS)
+set chain_of [dict create]
+set chain_domains [dict create]
 set stitched 0
 set mixed {}
 set bad_ends {}
@@ -510,6 +552,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set group [$flop getGroup]
     set copy [expr {$group eq "NULL" ? "shared" : [lindex [split [$group getName] _] 0]}]
     lappend domains "$copy:[clock_source [$flop findITerm CLK]]"
+    dict set chain_of $flop $chain
     set flop [flop_behind [[$flop findITerm SI] getNet]]
     if {$length > $scan_flops} {
       break
@@ -517,6 +560,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   incr on_chains $length
   set domains [lsort -unique $domains]
+  dict set chain_domains $chain $domains
   puts [format "  chain %2d: %4d flops in %s" $chain $length [join $domains ", "]]
   if {[llength $domains] != 1} {
     lappend mixed $chain
@@ -533,6 +577,75 @@ if {$stitched == 0} {
   judge flops_on_chains $on_chains $scan_flops [expr {$on_chains == $scan_flops}]
   judge chains_across_domains [llength $mixed] 0 [expr {[llength $mixed] == 0}]
   judge chains_ending_on_synchronizer [llength $bad_ends] 0 [expr {[llength $bad_ends] == 0}]
+}
+
+# Return the branch whose head buffer clocks a pin, through buffers,
+# inverters and gates, or none
+proc clock_branch {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate getIoType] eq "OUTPUT"} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return none
+    }
+    if {[regexp {^clk_(primary|checker|shared)_head$} [$driver getName] -> branch]} {
+      return $branch
+    }
+    set next NULL
+    foreach pin {A CLK} {
+      set input [$driver findITerm $pin]
+      if {$input ne "NULL"} {
+        set next [$input getNet]
+        break
+      }
+    }
+    set net $next
+  }
+  return none
+}
+
+# Each spare flop of the grade must be on a chain of its own region's
+# domain on clk, and, once the clock tree stands, on its own region's
+# branch
+if {$spare_flop_total > 0} {
+  puts "spare flops"
+  set off_chain 0
+  set off_branch 0
+  set has_tree 0
+  foreach branch {primary checker shared} {
+    if {[$block findInst clk_${branch}_head] ne "NULL"} {
+      set has_tree 1
+    }
+  }
+  dict for {region flops} $spare_flops {
+    foreach flop $flops {
+      if {![dict exists $chain_of $flop]} {
+        incr off_chain
+        puts "         [$flop getName] is on no chain"
+      } elseif {[dict get $chain_domains [dict get $chain_of $flop]] ne "$region:clk"} {
+        incr off_chain
+        puts "         [$flop getName] is on a chain of [join [dict get $chain_domains [dict get $chain_of $flop]] {, }]"
+      }
+      if {$has_tree} {
+        set branch [clock_branch [$flop findITerm CLK]]
+        if {$branch ne $region} {
+          incr off_branch
+          puts "         [$flop getName] is clocked from the $branch branch"
+        }
+      }
+    }
+  }
+  judge spare_flops_off_own_chains $off_chain "0 of $spare_flop_total" [expr {$off_chain == 0}]
+  if {$has_tree} {
+    judge spare_flops_off_own_branch $off_branch "0 of $spare_flop_total" [expr {$off_branch == 0}]
+  } else {
+    puts "  the layout has no clock tree yet"
+  }
 }
 
 if {$failures > 0} {
