@@ -73,12 +73,14 @@ step signoff_eco_function signoff run signoff/kapuas_isq_eco1.toml --only lock,d
 verdicts signoff_eco_function
 
 # 900 MHz grade: synthesis of the release 1.1 sources at 1111 ps, the base
-# outline's placement with its guards and floorplan check, equivalence of
+# outline's placement with its guards, its floorplan check and that check's
+# failing case for a misplaced spare flop, equivalence of
 # the placed netlist, and the early sign-off on it
 step grade_synthesis make grade-synth
 step grade_placement make place FLOW_VARIANT=base_900
 step grade_placed_guards make check-placed FLOW_VARIANT=base_900
 step grade_floorplan make check-floorplan FLOW_VARIANT=base_900
+step grade_floorplan_test make check-floorplan-spare-flop-test FLOW_VARIANT=base_900
 step grade_equivalence make equiv NETLIST=build/flow/base_900/placed.v EQUIV_DIR=build/equiv_base_900_placed \
     RTL_FILES="$(python3 -c 'import json; print(" ".join(json.load(open("build/eco1/design.json"))["files"]))')" \
     SYNTH_DIR=build/g900/synth
