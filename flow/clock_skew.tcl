@@ -47,12 +47,13 @@ foreach branch {primary checker shared} {
   }
 }
 
-# Return the branch of a register by its instance path and clock
+# Return the branch of a register by its instance path and clock. Spare
+# flops carry their region in their name.
 proc branch_of {name clock} {
   if {$clock ne "clk"} {
     return $clock
   }
-  foreach {prefix branch} {u_primary. primary u_checker. checker} {
+  foreach {prefix branch} {u_primary. primary u_checker. checker spare_primary_ primary spare_checker_ checker} {
     if {[string first $prefix $name] == 0} {
       return $branch
     }
