@@ -39,3 +39,13 @@ signoff_11,999b663,sign-off,+22.7,0,+16.3,0,0,8346.3,"make signoff from a clean 
 release_1_1,4b2d4ec,release,+16.3,0,+12.9,0,0,8388.2,"signoff run --release on both ECO configurations after make signoff at 999b663 of the same clean clone; base SIGNOFF PASS with 30 passed, narrowed SIGNOFF PASS with 30 passed (narrowed: +22.7 / +16.3 ps)"
 signoff_12,89c1334,sign-off,+16.3,0,+12.9,0,0,8388.2,"make signoff from a clean checkout on a replacement machine, release 1.1 base revision; SIGNOFF PASS with 29 passed; runs/signoff.csv written the same as committed"
 signoff_13,89c1334,sign-off,+22.7,0,+16.3,0,0,8346.3,"the same run, narrowed revision; SIGNOFF PASS with 29 passed"
+synth_g900,7497304,synthesis,-174.4,-72996.1,,,,6886.7,"900 MHz grade: release 1.1 sources at 1111 ps, 49,319 cells, 8,521.0 um2 with macros; estimate with ideal clocks, fan-out wires and a 10% late derate; 14.13% SLVT"
+place_g900_1,7497304,placement repair,-165.8,-3912.5,,,,,"grade, base outline, first layout; south pin into the checker's lag stage; clock group -134.0 (payload compare through four long-net buffers)"
+grt_g900_1,7497304,global route,+32.9,0,+18.9,1,,,"grade, base outline; setup repaired to 30 ps; -100.9 before repair"
+route_g900_1,7497304,detailed route,+24.1,0,+13.7,,0,,"grade, base outline, flow timing; group report at SS: south +17.8, loop +81.6, kill +83.2, compare +106.3"
+route_narrow_g900_1,7497304,detailed route,+35.2,0,+14.0,,0,,"grade, narrowed outline, flow timing; global route +33.7 with 1 track over; south +50.3, kill +85.3, compare +111.1"
+grt_g900_margin0,7497304,global route,+11.5,0,+19.9,,,,"trial: base outline with setup repaired to 0 ps; routed +13.0, south +7.9, loop +38.0, kill +38.8"
+signoff_14,7497304,sign-off,+20.3,0,+15.0,,0,8537.1,"whole run on the first base layout; SIGNOFF FAIL: power (workload run at 1.176 ns) and ir (no power); every other check passed; --only power,ir with the workload at 1.111 ns then passed at 138.1 mW"
+place_g900_spares,before f6decad,placement repair,,,,,,,"trial of spare clusters on the whole grid: clock group -61.8 base and -72.6 narrowed; west of the macro columns +4.4 and +64.4"
+route_g900_2,4420a64,detailed route,+33.4,0,+15.7,2,0,,"grade, base outline with 592 spare cells (74 flops); group report at SS: south +41.7, loop +62.9, kill +82.5, compare +115.4; own clock skew 57.1 ps across branches"
+route_narrow_g900_2,4420a64,detailed route,+39.4,0,+16.2,2,0,,"grade, narrowed outline with 464 spare cells (58 flops); own clock skew 30.4 ps across branches"
