@@ -120,6 +120,7 @@ clean-equiv:
 -include flow/views.mk
 -include flow/eco.mk
 -include flow/grade.mk
+-include flow/mutants.mk
 -include flow/spares.mk
 -include tb/bench.mk
 -include model/murphi/model.mk

@@ -538,9 +538,13 @@ entry                                                  row written to the wrong 
                                                        the payload compare sees such a row, and the fault bench
                                                        forces one (case b). The draw has not been repeated.
 ``u_primary.lane_payload[86]`` stuck at 1 on the hold  Lane 0 is never written from a held input register, so
-path of the input register                             the bit reaches no output.
+path of the input register                             the bit reaches no output. The equivalence tool proves
+                                                       it equivalent at the outputs on the patched RTL
+                                                       (``runs/mutant_proofs.rst``).
 read enable of one primary macro stuck at 1            An idle read changes only the macro's output while no
-                                                       issue uses it.
+                                                       issue uses it. On the patched RTL the equivalence tool
+                                                       finds it on ``issue_payload`` in idle cycles, while
+                                                       ``issue_valid`` is 0 (``runs/mutant_proofs.rst``).
 =====================================================  ==========================================================
 
 On the patched RTL of release 1.1 the draw is caught at 28 of 30 and at 20 of
@@ -558,12 +562,24 @@ Survivor on the patched RTL                            Why the bench does not se
 =====================================================  ==========================================================
 ``u_primary.lane_payload[86]`` stuck at 1 on the hold  As in release 1.0: the input register is written to the
 path of the input register (``issue_queue.sv``)        payload store only in the cycle after a transfer, so its
-                                                       held value reaches no output.
+                                                       held value reaches no output. Proved equivalent at the
+                                                       block's outputs by the equivalence tool.
 ``u_primary`` read enable of the bank 0, half 1,       As in release 1.0: an idle read changes only the macro's
 port 0 macro stuck at 1 (``payload_store.sv``)         output, which neither the issue registers nor the primary's
-                                                       signature take while another bank is read.
+                                                       signature take while another bank is read. Not equivalent:
+                                                       an idle port 0 reads bank 0 too, and the issue registers
+                                                       show its row 0 on ``issue_payload[89:45]`` while
+                                                       ``issue_valid[0]`` is 0.
 =====================================================  ==========================================================
 
-Both look equivalent to the design, but the draw's proof did not settle them
-within its time, so they stand as survivors, and no test is written for
-them.
+``make mutant-proofs`` proves each survivor against the patched RTL with the
+equivalence tool, sequentially at the block's outputs and with the payload
+macros modelled (``runs/mutant_proofs.rst``). The input-register mutant is
+equivalent to the design: it can never be caught, and it stays listed only
+because the draw's own proof did not settle it. The read-enable mutant is
+not equivalent: it shows in ``issue_payload`` of port 0, but only in cycles
+where ``issue_valid[0]`` is 0, where the interface says the payload means
+nothing and the bench does not look. A check of an idle port's payload
+(issue from bank 0 on port 0, keep the port idle, write bank 0 row 0, and
+expect the last payload to stay) would catch it; the bench is locked, so no
+test is written and it stays a survivor.
