@@ -167,6 +167,7 @@ DR-33   minor     Release 1.0's narrowed utilization goal computes ``100 *     E
 
 The grade differs from the plan on DR-32. The kill and rollback registers
 keep the shared branch's mean arrival and the RTL is unchanged, because the
-first grade layouts gave the kill fan-out +83.2 ps (base) and +85.3 ps
-(narrowed) at SS. A copy of the registers in each copy's region stays an
+grade's layouts give the kill fan-out +82.5 ps (base) and +71.5 ps
+(narrowed) at SS, with the kill registers clocked within 8.2 ps of the
+primary's entries (``runs/signoff_15_16.rst``). A copy of the registers in each copy's region stays an
 option for a layout that can't close the fan-out.

@@ -20,7 +20,8 @@ and its views are built by ``make views FLOW_VARIANT=base_eco1`` (or
 
 Release 1.2 is a 900 MHz grade of the release 1.1 function, laid out again
 on the same dies with the same pins. What changes for you at that grade is
-in the section "Release 1.2: the 900 MHz grade" below.
+in the section "Release 1.2: the 900 MHz grade" below. Its figures are from
+the sign-off record ``runs/signoff_15_16.rst`` (commit ``4420a64``).
 
 What you connect
 ----------------
@@ -271,6 +272,22 @@ The tree keeps its targets: at most 300 ps of insertion at SS, and at most
 count from the mean arrival of ``clk`` at the block's registers, as at
 850 MHz.
 
+==========================  ========================  ========================
+Figure                      Base                      Narrowed
+==========================  ========================  ========================
+Insertion at SS, min to     226.4 to 283.5 ps,        237.3 to 267.7 ps,
+max, mean                   250.2 ps                  248.0 ps
+Insertion at FF, min to     122.8 to 168.5 ps,        127.5 to 156.4 ps,
+max, mean                   141.3 ps                  141.1 ps
+Skew at SS: primary,        43.2, 43.3, 5.5 ps;       23.5, 28.7, 9.4 ps;
+checker, shared; across     57.1 ps                   30.4 ps
+Skew at FF, across          45.6 ps                   28.9 ps
+Port registers, farthest    +23.2 ps at SS,           +13.0 ps at SS,
+from the mean               +18.7 ps at FF            +14.3 ps at FF
+``fault_clk`` insertion     61.2 to 65.1 ps           28.5 to 28.8 ps
+at SS
+==========================  ========================  ========================
+
 Outside delays
 ~~~~~~~~~~~~~~
 
@@ -300,7 +317,11 @@ Pins
 The grade has the pins of release 1.0, at the same positions and on the
 same layers in both outlines, so the pin table above holds for it. The
 sign-off of the narrowed grade freezes its ports and pin order against the
-base grade's layout.
+base grade's layout. The pin comparison (``make grade-compare-pins``) finds
+the west, east and south pins of the two grade layouts the same and the
+north pins in order on the moved edge, and every pin of each grade layout
+the same as in release 1.0's layout of its outline (603 ports in each
+comparison).
 
 Power
 ~~~~~
@@ -309,6 +330,16 @@ Supplies, straps and layers are those of release 1.0, and the block alone
 must stay under 2% of drop per rail. The grade's drop analysis counts every
 payload macro at its Liberty power plus 2.12 mW, the 2 mW of release 1.0
 scaled with the clock.
+
+=================================  ==================  ==================
+Figure                             Base                Narrowed
+=================================  ==================  ==================
+Static drop, VDD                   1.29% (9.05 mV)     1.27% (8.87 mV)
+Static drop, VSS                   1.20% (8.43 mV)     1.23% (8.64 mV)
+Power on the workload at TT,       138.0 mW            137.6 mW
+``clk`` at 1111 ps
+Of which in the 16 payload macros  113.7 mW            113.7 mW
+=================================  ==================  ==================
 
 Views
 ~~~~~
@@ -320,7 +351,8 @@ GDS, LEF, netlist, Liberty at SS and FF, SPEF at SS and FF, and an SDC per
 mode. The functional SDC is written from the grade's constraints
 (``constraints/func_900.sdc``) and the shift SDC from
 ``constraints/shift.sdc``, as in release 1.0. The advice on the model's
-derates holds unchanged.
+derates holds unchanged. The models differ from the routed block by at most
+2.32 ps (base) and 2.36 ps (narrowed) at any port.
 
 What was not run
 ----------------

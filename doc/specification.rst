@@ -759,7 +759,10 @@ region, so its flop hangs on that copy's clock branch and sits in that
 copy's scan chains. The gap's clusters are shared, on the shared branch
 and in the shared chains. A metal fix inside a copy therefore never needs a register of the other copy or of the gap. The
 floorplan check (``check-final``) counts spare cells and spare flops per
-region and fails on one in the wrong region.
+region and fails on one in the wrong region. The rule gives the base outline
+74 clusters (32 in each copy and 10 in the gap), 592 cells with 74 spare
+flops, 1.0% of its placed cells, and the narrowed outline 58 clusters (24,
+24 and 10), 464 cells with 58 flops.
 
 Sign-off
 ~~~~~~~~

@@ -16,6 +16,24 @@ kapuas_isq,setup_slack_ns,0.015219
 kapuas_isq,synth_cells,48630
 kapuas_isq,timed_endpoints,39480
 kapuas_isq,wire_length_um,559978
+kapuas_isq_900,bench_cycles,3661
+kapuas_isq_900,bench_issues_per_kcycle,2000
+kapuas_isq_900,bench_workload_end_ns,4282
+kapuas_isq_900,bench_workload_start_ns,754
+kapuas_isq_900,cell_area_um2,8521.34
+kapuas_isq_900,core_area_um2,19164.3
+kapuas_isq_900,die_area_um2,19803.6
+kapuas_isq_900,excepted_endpoints,10
+kapuas_isq_900,exceptions,4
+kapuas_isq_900,hold_slack_ns,0.014948
+kapuas_isq_900,max_delays_ns,1.111
+kapuas_isq_900,period_ns,1.111
+kapuas_isq_900,power_mw,137.98
+kapuas_isq_900,setup_slack_ns,0.037788
+kapuas_isq_900,starting_utilization_pct,44.4629
+kapuas_isq_900,synth_cells,49319
+kapuas_isq_900,timed_endpoints,39860
+kapuas_isq_900,wire_length_um,577651
 kapuas_isq_eco1,bench_cycles,3661
 kapuas_isq_eco1,bench_issues_per_kcycle,2000
 kapuas_isq_eco1,bench_workload_end_ns,4282
@@ -51,6 +69,24 @@ kapuas_isq_narrow,starting_utilization_pct,47.9732
 kapuas_isq_narrow,synth_cells,48630
 kapuas_isq_narrow,timed_endpoints,39480
 kapuas_isq_narrow,wire_length_um,542417
+kapuas_isq_narrow_900,bench_cycles,3661
+kapuas_isq_narrow_900,bench_issues_per_kcycle,2000
+kapuas_isq_narrow_900,bench_workload_end_ns,4282
+kapuas_isq_narrow_900,bench_workload_start_ns,754
+kapuas_isq_narrow_900,cell_area_um2,8473.01
+kapuas_isq_narrow_900,core_area_um2,17576.1
+kapuas_isq_narrow_900,die_area_um2,18197.9
+kapuas_isq_narrow_900,excepted_endpoints,10
+kapuas_isq_narrow_900,exceptions,4
+kapuas_isq_narrow_900,hold_slack_ns,0.013545
+kapuas_isq_narrow_900,max_delays_ns,1.111
+kapuas_isq_narrow_900,period_ns,1.111
+kapuas_isq_narrow_900,power_mw,137.61
+kapuas_isq_narrow_900,setup_slack_ns,0.044072
+kapuas_isq_narrow_900,starting_utilization_pct,48.4807
+kapuas_isq_narrow_900,synth_cells,49319
+kapuas_isq_narrow_900,timed_endpoints,39828
+kapuas_isq_narrow_900,wire_length_um,545724
 kapuas_isq_narrow_eco1,bench_cycles,3661
 kapuas_isq_narrow_eco1,bench_issues_per_kcycle,2000
 kapuas_isq_narrow_eco1,bench_workload_end_ns,4282

@@ -7,26 +7,39 @@ between them compares every grant. A mismatch kills the unchecked issues,
 which both copies then reissue; a second mismatch of the same entry rolls the
 core back. A decayed count of divergences raises a fault report on its own
 200 MHz clock. The block is one flat level in ASAP7, built for 850 MHz at the
-slow corner, with about 50,000 cells and 16 payload SRAM macros.
+slow corner, with about 50,000 cells and 16 payload SRAM macros, and in
+release 1.2 for a 900 MHz grade.
 
 It is delivered in two revisions: `base`, and `narrow`, which gives the
 vector unit to the north a full-width strip of 8.1 um along the north edge.
 Release 1.1 adds a compare of the two copies' payloads and spare cells, made
-as an ECO on both routed layouts of release 1.0.
+as an ECO on both routed layouts of release 1.0. Release 1.2 is the 900 MHz
+grade: the release 1.1 function synthesized and laid out again at 1111 ps
+in both outlines, on the same dies and pins, with spare cells and spare
+flops in every region.
 
-![Placement of the narrowed revision of release 1.1, north up: copy regions, loop fences, macros, spare clusters and the strip given up](runs/placement_narrow_eco1.png)
+![Placement of the narrowed outline of the 900 MHz grade, north up: copy regions, loop fences, macros, spare clusters with their spare flops, and the strip given up](runs/placement_narrow_900.png)
 
 The design is described in `doc/`: the specification (`doc/specification.rst`,
-with floorplan, clocking and budgets of both revisions and the release 1.1
-change), the interface (`doc/interface.rst`, every port and register), the
+with floorplan, clocking and budgets of both revisions, the release 1.1
+change and the 900 MHz grade), the interface (`doc/interface.rst`, every port and register), the
 design review (`doc/design_review.rst`), the testbench (`doc/testbench.rst`),
 the protocol model (`doc/protocol_model.rst`) and the integration notes
 (`doc/integration.rst`). Run records are in `runs/`.
 
 ## Status
 
+**Release 1.2**, the 900 MHz grade, is signed off in both outlines.
+`make signoff` from a clean checkout of `4420a64` built the grade in both
+outlines and ran the whole sign-off command on both grade configurations
+(`runs/signoff_15_16.rst`): `SIGNOFF PASS` on the base outline
+(`signoff_15`, 28 checks passed) and on the narrowed one (`signoff_16`,
+29 passed), and every own check passed. The release runs are recorded in
+`runs/release_1_2.rst`. The grade's development runs are in
+`runs/grade_1.rst`.
+
 **Release 1.1** is commit `4b2d4ec`, signed off in both revisions.
-`make signoff` from a clean checkout of `999b663` built both release-1.0
+`make signoff` (then release 1.1's target, now `make signoff-1.1`) from a clean checkout of `999b663` built both release-1.0
 revisions, applied both ECOs and ran the whole sign-off command on both ECO
 configurations (`runs/signoff_10_11.rst`): the base revision gave `SIGNOFF
 PASS` (`signoff_10`, 29 checks passed); in the narrowed revision every item
@@ -46,37 +59,48 @@ signoff` from a clean checkout gave `SIGNOFF PASS` on both configurations
 --release` passed on both (`runs/release_1.rst`). Its RTL, constraints,
 flow scripts and sign-off configurations are unchanged in release 1.1, so
 `make signoff-1.0` rebuilds and signs it off again; that was not rerun for
-release 1.1.
+release 1.1. Neither release-1.0 nor release-1.1 sign-off was run again for
+release 1.2; their sources and configurations are unchanged, and the
+scripts that they share with the grade changed only for the grade's
+variants (`runs/signoff_15_16.rst`, "Not run").
 
 The counts of checks passed in this README include the lock compare, which
 compares the project's copy of the locked limits with the lock folder beside
 the checkout. In a checkout without that folder the compare reads not
 applicable, and each verdict counts one check fewer.
 
-CI (`make ci`) passed on a clean clone of commit `36de672`: 27
-steps passed, 0 failed, in 18 minutes, the sign-off steps at eight threads.
+CI (`make ci`) passed on a clean clone of commit `36de672` (release 1.1):
+27 steps passed, 0 failed, in 18 minutes, the sign-off steps at eight
+threads. For release 1.2, CI places the grade's base outline and runs its
+guards, floorplan check, equivalence and early sign-off; it no longer
+places the narrowed outline of release 1.0, whose sources have not changed
+since that release.
+
+The table gives the state of release 1.2; release 1.1's figures follow
+under "Targets".
 
 | Item | State |
 | --- | --- |
-| Specification, interface, design review | written; `doc/`; release 1.1 findings DR-25 to DR-30 with their coverage |
-| RTL, full size, `ENTRIES` = 48 | release 1.0 frozen at `f511e3a`; release 1.1 as `eco/rtl.patch` |
-| Testbench, coverage, mutants | 12 runs pass on the patched RTL and on both ECO netlists; 100% of lines and branches; mutants 28 of 30, control 20 of 20 on the patched RTL (2 survivors listed in `doc/testbench.rst`) |
-| Payload fault bench | 39 cases pass on the patched RTL, 38 fail on the release-1.0 RTL (`make eco-payload-faults`) |
-| Equivalence | both ECO netlists proved equal to the reference (equiv, every point) and to the patched RTL (rtl) but for 19 of 29,770 points, the allocators' free counts, on 64 random runs of 20,000 cycles; both proved equal to the patched RTL with the scan enable off (own check) |
-| ECO | every release-1.0 cell in place: 888 cells added to the base revision and 1,066 to the narrowed one, none removed, resized or moved (`runs/signoff_10_11.rst`) |
-| Floorplan, spares, scan | floorplan and spare checks, spare case and scan shift through every chain pass on both ECO layouts (`make eco-own-checks`); spares per region 42 in the primary, 42 in the checker, 38 in the gap |
-| Clock tree (own targets) | both ECO layouts pass: insertion at most 279.6 ps (base) and 275.7 ps (narrowed) against 300, 43.6 and 37.3 ps across branches against 60 |
+| Specification, interface, design review | written; `doc/`; grade findings DR-31 to DR-33 with their coverage, and where the grade differs from the plan (DR-32) |
+| RTL, full size, `ENTRIES` = 48 | release 1.0 frozen at `f511e3a`; release 1.1 as `eco/rtl.patch`; the grade builds the release 1.1 sources unchanged |
+| Synthesis of the grade | 49,319 cells, 8,521.0 um2 with the macros (1.1% over release 1.0, bound 5%), 14.13% SLVT (`runs/grade_1.rst`) |
+| Testbench, coverage, mutants | every run passes on the patched RTL and both grade netlists; 100% of lines and branches; mutants 28 of 30, control 20 of 20 |
+| Mutant survivors | proved against the patched RTL at the outputs (`make mutant-proofs`, `runs/mutant_proofs.rst`): `lane_payload[86]` hold stuck at 1 is equivalent; the primary macro's read enable stuck at 1 is not, and shows only in `issue_payload` of an idle port; the bench is locked, so it stays a survivor with the case that would catch it |
+| Equivalence | both grade layouts proved equal to the grade's synthesized netlist (equiv, every point) and to the patched RTL (rtl) but for 20 points, the allocators' free counts, on 64 random runs of 20,000 cycles; both proved equal to the patched RTL with the scan enable off (own check) |
+| Floorplan, spares, scan | floorplan, spare and spare-flop checks, the spare-flop case and scan shift through every chain pass on both grade layouts; spare cells 256 / 256 / 80 (base) and 192 / 192 / 80 (narrowed) in primary / checker / gap, with 32 / 32 / 10 and 24 / 24 / 10 spare flops, each on its own copy's branch and chains |
+| Clock tree (own targets) | both grade layouts pass: insertion at most 283.5 ps (base) and 267.7 ps (narrowed) against 300, 57.1 and 30.4 ps across branches against 60 |
 | Routing, GDS | 0 router violations, 0 opens or shorts in both |
-| Hand-off views | built for both ECO revisions; models within 2.19 ps (base) and 2.16 ps (narrowed) of the block (`make model-check`) |
-| Pin comparison | 603 ports of the two ECO layouts: west, east and south unchanged, north in order on the new edge (`make eco-compare-pins`) |
+| Hand-off views | built for both grade outlines; models within 2.32 ps (base) and 2.36 ps (narrowed) of the block |
+| Pin comparison | 603 ports: the two grade layouts (west, east and south the same, north in order on the new edge), and each grade layout against release 1.0's of its outline (every port the same) (`make grade-compare-pins`) |
 
-Open: two mutants survive on the patched RTL (`doc/testbench.rst`). The
-DRC deck judges only 40 of the 200 windows that the sign-off command draws,
-and LVS traces metal without device extraction. The payload macros have a
-typical timing view only, so paths through them are estimates. The cause of
-the setup loss of release 1.0 since `signoff_4` is in `runs/setup_loss.rst`;
-no change was made for it. The release-1.0 configurations were not run
-again for release 1.1. `signoff/pending` is empty.
+Open: the read-enable mutant survives on the patched RTL and is not
+equivalent (above). Release 1.1's spare cells are 0.2% of its cells (122 in
+58,000), and no copy of release 1.1 has a spare flop of its own: its two
+spare flops are in the gap. The DRC deck judges only 40 of the 200 windows
+that the sign-off command draws, and LVS traces metal without device
+extraction. The payload macros have a typical timing view only, so paths
+through them are estimates. The release-1.0 and release-1.1 configurations
+were not run again for release 1.2. `signoff/pending` is empty.
 
 ## What changed in release 1.1
 
@@ -102,6 +126,34 @@ registers; registers whose next state changes get a gate in front of their
 D pins (`runs/release_1_1_eco.rst`).
 
 ## Targets
+
+Release 1.2 figures come from the `make signoff` run at commit `4420a64`:
+`signoff_15` for the base outline and `signoff_16` for the narrowed one
+(`runs/signoff_15_16.rst`), and from the project's own checks of the same
+run. The grade's limits are those of release 1.0 with the clock at 1111 ps
+and the outside delays scaled by 850/900 (`signoff/kapuas_isq_900.limits.toml`).
+
+| Target | Limit | Base (`signoff_15`) | Narrowed (`signoff_16`) |
+| --- | --- | --- | --- |
+| Verdict | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed | **SIGNOFF PASS**, 29 passed |
+| `clk` setup, SS, 5% OCV, extracted | slack >= 0 at 1111 ps | +37.8 ps (func), +7502 ps (shift) | +44.1 ps (func), +7570 ps (shift) |
+| Hold, FF, both modes | slack >= 0; 10 ps kept | +14.9 ps | +13.5 ps |
+| Port budgets (501, 558, 723, 444 ps, 2.2 ns) | as constrained | met; port skew 23.2 ps at SS (55.6) | met; 13.0 ps (55.6) |
+| Worst path at SS by group (flow timer) | slack >= 0 | south +41.7, loop +62.9, kill +82.5, compare +115.4, west +109.4, issue +150.8, rob +188.9 ps | south +39.1, loop +64.0, kill +71.5, compare +119.7, west +55.7, issue +137.2, rob +203.8 ps |
+| Kill registers' clock against the primary's entries | (DR-32) | 270.4 against 262.2 ps | 267.3 against 266.8 ps |
+| Slew and load | Liberty and SDC limits | 0.229 ns (0.32), 11.5 fF (23.0) | 0.218 ns (0.32), 9.6 fF (23.0) |
+| Clock slew at TT | 60 ps | 42.4 ps | 45.6 ps |
+| Clock tree (own targets) | 60 ps per branch and across, 300 ps at SS | 57.1 ps across, 283.5 ps | 30.4 ps across, 267.7 ps |
+| Throughput | 2 issues per cycle | `issues_per_kcycle` 2000 | 2000 |
+| SLVT share | at most 35% of cells | 20.12% of 59,912 | 19.33% of 59,456 |
+| Die area (goal) | 19,804 / 18,198 um2 | 19,804 um2 | 18,198 um2 |
+| Starting utilization (goal, from the grade's synthesis) | at most 46.2% / 50.4% | 44.46% | 48.48% |
+| Copy regions | at least 10 um apart | 10.8 um | 10.8 um |
+| Static IR drop, macros at 2.12 mW | under 2% per rail | 1.29% VDD, 1.20% VSS | 1.27% VDD, 1.23% VSS |
+| DRC, the kit's deck | no class of error beyond a stock block's | 0 judged, on 40 of the 200 windows drawn | 0 judged, the same |
+| LVS | every pin and port on its net | pass, metal traced, no device extraction | pass, the same way |
+| Power, workload at 1111 ps | (none stated) | 138.0 mW at TT, 113.7 in the macros | 137.6 mW, 113.7 in the macros |
+| Size | about 50,000 cells | 49,319 synthesized, 59,912 placed | 49,319, 59,456 placed |
 
 Release 1.1 figures come from the `make signoff` run at commit `999b663`:
 `signoff_10` for the base revision and `signoff_11` for the narrowed one
@@ -160,8 +212,8 @@ rebuilt (no view is committed), levels (one flat level), faults (the
 project plants no fault of its own) and record in the runs that write it
 (`--record`). Each release 1.1 configuration freezes placement, ports,
 pins, pin order and outline against its release-1.0 database before filler
-cells; of release 1.0, the narrowed configuration freezes ports and pin
-order against the base layout.
+cells; of release 1.0 and of the grade, the narrowed configuration freezes
+ports and pin order against the base layout.
 
 - **DRC** figures (0 judged violations) cover 40 of the 200 windows that the
   sign-off command draws over each die. The rest of each layout was checked
@@ -173,7 +225,8 @@ order against the base layout.
 - **Timing** through the payload macros rests on their typical view,
   derated by 10%, and one RC rule set serves the slow and the fast corner.
 - **Equivalence** of the allocators' free counts rests on random cycles in
-  the RTL check (20 points in release 1.0, 19 in release 1.1); the own
+  the RTL check (20 points in release 1.0, 19 in release 1.1, 20 in the
+  grade); the own
   equivalence check proves each routed netlist equal to its RTL with scan
   held off. The reference of the release 1.1 `equiv` check takes the
   release-1.0 synthesis of every unchanged instance.
@@ -210,7 +263,14 @@ runs.
 | `make eco-final` | the release 1.1 ECO on the routed release-1.0 database of `FLOW_VARIANT`, to GDS and a placement picture |
 | `make eco-bench`, `make eco-payload-faults` | the testbench on the patched RTL, and the payload fault bench (`eco-payload-faults-test` shows it failing on the release-1.0 RTL) |
 | `make eco-own-checks` | skew, floorplan and spares (with a failing case), views and model check, scan shift and equivalence to the patched RTL, on an ECO layout |
-| `make signoff` | release 1.1: both release-1.0 revisions to their routed databases, both ECOs to GDS and views, the sign-off command on both ECO configurations, and every own check (outside CI) |
+| `make grade-synth` | synthesizes the release 1.1 sources at 1111 ps into `build/g900/synth/` |
+| `make grade-base`, `make grade-narrow` | the 900 MHz grade of one outline to GDS, views and placement picture (flow variants `base_900` and `narrow_900`) |
+| `make grade-own-checks FLOW_VARIANT=base_900` | skew, floorplan, spares and spare flops (with a failing case), views and model check, group report, scan shift and equivalence to the patched RTL, on a grade layout |
+| `make group-report` | the worst path of each group at SS and the kill registers' clock arrival, on extracted wires |
+| `make grade-compare-pins` | the pins of the two grade layouts, and of each against release 1.0's layout of its outline |
+| `make mutant-proofs` | proves each mutant survivor of `tests/mutants/` against the patched RTL at the outputs (`mutant-proofs-test` shows the proof failing on an observable mutant) |
+| `make signoff` | release 1.2: the 900 MHz grade of both outlines to GDS and views, the sign-off command on both grade configurations, and every own check (outside CI) |
+| `make signoff-1.1` | release 1.1: both release-1.0 revisions to their routed databases, both ECOs to GDS and views, the sign-off command on both ECO configurations, and every own check |
 | `make signoff-1.0` | the same for release 1.0 alone |
 
 The project's own checks cover what the sign-off command does not
