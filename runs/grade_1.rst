@@ -152,7 +152,8 @@ the macro columns cost:
 
 =================  =========  =============  ==================
 Placed, clk group  No spares  Spares on the  Spares west of the
-                              whole grid     macro columns
+                              whole grid     macro columns, trial
+                                             hook
 =================  =========  =============  ==================
 Base               -134.0 ps  -61.8 ps       +4.4 ps
 Narrowed           +7.1 ps    -72.6 ps       +64.4 ps
@@ -170,6 +171,8 @@ Second layouts, with spare cells
 ==========================  ================  ================
 Stage                       Base              Narrowed
 ==========================  ================  ================
+Placed, south group         +4.6 ps           -15.7 ps
+Placed, clock group         -105.8 ps         -25.3 ps
 Global route, after repair  +29.0 / +18.9 ps  +40.2 / +19.2 ps
 Overflow at global route    2 tracks          2 tracks
 Routed, setup / hold        +33.4 / +15.7 ps  +39.4 / +16.2 ps
@@ -188,6 +191,10 @@ The first layouts were not signed off in the narrowed outline. Placed
 timing of the first base layout stayed 15% of the period short, over the
 5% that the plan allows before routing, because the flow reads it after
 its long-net buffering and before the tree's repair. The run was judged at
-global route instead, where it met with 32.9 ps. With the spare rule the
-placed clock group of both outlines is met, and the south group of the
-second layouts was not read at placement.
+global route instead, where it met with 32.9 ps. The second layouts read
+-105.8 ps (base) and -25.3 ps (narrowed) at placement, both on the payload
+compare from a checker macro through the long-net buffers, and were judged
+at global route the same way. Their placed figures were read after
+``signoff_15`` and ``signoff_16``, from the same databases. The spare-cell
+trial's +4.4 ps (base), made with a trial copy of the hook, was not
+repeated by the committed rule; the difference was not looked into.
