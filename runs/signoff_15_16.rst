@@ -77,7 +77,10 @@ To broadcast\_            +99.4 ps    +113.4 ps   ``broadcast_tag[9]``
 ========================  ==========  ==========  =====================================
 
 The flow's timer reads the south group 3.9 ps (base) and 5.0 ps (narrowed)
-above sign-off. Clock arrival at SS, late, mean of the clock pins:
+above sign-off. In the base layout the checker's signature cells stand at a
+mean of (165.7, 84.9) um, among the checker's macro columns (macros at a
+mean of (171.9, 70.2) um), and the compare's at (152.3, 50.1) um in the gap
+beside them. Clock arrival at SS, late, mean of the clock pins:
 
 ========================  ==========  ==========
 Registers                 Base        Narrowed

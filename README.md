@@ -69,12 +69,12 @@ compares the project's copy of the locked limits with the lock folder beside
 the checkout. In a checkout without that folder the compare reads not
 applicable, and each verdict counts one check fewer.
 
-CI (`make ci`) passed on a clean clone of commit `36de672` (release 1.1):
-27 steps passed, 0 failed, in 18 minutes, the sign-off steps at eight
-threads. For release 1.2, CI places the grade's base outline and runs its
-guards, floorplan check, equivalence and early sign-off; it no longer
-places the narrowed outline of release 1.0, whose sources have not changed
-since that release.
+CI (`make ci`) passed on a clean clone of commit `0925ed8`: 29 steps
+passed, 0 failed, in 11 minutes at six threads. For release 1.2 it
+synthesizes the grade, places its base outline and runs its guards, its
+floorplan check and that check's spare-flop case, the equivalence of the
+placed netlist and the early sign-off; it no longer places the narrowed
+outline of release 1.0, whose sources have not changed since that release.
 
 The table gives the state of release 1.2; release 1.1's figures follow
 under "Targets".
