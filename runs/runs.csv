@@ -52,3 +52,4 @@ route_narrow_g900_2,4420a64,detailed route,+39.4,0,+16.2,2,0,,"grade, narrowed o
 signoff_15,4420a64,sign-off,+37.8,0,+15.0,,0,8521.3,"make signoff from a clean checkout, 900 MHz grade, base outline; SIGNOFF PASS with 28 passed; every own check passes: 57.1 ps across branches, 283.5 ps insertion; south +41.7, kill +82.5, compare +115.4 (flow timer)"
 signoff_16,4420a64,sign-off,+44.1,0,+13.5,,0,8473.0,"the same run, narrowed outline; SIGNOFF PASS with 29 passed, frozen ports and pin order held; 30.4 ps across branches, 267.7 ps insertion"
 place_g900_2,4420a64,placement repair,-105.8,-2388.3,,,,,"grade, base outline with spare cells; payload compare through long-net buffers; south +4.6; narrowed -25.3 (clock group), -15.7 (south)"
+release_1_2,0925ed8,release,+37.8,0,+14.9,,0,8521.3,"signoff run --release on both grade configurations after make signoff at 4420a64 of the same clean clone; base SIGNOFF PASS with 29 passed, narrowed SIGNOFF PASS with 30 passed; record check 20 items each; narrowed +44.1 / +13.5"

@@ -34,8 +34,11 @@ the protocol model (`doc/protocol_model.rst`) and the integration notes
 outlines and ran the whole sign-off command on both grade configurations
 (`runs/signoff_15_16.rst`): `SIGNOFF PASS` on the base outline
 (`signoff_15`, 28 checks passed) and on the narrowed one (`signoff_16`,
-29 passed), and every own check passed. The release runs are recorded in
-`runs/release_1_2.rst`. The grade's development runs are in
+29 passed), and every own check passed. Release 1.2 is commit `0925ed8`,
+which adds only the records of that run: on the same build at that commit,
+`signoff run --release` gave `SIGNOFF PASS` on both grade configurations
+(29 and 30 checks passed, `runs/release_1_2.rst`). The commits after it add
+records, pictures and README lines only. The grade's development runs are in
 `runs/grade_1.rst`.
 
 **Release 1.1** is commit `4b2d4ec`, signed off in both revisions.
