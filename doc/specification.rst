@@ -716,7 +716,12 @@ Setup is repaired to a margin of 30 ps (``SETUP_SLACK_MARGIN``) after the
 clock tree and on global routes, where releases 1.0 and 1.1 used 0 ps. At
 0 ps the repair on global routes stops as soon as the block is met, and in
 release 1.0 it left the south tag trees weak (``runs/setup_loss.rst``).
-A margin of 30 ps keeps it working on paths that are only just met.
+A margin of 30 ps keeps it working on paths that are only just met. Fence
+density (0.48), tree strength and the cells that repair may use are those of
+release 1.0. With the larger margin, repair uses more SLVT: 20.1% of the
+placed cells in the base outline and 19.3% in the narrowed one, against
+11.4% and 10.3% in release 1.0, within the 35% limit
+(``runs/signoff_15_16.rst``).
 
 The payload compare is synthesized with the rest of the design, where
 release 1.1 built it gate by gate in the ECO. The kill and rollback
