@@ -72,8 +72,9 @@ compares the project's copy of the locked limits with the lock folder beside
 the checkout. In a checkout without that folder the compare reads not
 applicable, and each verdict counts one check fewer.
 
-CI (`make ci`) passed on a clean clone of commit `0925ed8`: 29 steps
-passed, 0 failed, in 11 minutes at six threads. For release 1.2 it
+CI (`make ci`) passed on a clean clone of commit `1648a40`: 29 steps
+passed, 0 failed, in 11 minutes at eight threads (and on `0925ed8`, the
+release commit, the same at six threads). For release 1.2 it
 synthesizes the grade, places its base outline and runs its guards, its
 floorplan check and that check's spare-flop case, the equivalence of the
 placed netlist and the early sign-off; it no longer places the narrowed
