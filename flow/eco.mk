@@ -25,6 +25,16 @@ ECO_SETTINGS = ECO_LOGIC_VT=L ECO_FLOP_CELL=SDFHx1_ASAP7_75t_R ECO_CLOCK_SINKS=2
 
 eco-sources: $(ECO_DIR)/design.json
 
+# Write the design description of a patched copy of the sources, with its
+# paths from the repository's root. Arguments: the copy, the output.
+write_design_json = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+  prefix = sys.argv[2] + "/"; \
+  d["files"] = [prefix + f for f in d["files"]]; \
+  d["bench"]["files"] = [prefix + f for f in d["bench"]["files"]]; \
+  d["bench"]["inc"] = [prefix + f for f in d["bench"]["inc"]]; \
+  d["spec"] = "doc/specification.rst"; d["model"] = prefix + d["model"]; \
+  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(1)/design.json $(1) $(2)
+
 # Copy the sources and apply the patches. A patch that no longer applies
 # stops the build.
 $(ECO_DIR)/design.json: $(ECO_PATCHES) design.json $(RTL_FILES) $(wildcard tb/* model/*.sv sim/*.sv tests/unit/*)
@@ -38,14 +48,7 @@ $(ECO_DIR)/design.json: $(ECO_PATCHES) design.json $(RTL_FILES) $(wildcard tb/* 
 	    || { echo "FAIL $$patch does not apply to the release-1.0 sources"; exit 1; }; \
 	  patch -p1 -d $(ECO_SOURCES) --batch --forward < $$patch; \
 	done
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
-	  prefix = sys.argv[2] + "/"; \
-	  d["files"] = [prefix + f for f in d["files"]]; \
-	  d["bench"]["files"] = [prefix + f for f in d["bench"]["files"]]; \
-	  d["bench"]["inc"] = [prefix + f for f in d["bench"]["inc"]]; \
-	  d["spec"] = "doc/specification.rst"; d["model"] = prefix + d["model"]; \
-	  json.dump(d, open(sys.argv[3], "w"), indent=2)' \
-	  $(ECO_SOURCES)/design.json $(ECO_SOURCES) $@
+	$(call write_design_json,$(ECO_SOURCES),$@)
 
 # Synthesis of the patched RTL, and the equivalence reference: the patched
 # synthesis of the changed and new modules, the release-1.0 synthesis of
