@@ -120,11 +120,13 @@ clean-equiv:
 -include flow/views.mk
 -include flow/eco.mk
 -include flow/grade.mk
+-include flow/power.mk
 -include flow/mutants.mk
 -include flow/spares.mk
 -include tb/bench.mk
 -include model/murphi/model.mk
 -include tests/tests.mk
+-include tests/port_upset.mk
 
 # Integration checks, as CI runs them
 .PHONY: ci
@@ -132,19 +134,26 @@ ci:
 	bash scripts/ci.sh
 
 # Whole builds and sign-off, outside CI. Every step runs whatever the
-# others give, and the target fails if any failed. signoff builds the 900
-# MHz grade in both outlines from the release 1.1 sources (flow/grade.mk).
-# signoff-1.1 builds each release-1.0 revision to its routed database,
-# makes the release 1.1 ECO on it and signs off the two ECO layouts.
-# signoff-1.0 signs off release 1.0 alone.
+# others give, and the target fails if any failed. signoff builds release
+# 1.3, the 900 MHz grade with gated payload macro clocks, in both outlines
+# (flow/power.mk). signoff-1.2 builds the 900 MHz grade from the release
+# 1.1 sources (flow/grade.mk). signoff-1.1 builds each release-1.0 revision
+# to its routed database, makes the release 1.1 ECO on it and signs off the
+# two ECO layouts. signoff-1.0 signs off release 1.0 alone.
+#
+# A recipe line that calls make runs even in a dry run (make -n), so no
+# such line holds another command. Each sign-off run and each group of
+# checks is a target of its own, which the release's target asks for in a
+# sub-make that keeps going after a failure, one target at a time.
 SIGNOFF_THREADS ?= 10
 REVISIONS := base narrow
 FINAL_NETLIST ?= $(BUILD)/flow/results/asap7/kapuas_isq/$(FLOW_VARIANT)/6_final.v
 FINAL_DEF ?= $(BUILD)/flow/$(FLOW_VARIANT)/final.def
 SIGNOFF_1_1_CONFIGS := signoff/$(TOP)_eco1.toml signoff/$(TOP)_narrow_eco1.toml
 SIGNOFF_1_0_CONFIGS := signoff/$(TOP).toml signoff/$(TOP)_narrow.toml
+SIGNOFF_KEEP_GOING = $(MAKE) --no-print-directory -j 1 -k
 
-.PHONY: signoff signoff-1.1 signoff-1.0 check-final final-base final-narrow eco-base eco-narrow own-checks
+.PHONY: signoff signoff-1.2 signoff-1.1 signoff-1.0 check-final final-base final-narrow eco-base eco-narrow own-checks
 
 final-base final-narrow: final-%:
 	$(MAKE) final FLOW_VARIANT=$*
@@ -153,6 +162,10 @@ final-base final-narrow: final-%:
 eco-base eco-narrow: eco-%:
 	$(MAKE) eco-final FLOW_VARIANT=$*
 	$(MAKE) views FLOW_VARIANT=$*_eco1
+
+# One whole sign-off run of a configuration, recorded
+signoff-run/%:
+	signoff run $* -j $(SIGNOFF_THREADS) --record
 
 # Own checks of one release-1.0 revision on its final layout
 own-checks:
@@ -166,39 +179,30 @@ own-checks:
 	  || { echo "FAIL equiv ($(FLOW_VARIANT))"; status=1; }; \
 	exit $$status
 
-signoff: grade-signoff
+own-checks-base own-checks-narrow: own-checks-%:
+	$(MAKE) own-checks FLOW_VARIANT=$*
+
+eco-own-checks-base eco-own-checks-narrow: eco-own-checks-%:
+	$(MAKE) eco-own-checks FLOW_VARIANT=$*
+
+signoff: power-signoff
+
+signoff-1.2: grade-signoff
 
 signoff-1.1:
 	$(MAKE) synth
 	$(MAKE) eco-sources
 	$(MAKE) $(ECO_DIR)/reference.v
 	$(MAKE) -j 2 eco-base eco-narrow
-	status=0; \
-	for config in $(SIGNOFF_1_1_CONFIGS); do \
-	  signoff run $$config -j $(SIGNOFF_THREADS) --record || status=1; \
-	done; \
-	for revision in $(REVISIONS); do \
-	  $(MAKE) eco-own-checks FLOW_VARIANT=$$revision || status=1; \
-	done; \
-	for check in eco-payload-faults eco-payload-faults-test eco-reset-known eco-upset eco-compare-pins; do \
-	  $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
-	done; \
-	exit $$status
+	$(SIGNOFF_KEEP_GOING) $(addprefix signoff-run/,$(SIGNOFF_1_1_CONFIGS)) \
+	  $(addprefix eco-own-checks-,$(REVISIONS)) eco-payload-faults eco-payload-faults-test eco-reset-known \
+	  eco-upset eco-compare-pins
 
 signoff-1.0:
 	$(MAKE) synth
 	$(MAKE) -j 2 final-base final-narrow
-	status=0; \
-	for config in $(SIGNOFF_1_0_CONFIGS); do \
-	  signoff run $$config -j $(SIGNOFF_THREADS) --record || status=1; \
-	done; \
-	for revision in $(REVISIONS); do \
-	  $(MAKE) own-checks FLOW_VARIANT=$$revision || status=1; \
-	done; \
-	for check in reset-known upset compare-pins; do \
-	  $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
-	done; \
-	exit $$status
+	$(SIGNOFF_KEEP_GOING) $(addprefix signoff-run/,$(SIGNOFF_1_0_CONFIGS)) \
+	  $(addprefix own-checks-,$(REVISIONS)) reset-known upset compare-pins
 
 # Floorplan, regions, buffer membership, chains and the SLVT share on the
 # routed layout

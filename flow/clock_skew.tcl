@@ -82,6 +82,7 @@ proc is_repeater {inst} {
 
 # Collect the latencies of every register at both corners
 set latencies [dict create]
+set sink_names [dict create]
 set register_latency [dict create]
 set count 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -93,7 +94,9 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
       continue
     }
     lassign $found clock latency
-    dict lappend latencies [list [expr {$macro ? "macro" : [branch_of $name $clock]}] $corner] $latency
+    set key [list [expr {$macro ? "macro" : [branch_of $name $clock]}] $corner]
+    dict lappend latencies $key $latency
+    dict lappend sink_names $key $name
     if {!$macro && $clock eq "clk"} {
       dict set register_latency [[sta::sta_to_db_inst [$pin instance]] getName] $corner $latency
     }
@@ -122,6 +125,9 @@ foreach branch {primary checker shared fault_clk} {
     set line [format "%-10s %-6s %9d %12.1f %12.1f %12.1f %10.1f" $branch $corner [llength $values] $low $mean $high $skew]
     puts $report $line
     puts "clock skew: $line"
+    set names [dict get $sink_names [list $branch $corner]]
+    set extremes($branch,$corner) [list $low [lindex $names [lsearch -exact -real $values $low]] \
+      $high [lindex $names [lsearch -exact -real $values $high]]]
     if {$skew > $skew_limit} {
       lappend failures [format "%s skew %.1f ps at %s is over the limit of %s ps" $branch $skew $corner $skew_limit]
     }
@@ -159,6 +165,20 @@ foreach corner {slow fast} {
   puts "clock skew: $line"
   if {$high - $low > $skew_limit} {
     lappend failures [format "clk skew %.1f ps across the branches at %s is over the limit of %s ps" [expr {$high - $low}] $corner $skew_limit]
+  }
+}
+
+# Name the sinks that set the earliest and the latest arrival of each
+# branch, at both corners
+foreach branch {primary checker shared} {
+  foreach corner {slow fast} {
+    if {![info exists extremes($branch,$corner)]} {
+      continue
+    }
+    lassign $extremes($branch,$corner) low low_name high high_name
+    set line [format "earliest and latest %s %s: %.1f ps %s, %.1f ps %s" $branch $corner $low $low_name $high $high_name]
+    puts $report $line
+    puts "clock skew: $line"
   }
 }
 
@@ -298,20 +318,42 @@ foreach port {clk fault_clk} {
   }
 }
 
-# Check that each macro clocks from its own copy's register tree: its
-# clock driver must sit beside a leaf buffer of registers of that copy
-proc leaf_branches {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm getIoType] eq "INPUT" && [string match SDF* [[$inst getMaster] getName]]} {
-      lappend found [branch_of [$inst getName] clk]
-    }
+# Check that each macro clocks from its own copy's tree: walking up from
+# its clock driver, through buffers and clock gates, must reach the head
+# buffer of that copy's branch
+proc clock_input {inst} {
+  set iterm [$inst findITerm A]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm CLK]
   }
-  return [lsort -unique $found]
+  return $iterm
+}
+proc branch_above {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return port
+    }
+    if {[regexp "^$::env(CTS_CLOCK)_(\\w+)_head\$" [$driver getName] -> branch]} {
+      return $branch
+    }
+    set input [clock_input $driver]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return "none"
+    }
+    set net [$input getNet]
+  }
+  return "none"
 }
 set misplaced 0
 set macros 0
+set macro_drivers [dict create]
+set macro_arrivals [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -323,24 +365,24 @@ foreach inst [$block getInsts] {
     }
     incr macros
     set copy [branch_of [$inst getName] clk]
-    set siblings {}
-    foreach driver [$net getITerms] {
-      if {[$driver getIoType] ne "OUTPUT"} {
+    set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == [[$iterm getMTerm] getName]"]
+    foreach corner {slow fast} {
+      set found [latency_of $pin $corner]
+      if {$found eq ""} {
+        lappend failures "[$inst getName]/[[$iterm getMTerm] getName] has no rising clock at $corner"
         continue
       }
-      set above [[[$driver getInst] findITerm A] getNet]
-      foreach other [$above getITerms] {
-        set other_inst [$other getInst]
-        if {[$other getIoType] eq "INPUT" && [is_repeater $other_inst]} {
-          lappend siblings {*}[leaf_branches [[$other_inst findITerm Y] getNet]]
-        }
-      }
-      lappend siblings {*}[leaf_branches $net]
+      dict lappend macro_arrivals [list $copy $corner] [list [lindex $found 1] [$inst getName]/[[$iterm getMTerm] getName]]
     }
-    set siblings [lsort -unique $siblings]
-    if {$siblings ne [list $copy]} {
+    set branch [branch_above $net]
+    foreach driver [$net getITerms] {
+      if {[$driver getIoType] eq "OUTPUT"} {
+        dict incr macro_drivers [[[$driver getInst] getMaster] getName]
+      }
+    }
+    if {$branch ne $copy} {
       incr misplaced
-      puts "clock skew: [$inst getName]/[[$iterm getMTerm] getName] is not on the tree of $copy (beside: $siblings)"
+      puts "clock skew: [$inst getName]/[[$iterm getMTerm] getName] is not on the tree of $copy (on: $branch)"
     }
   }
 }
@@ -349,6 +391,39 @@ puts $report $line
 puts "clock skew: $line"
 if {$macros == 0 || $misplaced > 0} {
   lappend failures "macro clock pins are not on their copy's register tree"
+}
+set line "macro clock drivers:"
+dict for {master count} $macro_drivers {
+  append line " $count pins on $master"
+}
+puts $report $line
+puts "clock skew: $line"
+
+# Hold each macro clock pin's insertion delay within the skew target of its
+# copy's registers at the slow corner: together they may spread over no
+# more than that target. The fast corner is shown.
+foreach copy {primary checker} {
+  foreach corner {slow fast} {
+    if {![dict exists $macro_arrivals [list $copy $corner]] || ![dict exists $latencies [list $copy $corner]]} {
+      lappend failures "$copy has no macro clock pin or no register with a clock at $corner"
+      continue
+    }
+    set leaves [dict get $latencies [list $copy $corner]]
+    set leaf_low [tcl::mathfunc::min {*}$leaves]
+    set leaf_high [tcl::mathfunc::max {*}$leaves]
+    set arrivals [lsort -real -index 0 [dict get $macro_arrivals [list $copy $corner]]]
+    lassign [lindex $arrivals 0] macro_low low_name
+    lassign [lindex $arrivals end] macro_high high_name
+    set spread [expr {max($leaf_high, $macro_high) - min($leaf_low, $macro_low)}]
+    set line [format "macro insertion %s %s: %d pins from %.1f ps (%s) to %.1f ps (%s), registers %.1f to %.1f ps, together %.1f ps" \
+      $copy $corner [llength $arrivals] $macro_low $low_name $macro_high $high_name $leaf_low $leaf_high $spread]
+    puts $report $line
+    puts "clock skew: $line"
+    if {$corner eq "slow" && $spread > $skew_limit} {
+      lappend failures [format "%s macro clock pins and registers spread over %.1f ps at %s, over the limit of %s ps" \
+        $copy $spread $corner $skew_limit]
+    }
+  }
 }
 close $report
 

@@ -27,20 +27,46 @@ proc centre_of {inst} {
 # platform's 51 ohm/um
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
+# Return the macro clock pins that a clock gate drives
+proc gated_macro_pins {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  set pins {}
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] isBlock]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
 # Take the macros' clock pins off the clock, so that the tree builder does
 # not give them a tree of their own. They join their copy's tree below.
+# Where the macros clock through gates of their own, the gates' clock pins
+# come off instead, and the gates keep their macros.
 set clock_port [$block findBTerm $::env(CTS_CLOCK)]
 set clock_net [$clock_port getNet]
 set macro_pins {}
+set macro_gates {}
 foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
     lappend macro_pins $iterm
+  } elseif {[string match ICG* [[$inst getMaster] getName]] && [llength [gated_macro_pins $inst]] > 0} {
+    lappend macro_gates $inst
   }
 }
 foreach iterm $macro_pins {
   $iterm disconnect
 }
 utl::info FLW 1001 "Took [llength $macro_pins] macro clock pins off $::env(CTS_CLOCK)."
+foreach gate $macro_gates {
+  [$gate findITerm CLK] disconnect
+}
+if {[llength $macro_gates] > 0} {
+  utl::info FLW 1006 "Took [llength $macro_gates] macro clock gates off $::env(CTS_CLOCK)."
+}
 
 # Split the clock at the port into one branch for each copy and one for
 # the shared logic. Each branch starts at a head buffer on the point of its
@@ -101,7 +127,7 @@ foreach region [$block getRegions] {
 set cts_args [list -buf_list $::env(CTS_BUF_LIST) -max_skew $::env(CTS_MAX_SKEW) -apply_ndr $::env(CTS_NDR)]
 set gated {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $macro_gates} {
     lappend gated [[[$inst findITerm GCLK] getNet] getName]
   }
 }
@@ -157,16 +183,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set macro_buffer [$db findMaster $::env(CTS_MACRO_BUFFER)]
-set macro_pins_by_inst [dict create]
-foreach iterm $macro_pins {
-  dict lappend macro_pins_by_inst [$iterm getInst] $iterm
-}
-set index 0
-dict for {macro pins} $macro_pins_by_inst {
-  set branch [branch_of $macro]
-  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+# Return the nearest leaf buffer of a branch's ungated registers to a point
+proc nearest_leaf {leaves branch pin_x pin_y} {
   set best ""
+  set nearest ""
   foreach leaf [dict keys [dict get $leaves $branch]] {
     # Skip leaves behind a clock gate, which would gate the macro too
     if {![string match "*_$::env(CTS_CLOCK)_$branch" [$leaf getName]]} {
@@ -179,7 +199,19 @@ dict for {macro pins} $macro_pins_by_inst {
       set nearest $leaf
     }
   }
-  if {$best eq ""} {
+  return $nearest
+}
+set macro_buffer [$db findMaster $::env(CTS_MACRO_BUFFER)]
+set macro_pins_by_inst [dict create]
+foreach iterm $macro_pins {
+  dict lappend macro_pins_by_inst [$iterm getInst] $iterm
+}
+set index 0
+dict for {macro pins} $macro_pins_by_inst {
+  set branch [branch_of $macro]
+  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+  set nearest [nearest_leaf $leaves $branch $pin_x $pin_y]
+  if {$nearest eq ""} {
     utl::error FLW 1005 "No ungated leaf of branch $branch for [$macro getName]."
   }
   set parent [[$nearest findITerm A] getNet]
@@ -195,6 +227,43 @@ dict for {macro pins} $macro_pins_by_inst {
   }
   utl::info FLW 1004 [format "%s clocks from %s, beside leaf %s." [$macro getName] [$buffer getName] [$nearest getName]]
   incr index
+}
+
+# A macro clock gate takes the place of the macro's clock buffer. It drives
+# the clock pins of the two halves of one port's bank, and stands west of
+# them, midway between, in the gate cell of the tree's threshold voltage.
+# Its clock comes from the net above the nearest ungated leaf buffer of its
+# copy, so that its macros clock at that leaf's latency.
+if {[llength $macro_gates] > 0} {
+  set gate_master [$db findMaster $::env(CTS_MACRO_GATE_CELL)]
+  if {$gate_master eq "NULL"} {
+    utl::error FLW 1007 "No cell $::env(CTS_MACRO_GATE_CELL) for the macro clock gates."
+  }
+}
+foreach gate $macro_gates {
+  set branch [branch_of $gate]
+  set pins [gated_macro_pins $gate]
+  set pin_x 0
+  set pin_y 0
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found x y
+    incr pin_x $x
+    incr pin_y $y
+  }
+  set pin_x [expr {$pin_x / [llength $pins]}]
+  set pin_y [expr {$pin_y / [llength $pins]}]
+  set nearest [nearest_leaf $leaves $branch $pin_x $pin_y]
+  if {$nearest eq ""} {
+    utl::error FLW 1008 "No ungated leaf of branch $branch for [$gate getName]."
+  }
+  set parent [[$nearest findITerm A] getNet]
+  $gate swapMaster $gate_master
+  $gate setLocation [expr {$pin_x - [ord::microns_to_dbu $::env(CTS_MACRO_BUFFER_OFFSET)]}] $pin_y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] connect $parent
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  utl::info FLW 1009 [format "%s clocks %d macro pins, beside leaf %s." [$gate getName] [llength $pins] \
+    [$nearest getName]]
 }
 global_connect
 
@@ -290,6 +359,69 @@ global_connect
 source [file join [file dirname [info script]] buffer_regions.tcl]
 detailed_placement
 estimate_parasitics -placement
+
+# Return the mean clock arrival of a macro clock gate's pins at the slow
+# corner
+proc gated_macro_latency {gate} {
+  set total 0.0
+  set count 0
+  foreach iterm [gated_macro_pins $gate] {
+    set pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      set total [expr {$total + ($early + $late) / 2.0}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 1010 "No clock arrival at the macros of [$gate getName]."
+  }
+  return [expr {$total / $count}]
+}
+
+# Move each macro clock gate up its leaf's tree, one buffer at a time up to
+# CTS_MACRO_GATE_LEVELS, and keep the tap whose macros clock closest to the
+# mean latency of the copy's registers. A leaf near the macros can be among
+# the copy's latest, and the gate and the two macro pins on its output take
+# longer than a leaf buffer.
+set copy_means [dict create]
+foreach gate $macro_gates {
+  set branch [branch_of $gate]
+  if {![dict exists $copy_means $branch]} {
+    dict set copy_means $branch [mean_latency $branch]
+  }
+  set target [dict get $copy_means $branch]
+  set clock_pin [$gate findITerm CLK]
+  set net [$clock_pin getNet]
+  set best_net $net
+  set best_latency [gated_macro_latency $gate]
+  set start_latency $best_latency
+  for {set level 1} {$level <= $::env(CTS_MACRO_GATE_LEVELS)} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] || [string match *_head [$driver getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    set latency [gated_macro_latency $gate]
+    if {abs($latency - $target) < abs($best_latency - $target)} {
+      set best_net $net
+      set best_latency $latency
+    }
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best_net
+  estimate_parasitics -placement
+  utl::info FLW 1011 [format "%s taps %s: macros at %.1f ps, %.1f ps at the leaf's input, registers of %s at %.1f ps." \
+    [$gate getName] [$best_net getName] $best_latency $start_latency $branch $target]
+}
 report_clock_skew
 report_clock_skew -hold
 
@@ -304,6 +436,13 @@ unset_case_analysis [get_ports scan_enable]
 # its paths need no setup repair at the functional period
 set_false_path -setup -from [get_ports scan_enable]
 estimate_parasitics -placement
+
+# Where the flow asks for it, buffer the long nets ahead of the repair, so
+# that the repair judges the nets as they stay
+if {[info exists ::env(CTS_BUFFER_FIRST)] && $::env(CTS_BUFFER_FIRST)} {
+  source [file join [file dirname [info script]] repair_regions.tcl]
+  estimate_parasitics -placement
+}
 
 # Repair setup and hold at both corners. The last gasp is left out,
 # because it moves clock arrivals, which the port window bounds.

@@ -45,7 +45,7 @@ export BASE_DIE_AREA       = 0 0 198.234 99.900
 # strip line at 1.080 + 97.740 x 44 / 48 = 90.675 um.
 export NARROW_UTILIZATION  = 48
 
-ifneq ($(filter narrow narrow_900,$(FLOW_VARIANT)),)
+ifneq ($(filter narrow narrow_900 narrow_900_power,$(FLOW_VARIANT)),)
 export OUTLINE_UTILIZATION = $(NARROW_UTILIZATION)
 export OUTLINE_ASPECT      = 2.19
 export CORE_AREA           = 1.080 1.080 197.154 90.720
@@ -199,7 +199,7 @@ export PORT_BUFFER_SKIP    = clk fault_clk scan_enable
 # netlist, synthesized at 1111 ps: 6886.7 um2 of standard cells and the
 # same 1634.3 um2 of macros, 8521.0 um2 together. That starts the base core
 # (19163.7 um2) at 44.46% and the narrowed core (17576.1 um2) at 48.48%.
-ifneq ($(filter base_900 narrow_900,$(FLOW_VARIANT)),)
+ifneq ($(filter base_900 narrow_900 base_900_power narrow_900_power,$(FLOW_VARIANT)),)
 export OUTLINE_CELL_AREA   = 6886.7
 ifeq ($(FLOW_VARIANT),narrow_900)
 export OUTLINE_UTILIZATION = 48.48
@@ -216,4 +216,37 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)spares.tcl
 # At a margin of 0 the global-route repair stopped once the block was met
 # and left the south tag trees weak.
 export SETUP_SLACK_MARGIN  = 30
+endif
+
+# Release 1.3: the grade with gated payload macro clocks
+#
+# The same dies, floorplan scripts, pins and spare rule as the grade, from
+# the netlist of the patched RTL, synthesized at 1111 ps: 6964.0 um2 of
+# standard cells and 1634.3 um2 of macros, 8598.3 um2 together. That starts
+# the base core (19163.7 um2) at 44.87% and the narrowed core (17576.1 um2)
+# at 48.92%.
+ifneq ($(filter base_900_power narrow_900_power,$(FLOW_VARIANT)),)
+export OUTLINE_CELL_AREA   = 6964.0
+ifeq ($(FLOW_VARIANT),narrow_900_power)
+export OUTLINE_UTILIZATION = 48.92
+else
+export OUTLINE_UTILIZATION = 44.87
+endif
+
+# Each port's bank of each copy clocks its macros through a gate of the
+# wrapper's strongest cell, which the tree's threshold voltage makes about
+# as fast as the BUFx12f that clocks a macro in the grade
+export CTS_MACRO_GATE_CELL = ICGx8DC_ASAP7_75t_SL
+export CTS_MACRO_GATE_LEVELS = 3
+
+# Placement buffers the nets over 90 um after its setup repair, which left
+# placed timing 25 to 166 ps short in the grade's layouts. Setup is
+# repaired again after that buffering, to the margin of the later stages.
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)place_repair.tcl
+export PLACE_SETUP_MARGIN  = 30
+
+# The same buffering follows the repair after the clock tree, where it
+# left the first layout's tree stage at -31.6 ps from +48.5 ps. There the
+# long nets are buffered ahead of the repair.
+export CTS_BUFFER_FIRST    = 1
 endif

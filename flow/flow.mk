@@ -10,7 +10,10 @@ FLOW_RESULTS := $(FLOW_WORK)/results/asap7/kapuas_isq/$(FLOW_VARIANT)
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/kapuas_isq/$(FLOW_VARIANT)
 FLOW_PLACED  := $(FLOW_WORK)/$(FLOW_VARIANT)/placed.def
 FLOW_PLACED_NETLIST := $(FLOW_WORK)/$(FLOW_VARIANT)/placed.v
-ifneq ($(filter %_900,$(FLOW_VARIANT)),)
+ifneq ($(filter %_900_power,$(FLOW_VARIANT)),)
+FLOW_NETLIST ?= $(CURDIR)/build/power/synth/kapuas_isq.v
+FLOW_SDC     ?= $(CURDIR)/build/power/synth/kapuas_isq.sdc
+else ifneq ($(filter %_900,$(FLOW_VARIANT)),)
 FLOW_NETLIST ?= $(CURDIR)/build/g900/synth/kapuas_isq.v
 FLOW_SDC     ?= $(CURDIR)/build/g900/synth/kapuas_isq.sdc
 else
@@ -76,7 +79,7 @@ $(FLOW_RESULTS)/2_floorplan.def: $(FLOW_RESULTS)/2_floorplan.odb flow/write_def.
 
 # Scan swap, first placement and stitching
 $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_RESULTS)/2_floorplan.odb \
-    flow/scan_swap.tcl flow/scan_stitch.tcl $(if $(filter %_900,$(FLOW_VARIANT)),flow/spares.tcl)
+    flow/scan_swap.tcl flow/scan_stitch.tcl $(if $(filter %_900 %_900_power,$(FLOW_VARIANT)),flow/spares.tcl)
 	$(FLOW_MAKE) do-3_1_place_gp_skip_io
 
 # The pins are placed with the floorplan, so pin placement is skipped
@@ -97,7 +100,8 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_5_place_dp.odb
 	$(FLOW_MAKE) do-3_place do-3_place.sdc
 
 # Repair setup at placement, so that placed timing is read on buffered nets
-$(FLOW_RESULTS)/3_6_place_repair_timing.odb: $(FLOW_RESULTS)/3_place.odb flow/repair_regions.tcl flow/buffer_regions.tcl
+$(FLOW_RESULTS)/3_6_place_repair_timing.odb: $(FLOW_RESULTS)/3_place.odb flow/repair_regions.tcl flow/buffer_regions.tcl \
+    flow/place_repair.tcl
 	$(FLOW_MAKE) do-3_6_place_repair_timing
 
 $(FLOW_PLACED): $(FLOW_RESULTS)/3_6_place_repair_timing.odb flow/write_def.tcl
@@ -292,6 +296,24 @@ clock-skew-test: $(FLOW_WORK)/$(FLOW_VARIANT)/cts.def flow/clock_skew.tcl tests/
 	  echo "clock skew passed extracted wires of an unrouted tree"; exit 1; fi
 	grep -E 'FAIL (the extraction gave no parasitics|clk_primary has no wire parasitics)' $(SKEW_UNROUTED_LOG)
 	echo "clock skew failed on the unrouted tree, as it must"
+
+# The check must fail on a primary macro clock gate of the weakest cell,
+# whose macros then clock outside the skew target of the primary's
+# registers
+SKEW_WEAK_GATE_DEF = $(FLOW_WORK)/cases/clock_skew_weak_macro_gate.def
+SKEW_WEAK_GATE_LOG = $(FLOW_WORK)/cases/clock_skew_weak_macro_gate.log
+
+.PHONY: clock-skew-macro-test
+
+clock-skew-macro-test: $(FLOW_WORK)/$(FLOW_VARIANT)/cts.def flow/clock_skew.tcl tests/cases/clock_skew_weak_macro_gate.tcl
+	mkdir -p $(dir $(SKEW_WEAK_GATE_DEF))
+	CASE_SOURCE_DEF=$< CASE_DEF=$(SKEW_WEAK_GATE_DEF) \
+	  $(FLOW_MAKE) run OPENROAD_EXE=$(FLOW_VIEWER) RUN_SCRIPT=$(CURDIR)/tests/cases/clock_skew_weak_macro_gate.tcl
+	if $(FLOW_SKEW) SKEW_DEF=$(SKEW_WEAK_GATE_DEF) SKEW_PARASITICS=estimated \
+	    SKEW_REPORT=$(FLOW_WORK)/cases/clock_skew_weak_macro_gate.rpt > $(SKEW_WEAK_GATE_LOG) 2>&1; then \
+	  echo "clock skew passed a weak macro clock gate"; exit 1; fi
+	grep 'FAIL primary macro clock pins and registers spread over' $(SKEW_WEAK_GATE_LOG)
+	echo "clock skew failed on the weak macro clock gate, as it must"
 
 # Timing at each corner, area and utilization after each stage, one corner
 # loaded at a time as at sign-off

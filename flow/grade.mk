@@ -36,7 +36,12 @@ grade-base grade-narrow: grade-%:
 	$(MAKE) grade-picture FLOW_VARIANT=$*_900
 
 # Own checks of one grade layout, FLOW_VARIANT base_900 or narrow_900. The
-# equivalence check holds the routed netlist to the release 1.1 sources.
+# equivalence check holds the routed netlist to the release 1.1 sources,
+# or to the sources and synthesis that OWN_CHECKS_RTL_FILES and
+# OWN_CHECKS_SYNTH_DIR name.
+OWN_CHECKS_RTL_FILES ?= $(ECO_RTL_FILES)
+OWN_CHECKS_SYNTH_DIR ?= $(GRADE_SYNTH_DIR)
+
 grade-own-checks:
 	status=0; \
 	for check in clock-skew check-final check-floorplan-spare-flop-test model-check views-test group-report; do \
@@ -46,7 +51,7 @@ grade-own-checks:
 	  SCAN_LOG=$(BUILD)/own_checks/scan_shift_$(FLOW_VARIANT).log \
 	  || { echo "FAIL scan-shift ($(FLOW_VARIANT))"; status=1; }; \
 	$(MAKE) --no-print-directory equiv NETLIST=$(FINAL_NETLIST) EQUIV_DIR=$(BUILD)/equiv_$(FLOW_VARIANT) \
-	  RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(GRADE_SYNTH_DIR) -o $(GRADE_NETLIST) \
+	  RTL_FILES="$(OWN_CHECKS_RTL_FILES)" SYNTH_DIR=$(OWN_CHECKS_SYNTH_DIR) -o $(OWN_CHECKS_SYNTH_DIR)/$(TOP).v \
 	  || { echo "FAIL equiv ($(FLOW_VARIANT))"; status=1; }; \
 	exit $$status
 
@@ -71,23 +76,17 @@ GRADE_CONFIGS := signoff/$(TOP)_900.toml signoff/$(TOP)_narrow_900.toml
 release-1.0-base release-1.0-narrow: release-1.0-%:
 	$(MAKE) $(FLOW_WORK)/$*/final.def FLOW_VARIANT=$*
 
+grade-own-checks-base grade-own-checks-narrow: grade-own-checks-%:
+	$(MAKE) grade-own-checks FLOW_VARIANT=$*_900
+
 grade-signoff:
 	$(MAKE) synth
 	$(MAKE) eco-sources
 	$(MAKE) grade-synth
 	$(MAKE) -j 2 grade-base grade-narrow
 	$(MAKE) -j 2 release-1.0-base release-1.0-narrow
-	status=0; \
-	for config in $(GRADE_CONFIGS); do \
-	  signoff run $$config -j $(SIGNOFF_THREADS) --record || status=1; \
-	done; \
-	for outline in base narrow; do \
-	  $(MAKE) grade-own-checks FLOW_VARIANT=$${outline}_900 || status=1; \
-	done; \
-	for check in eco-reset-known eco-upset grade-compare-pins; do \
-	  $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
-	done; \
-	exit $$status
+	$(SIGNOFF_KEEP_GOING) $(addprefix signoff-run/,$(GRADE_CONFIGS)) \
+	  grade-own-checks-base grade-own-checks-narrow eco-reset-known eco-upset grade-compare-pins
 
 # Placement picture of a grade layout: regions, loop fences, macros, spare
 # clusters and spare flops, and the strip that the narrowed outline gives up
