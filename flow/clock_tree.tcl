@@ -232,16 +232,21 @@ dict for {macro pins} $macro_pins_by_inst {
 # A macro clock gate takes the place of the macro's clock buffer. It drives
 # the clock pins of the two halves of one port's bank, and stands west of
 # them, midway between, in the gate cell of the tree's threshold voltage.
-# Its clock comes from the net above the nearest ungated leaf buffer of its
-# copy, so that its macros clock at that leaf's latency.
+# That cell loads its clock with 5.9 fF, so the write and the read gate of
+# a pair of halves share a clock buffer of their own, west of them, which
+# takes its clock from the net above the nearest ungated leaf buffer of
+# the copy. On the first layout, the primary's eight gates loaded one net
+# of its tree directly, and its registers under that net clocked up to
+# 326 ps.
 if {[llength $macro_gates] > 0} {
   set gate_master [$db findMaster $::env(CTS_MACRO_GATE_CELL)]
   if {$gate_master eq "NULL"} {
     utl::error FLW 1007 "No cell $::env(CTS_MACRO_GATE_CELL) for the macro clock gates."
   }
 }
+set offset [ord::microns_to_dbu $::env(CTS_MACRO_BUFFER_OFFSET)]
+set gate_groups [dict create]
 foreach gate $macro_gates {
-  set branch [branch_of $gate]
   set pins [gated_macro_pins $gate]
   set pin_x 0
   set pin_y 0
@@ -252,18 +257,36 @@ foreach gate $macro_gates {
   }
   set pin_x [expr {$pin_x / [llength $pins]}]
   set pin_y [expr {$pin_y / [llength $pins]}]
-  set nearest [nearest_leaf $leaves $branch $pin_x $pin_y]
+  $gate swapMaster $gate_master
+  $gate setLocation [expr {$pin_x - $offset}] $pin_y
+  $gate setPlacementStatus PLACED
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  set macros [lsort -unique [lmap iterm $pins {[$iterm getInst] getName}]]
+  dict lappend gate_groups $macros $gate
+}
+set gate_buffers {}
+dict for {macros gates} $gate_groups {
+  set gate [lindex $gates 0]
+  set branch [branch_of $gate]
+  lassign [$gate getLocation] gate_x gate_y
+  set nearest [nearest_leaf $leaves $branch $gate_x $gate_y]
   if {$nearest eq ""} {
     utl::error FLW 1008 "No ungated leaf of branch $branch for [$gate getName]."
   }
-  set parent [[$nearest findITerm A] getNet]
-  $gate swapMaster $gate_master
-  $gate setLocation [expr {$pin_x - [ord::microns_to_dbu $::env(CTS_MACRO_BUFFER_OFFSET)]}] $pin_y
-  $gate setPlacementStatus PLACED
-  [$gate findITerm CLK] connect $parent
-  [[$gate findITerm GCLK] getNet] setSigType CLOCK
-  utl::info FLW 1009 [format "%s clocks %d macro pins, beside leaf %s." [$gate getName] [llength $pins] \
-    [$nearest getName]]
+  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  $buffer setLocation [expr {$gate_x - 2 * $offset}] $gate_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach gate $gates {
+    [$gate findITerm CLK] connect $net
+  }
+  dict set gate_buffers $buffer $gates
+  utl::info FLW 1009 [format "%s clocks %s, beside leaf %s." [$buffer getName] \
+    [join [lmap gate $gates {$gate getName}] ", "] [$nearest getName]]
+  incr index
 }
 global_connect
 
@@ -360,41 +383,43 @@ source [file join [file dirname [info script]] buffer_regions.tcl]
 detailed_placement
 estimate_parasitics -placement
 
-# Return the mean clock arrival of a macro clock gate's pins at the slow
-# corner
-proc gated_macro_latency {gate} {
+# Return the mean clock arrival at the slow corner of the macro pins that
+# a list of clock gates drives
+proc gated_macro_latency {gates} {
   set total 0.0
   set count 0
-  foreach iterm [gated_macro_pins $gate] {
-    set pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
-    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
-    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-      set total [expr {$total + ($early + $late) / 2.0}]
-      incr count
+  foreach gate $gates {
+    foreach iterm [gated_macro_pins $gate] {
+      set pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
+      with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+      if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        set total [expr {$total + ($early + $late) / 2.0}]
+        incr count
+      }
     }
   }
   if {$count == 0} {
-    utl::error FLW 1010 "No clock arrival at the macros of [$gate getName]."
+    utl::error FLW 1010 "No clock arrival at the macros of [join [lmap gate $gates {$gate getName}] {, }]."
   }
   return [expr {$total / $count}]
 }
 
-# Move each macro clock gate up its leaf's tree, one buffer at a time up to
-# CTS_MACRO_GATE_LEVELS, and keep the tap whose macros clock closest to the
-# mean latency of the copy's registers. A leaf near the macros can be among
-# the copy's latest, and the gate and the two macro pins on its output take
-# longer than a leaf buffer.
+# Move each macro gates' clock buffer up its leaf's tree, one buffer at a
+# time up to CTS_MACRO_GATE_LEVELS, and keep the tap whose macros clock
+# closest to the mean latency of the copy's registers. A leaf near the
+# macros can be among the copy's latest, and the buffer, the gate and the
+# two macro pins take longer than a leaf buffer.
 set copy_means [dict create]
-foreach gate $macro_gates {
-  set branch [branch_of $gate]
+dict for {buffer gates} $gate_buffers {
+  set branch [branch_of [lindex $gates 0]]
   if {![dict exists $copy_means $branch]} {
     dict set copy_means $branch [mean_latency $branch]
   }
   set target [dict get $copy_means $branch]
-  set clock_pin [$gate findITerm CLK]
+  set clock_pin [$buffer findITerm A]
   set net [$clock_pin getNet]
   set best_net $net
-  set best_latency [gated_macro_latency $gate]
+  set best_latency [gated_macro_latency $gates]
   set start_latency $best_latency
   for {set level 1} {$level <= $::env(CTS_MACRO_GATE_LEVELS)} {incr level} {
     set driver ""
@@ -410,7 +435,7 @@ foreach gate $macro_gates {
     $clock_pin disconnect
     $clock_pin connect $net
     estimate_parasitics -placement
-    set latency [gated_macro_latency $gate]
+    set latency [gated_macro_latency $gates]
     if {abs($latency - $target) < abs($best_latency - $target)} {
       set best_net $net
       set best_latency $latency
@@ -420,7 +445,7 @@ foreach gate $macro_gates {
   $clock_pin connect $best_net
   estimate_parasitics -placement
   utl::info FLW 1011 [format "%s taps %s: macros at %.1f ps, %.1f ps at the leaf's input, registers of %s at %.1f ps." \
-    [$gate getName] [$best_net getName] $best_latency $start_latency $branch $target]
+    [$buffer getName] [$best_net getName] $best_latency $start_latency $branch $target]
 }
 report_clock_skew
 report_clock_skew -hold
