@@ -299,17 +299,26 @@ clock-skew-test: $(FLOW_WORK)/$(FLOW_VARIANT)/cts.def flow/clock_skew.tcl tests/
 
 # The check must fail on a primary macro clock gate of the weakest cell,
 # whose macros then clock outside the skew target of the primary's
-# registers
+# registers. The case swaps the cell in the routed DEF, which extraction
+# can't read, so both it and the unchanged layout are timed on estimated
+# wires, which read up to about 20 ps later than extraction; the insertion
+# and port-window limits are widened for both, and the unchanged layout
+# must pass.
 SKEW_WEAK_GATE_DEF = $(FLOW_WORK)/cases/clock_skew_weak_macro_gate.def
 SKEW_WEAK_GATE_LOG = $(FLOW_WORK)/cases/clock_skew_weak_macro_gate.log
+SKEW_ESTIMATED_LOG = $(FLOW_WORK)/cases/clock_skew_estimated.log
+SKEW_CASE_LIMITS = SKEW_LATENCY_LIMIT=330 SKEW_PORT_WINDOW=50
 
 .PHONY: clock-skew-macro-test
 
-clock-skew-macro-test: $(FLOW_WORK)/$(FLOW_VARIANT)/cts.def flow/clock_skew.tcl tests/cases/clock_skew_weak_macro_gate.tcl
+clock-skew-macro-test: $(FLOW_WORK)/$(FLOW_VARIANT)/final.def flow/clock_skew.tcl tests/cases/clock_skew_weak_macro_gate.tcl
 	mkdir -p $(dir $(SKEW_WEAK_GATE_DEF))
+	$(FLOW_SKEW) $(SKEW_CASE_LIMITS) SKEW_DEF=$< SKEW_PARASITICS=estimated \
+	  SKEW_REPORT=$(FLOW_WORK)/cases/clock_skew_estimated.rpt > $(SKEW_ESTIMATED_LOG) 2>&1 \
+	  || { echo "clock skew failed the unchanged layout on estimated wires (see $(SKEW_ESTIMATED_LOG))"; exit 1; }
 	CASE_SOURCE_DEF=$< CASE_DEF=$(SKEW_WEAK_GATE_DEF) \
 	  $(FLOW_MAKE) run OPENROAD_EXE=$(FLOW_VIEWER) RUN_SCRIPT=$(CURDIR)/tests/cases/clock_skew_weak_macro_gate.tcl
-	if $(FLOW_SKEW) SKEW_DEF=$(SKEW_WEAK_GATE_DEF) SKEW_PARASITICS=estimated \
+	if $(FLOW_SKEW) $(SKEW_CASE_LIMITS) SKEW_DEF=$(SKEW_WEAK_GATE_DEF) SKEW_PARASITICS=estimated \
 	    SKEW_REPORT=$(FLOW_WORK)/cases/clock_skew_weak_macro_gate.rpt > $(SKEW_WEAK_GATE_LOG) 2>&1; then \
 	  echo "clock skew passed a weak macro clock gate"; exit 1; fi
 	grep 'FAIL primary macro clock pins and registers spread over' $(SKEW_WEAK_GATE_LOG)

@@ -32,6 +32,14 @@ set groups [list \
   rob [list -to [get_ports rob_*]] \
   broadcast [list -to [get_ports broadcast_*]]]
 
+# The enables of the payload macros' clock gates, where the layout has them
+foreach {group gate} {write_gate_enable u_write_gate read_gate_enable u_read_gate} {
+  set pins [get_pins -quiet *.u_payload_store.*.${gate}.u_icg/ENA]
+  if {[llength $pins] > 0} {
+    lappend groups $group [list -to $pins]
+  }
+}
+
 set report [open $::env(REPORT_FILE) w]
 set paths [open [file rootname $::env(REPORT_FILE)]_paths.rpt w]
 puts $report [format "%-22s %9s  %-60s %s" group slack_ps startpoint endpoint]

@@ -17,6 +17,8 @@ REGION_COLOURS = {
 }
 SPARE_COLOUR = 0xFF0022
 SPARE_FLOP_COLOUR = 0xFFC000
+MACRO_GATE_COLOUR = 0x00A0FF
+MACRO_GATE_NAME = re.compile(r".*u_payload_store\W.*_gate\W")
 SPARE_NAME = re.compile(r"spare_(primary|checker|shared)_(\d+)_([a-z0-9]+)$")
 SPARE_TAGS = {"primary": "P", "checker": "C", "shared": "S"}
 OTHER_COLOURS = [0x8C564B, 0x6B8E23, 0xBC8F00, 0x17BECF]
@@ -357,6 +359,7 @@ def main():
     die_layer = picture.layer(0x000000, dither=1, width=2)
     spare_layer = picture.layer(SPARE_COLOUR)
     flop_layer = picture.layer(SPARE_FLOP_COLOUR, frame=0x000000, width=2)
+    gate_layer = picture.layer(MACRO_GATE_COLOUR, frame=0x000000, width=2)
     cluster_layer = picture.layer(SPARE_COLOUR, dither=1, width=2)
     leader_layer = picture.layer(0xB00018)
     halo_layer = picture.layer(0xFFFFFF, frame=0xFFFFFF)
@@ -375,6 +378,7 @@ def main():
     unplaced = 0
     spares = {}
     spare_flops = []
+    macro_gates = []
     macro_boxes = []
     for name, (master_name, location) in design["components"].items():
         master = masters.get(master_name)
@@ -409,6 +413,8 @@ def main():
         elif name in owner:
             picture.box(cell_layers[owner[name]], box)
             counts[owner[name]] += 1
+            if master_name.startswith("ICG") and MACRO_GATE_NAME.match(name):
+                macro_gates.append(box)
         else:
             picture.box(shared_layer, box)
             shared += 1
@@ -419,6 +425,12 @@ def main():
         picture.top.shapes(flop_layer).insert(db.Polygon([
             db.Point(centre.x - reach, centre.y), db.Point(centre.x, centre.y + reach),
             db.Point(centre.x + reach, centre.y), db.Point(centre.x, centre.y - reach)]))
+    # Draw each macro clock gate as a triangle 2 um across over its cell
+    for box in macro_gates:
+        centre = box.center()
+        picture.top.shapes(gate_layer).insert(db.Polygon([
+            db.Point(centre.x - reach, centre.y - reach), db.Point(centre.x + reach, centre.y - reach),
+            db.Point(centre.x, centre.y + reach)]))
     placed = sum(counts.values()) + shared + macros + sum(len(cells) for cells in spares.values())
     if placed == 0:
         fail("the DEF has no placed cell")
@@ -429,7 +441,7 @@ def main():
     for name in region_names:
         print(f"placement picture: region {name}: {len(design['regions'][name])} boxes, {counts[name]} cells")
     print(f"placement picture: no region: {shared} cells")
-    print(f"placement picture: macros: {macros}")
+    print(f"placement picture: macros: {macros}, macro clock gates: {len(macro_gates)}")
     if unplaced:
         print(f"placement picture: WARNING {unplaced} cells are not placed and are not drawn")
 
@@ -544,6 +556,8 @@ def main():
     entries.append((spare_layer, None, f"spare ({spare_total - len(spare_flops)})"))
     if spare_flops:
         entries.append((flop_layer, None, f"spare flop ({len(spare_flops)})"))
+    if macro_gates:
+        entries.append((gate_layer, None, f"macro clock gate ({len(macro_gates)})"))
     if strip_label:
         entries.append((strip_layer, None, "strip given up"))
     if spares:

@@ -98,6 +98,13 @@ power-compare-pins:
 	done; \
 	exit $$status
 
+# The clock-skew check's failing case for the macro insertion target, on
+# the base layout's tree
+.PHONY: power-clock-skew-macro-test
+
+power-clock-skew-macro-test:
+	$(MAKE) clock-skew-macro-test FLOW_VARIANT=base_900_power
+
 # Release 1.2's layout of an outline, to its final DEF, for the pin
 # comparison
 .PHONY: release-1.2-base release-1.2-narrow
@@ -117,4 +124,5 @@ power-signoff:
 	$(MAKE) -j 2 release-1.2-base release-1.2-narrow
 	$(SIGNOFF_KEEP_GOING) $(addprefix signoff-run/,$(POWER_CONFIGS)) \
 	  power-own-checks-base power-own-checks-narrow power-payload-faults power-payload-faults-zero \
-	  power-reset-known power-upset power-port-upset power-port-upset-test power-compare-pins
+	  power-reset-known power-upset power-port-upset power-port-upset-test power-clock-skew-macro-test \
+	  power-compare-pins
