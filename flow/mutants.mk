@@ -1,7 +1,8 @@
 # Proofs of the mutant survivors of the sign-off draw on the patched RTL
 #
 # Each patch in tests/mutants/ is one mutant of the draw, written against the
-# patched RTL of release 1.1 (ECO_SOURCES, from make eco-sources). The patch
+# patched RTL of release 1.1 (ECO_SOURCES, from make eco-sources), or of the
+# release that MUTANT_SOURCES names (flow/power.mk for release 1.3). The patch
 # is applied to a copy under MUTANT_DIR/NAME/src, the mutated RTL is
 # synthesized there by the project's synthesis, and the mutant's netlist is
 # proved against the reference of the patched RTL by the equivalence tool,
@@ -17,11 +18,17 @@
 # mutant-proofs-test runs the same proof on a mutant that the outputs plainly
 # show (MUTANT_CASE) and passes only if it ends NOT EQUIVALENT.
 
-MUTANT_DIR      := $(BUILD)/mutant_proofs
-MUTANTS         := $(sort $(basename $(notdir $(wildcard tests/mutants/*.patch))))
+MUTANT_DIR      ?= $(BUILD)/mutant_proofs
+MUTANTS         ?= $(sort $(basename $(notdir $(wildcard tests/mutants/*.patch))))
+
+# The patched sources that the mutants are written against: release 1.1's
+# unless a release's target names its own
+MUTANT_SOURCES  ?= $(ECO_SOURCES)
+MUTANT_RTL       = $(or $(MUTANT_RTL_FILES),$(ECO_RTL_FILES))
+MUTANT_DESIGN   ?= $(ECO_DIR)/design.json
 MUTANT_CASE     := issue_dest_tag_3_stuck_1
 MUTANT_CASE_PATCH := tests/cases/$(MUTANT_CASE).patch
-MUTANT_MODEL     = $(ECO_SOURCES)/sim/fakeregfile_32x46.sv
+MUTANT_MODEL     = $(MUTANT_SOURCES)/sim/fakeregfile_32x46.sv
 MUTANT_REFERENCE_DIR := $(MUTANT_DIR)/reference
 
 # The tool's own budget, and the wall clock at which the proof is stopped
@@ -32,12 +39,12 @@ MUTANT_THREADS   ?= 4
 .PHONY: mutant-proofs mutant-proofs-test
 
 # The RTL files of a copy of the patched sources under a folder
-mutant_rtl_files = $(patsubst $(ECO_SOURCES)/%,$(1)/%,$(ECO_RTL_FILES)) $(1)/sim/fakeregfile_32x46.sv
+mutant_rtl_files = $(patsubst $(MUTANT_SOURCES)/%,$(1)/%,$(MUTANT_RTL)) $(1)/sim/fakeregfile_32x46.sv
 
 # The reference of the patched RTL, with the macro's model
-$(MUTANT_REFERENCE_DIR)/reference.v: $(ECO_DIR)/design.json $(MUTANT_MODEL)
+$(MUTANT_REFERENCE_DIR)/reference.v: $(MUTANT_DESIGN) $(MUTANT_MODEL)
 	mkdir -p $(@D)
-	$(MUTANT_REFERENCE) -o $@ --findings $(@D)/findings.txt $(ECO_RTL_FILES) $(MUTANT_MODEL)
+	$(MUTANT_REFERENCE) -o $@ --findings $(@D)/findings.txt $(MUTANT_RTL) $(MUTANT_MODEL)
 
 # One mutant: copy, patch, synthesize, prove. Arguments: name, patch, expected
 # verdict (empty: either). The proof runs in the real path of its folder, with
@@ -46,7 +53,7 @@ define mutant_proof
 	@name=$(1); patch=$(2); dir=$(MUTANT_DIR)/$$name; start=$$(date +%s); \
 	echo "mutant $$name: $$patch on the patched RTL, in $$dir"; \
 	rm -rf $$dir; mkdir -p $$dir/src $$dir/proof/in; \
-	cp -r $(ECO_SOURCES)/rtl $(ECO_SOURCES)/sim $$dir/src/; \
+	cp -r $(MUTANT_SOURCES)/rtl $(MUTANT_SOURCES)/sim $$dir/src/; \
 	patch -p1 -d $$dir/src --batch --forward --dry-run < $$patch > /dev/null \
 	  || { echo "$$name: FAIL $$patch does not apply to the patched RTL"; exit 1; }; \
 	patch -p1 -d $$dir/src --batch --forward < $$patch > $$dir/patch.log; \
@@ -79,7 +86,7 @@ endef
 
 # Each proof runs alone, at MUTANT_THREADS threads; the target fails if any
 # proof has no definite verdict
-mutant-proofs: $(ECO_DIR)/design.json $(MUTANT_REFERENCE_DIR)/reference.v
+mutant-proofs: $(MUTANT_DESIGN) $(MUTANT_REFERENCE_DIR)/reference.v
 	@status=0; \
 	for name in $(MUTANTS); do \
 	  $(MAKE) --no-print-directory mutant-proof-$$name || status=1; \
@@ -91,11 +98,11 @@ mutant-proofs: $(ECO_DIR)/design.json $(MUTANT_REFERENCE_DIR)/reference.v
 	if [ $$status -ne 0 ]; then echo "FAIL mutant-proofs: a proof has no definite verdict"; fi; \
 	exit $$status
 
-$(addprefix mutant-proof-,$(MUTANTS)): mutant-proof-%: $(ECO_DIR)/design.json $(MUTANT_REFERENCE_DIR)/reference.v
+$(addprefix mutant-proof-,$(MUTANTS)): mutant-proof-%: $(MUTANT_DESIGN) $(MUTANT_REFERENCE_DIR)/reference.v
 	$(call mutant_proof,$*,tests/mutants/$*.patch,)
 
 # The failure case: a bit of an issue output stuck at 1 must end NOT EQUIVALENT
-mutant-proofs-test: $(ECO_DIR)/design.json $(MUTANT_REFERENCE_DIR)/reference.v
+mutant-proofs-test: $(MUTANT_DESIGN) $(MUTANT_REFERENCE_DIR)/reference.v
 	$(call mutant_proof,$(MUTANT_CASE),$(MUTANT_CASE_PATCH),not-equivalent)
 	@echo "PASS mutant-proofs-test: $(MUTANT_CASE) ends NOT EQUIVALENT, as it must"
 
@@ -109,7 +116,7 @@ MUTANT_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_2201
 
 mutant-replay-%:
 	@test -d $(MUTANT_DIR)/$*/src || { echo "FAIL mutant-replay: run make mutant-proof-$* first"; exit 1; }
-	$(SIMULATE) $(MUTANT_REPLAY_OPTIONS) $(MUTANT_CELL_MODELS) $(ECO_RTL_FILES) $(MUTANT_MODEL) \
+	$(SIMULATE) $(MUTANT_REPLAY_OPTIONS) $(MUTANT_CELL_MODELS) $(MUTANT_RTL) $(MUTANT_MODEL) \
 	  $(MUTANT_REPLAY_TB) > $(MUTANT_DIR)/$*/replay_patched.log 2>&1
 	$(SIMULATE) $(MUTANT_REPLAY_OPTIONS) $(MUTANT_CELL_MODELS) $(call mutant_rtl_files,$(MUTANT_DIR)/$*/src) \
 	  $(MUTANT_REPLAY_TB) > $(MUTANT_DIR)/$*/replay_mutant.log 2>&1

@@ -126,3 +126,15 @@ power-signoff:
 	  power-own-checks-base power-own-checks-narrow power-payload-faults power-payload-faults-zero \
 	  power-reset-known power-upset power-port-upset power-port-upset-test power-clock-skew-macro-test \
 	  power-compare-pins
+
+# Proof of the survivor of the sign-off's mutant draw on release 1.3's RTL,
+# with the mutant patch of the same survivor on release 1.1's, and the
+# proof's failing case
+POWER_MUTANTS ?= lane_payload_86_hold_stuck_1
+POWER_MUTANT_SETTINGS = MUTANT_SOURCES=$(POWER_SOURCES) MUTANT_RTL_FILES="$(POWER_RTL_FILES)" \
+  MUTANT_DESIGN=$(POWER_DIR)/design.json MUTANT_DIR=$(BUILD)/mutant_proofs_power MUTANTS="$(POWER_MUTANTS)"
+
+.PHONY: power-mutant-proofs power-mutant-proofs-test
+
+power-mutant-proofs power-mutant-proofs-test: power-%: $(POWER_DIR)/design.json
+	$(MAKE) --no-print-directory $* $(POWER_MUTANT_SETTINGS)

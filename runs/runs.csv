@@ -53,3 +53,10 @@ signoff_15,4420a64,sign-off,+37.8,0,+15.0,,0,8521.3,"make signoff from a clean c
 signoff_16,4420a64,sign-off,+44.1,0,+13.5,,0,8473.0,"the same run, narrowed outline; SIGNOFF PASS with 29 passed, frozen ports and pin order held; 30.4 ps across branches, 267.7 ps insertion"
 place_g900_2,4420a64,placement repair,-105.8,-2388.3,,,,,"grade, base outline with spare cells; payload compare through long-net buffers; south +4.6; narrowed -25.3 (clock group), -15.7 (south)"
 release_1_2,0925ed8,release,+37.8,0,+14.9,,0,8521.3,"signoff run --release on both grade configurations after make signoff at 4420a64 of the same clean clone; base SIGNOFF PASS with 29 passed, narrowed SIGNOFF PASS with 30 passed; record check 20 items each; narrowed +44.1 / +13.5"
+synth_power,cc7c68e,synthesis,,,,,,6964.0,"release 1.3 RTL at 1111 ps: 49,780 cells, 8,598.3 um2 with macros, SLVT 13.48%; starting utilization 44.87 / 48.92%"
+place_power_1,cc7c68e,placement repair,+58.2,0,,,,,"release 1.3, base; setup repaired again after the long-net buffering (release 1.2: -105.8); narrowed +54.1 (wakeup)"
+cts_power_1,cc7c68e,clock tree,-31.6,-303.2,+19.4,,,,"base; gates on the leaf's input net; long-net buffering after the repair put BUFx2 on wakeup_remote_valid into the checker's lag stage; primary macro pins 339 to 347 ps against registers 250 to 321"
+route_power_2,e3934ec,detailed route,+39.2,0,+17.0,0,0,,"base; taps moved up the tree, buffering ahead of the repair; tree +4.4, global route +35.8; primary registers to 326.2 ps, no clock cell left to swap; narrowed to 303.6 ps"
+route_power_3,4ae62a8,detailed route,+45.2,0,+17.0,0,0,10318.0,"base; a clock buffer for each pair of gates; registers 240.3 to 282.7 ps, 42.4 across; placed +58.2, global route +36.2"
+route_narrow_power_3,4ae62a8,detailed route,+34.2,0,+14.5,0,0,10250.0,"narrowed; registers 231.2 to 283.5 ps, 52.3 across; placed +54.1 (wakeup), global route +19.9"
+trial_power_base,4ae62a8,sign-off,+44.2,0,+15.2,,0,8567.4,"signoff run on route_power_3 (base); SIGNOFF FAIL on record alone (no row in runs/signoff.csv yet), 28 passed; power 95.0 mW (macros 70.5), IR 0.79%, skew 42.4 ps"
