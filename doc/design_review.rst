@@ -171,3 +171,68 @@ grade's layouts give the kill fan-out +82.5 ps (base) and +71.5 ps
 (narrowed) at SS, with the kill registers clocked within 8.2 ps of the
 primary's entries (``runs/signoff_15_16.rst``). A copy of the registers in each copy's region stays an
 option for a layout that can't close the fan-out.
+
+Review of release 1.3
+---------------------
+
+The plan's section for release 1.3 was reviewed once, apart from its
+writing, against the grade's limits with the power goal, the released
+design and the macro's Liberty view. Ordinary operation held. Flushes,
+kills and reissues, entry reuse, parity, the payload signatures, the
+``INJECT`` payload target and the checker's lag act only on the bound
+replica and on the bank that is read, and a row's write and its first read
+are at least one edge apart. The power estimate was recomputed and holds
+(99.3 mW with both changes, 118.6 mW with the read gates alone). The
+findings and the fixes that release 1.3 carries are below. Where release
+1.3 differs from the plan, the text below the table says so and why.
+
+======  ========  ===========================================================  ===========================================================  ==========================================
+No.     Severity  Failing case                                                 Fix                                                          Covered by
+======  ========  ===========================================================  ===========================================================  ==========================================
+DR-34   serious   The flow took the macro clock pins off ``clk`` and hung      Each pair of macro clock pins is driven by one               own clock-skew check with its macro rule
+                  each macro on a ``BUFx12f`` of its own beside an ungated     ``ICGx8DC_ASAP7_75t_SL``, the library's strongest gate in    and the case
+                  leaf, and ``ICG*`` is on the layout's do-not-use list.       the tree's SLVT flavor, 16 gates for 32 pins. The flow       ``tests/cases/clock_skew_weak_macro_gate.tcl``
+                  Behind a gate the flow's macro step finds no pins on         takes the gates off ``clk``, places each west of its macros  (``make clock-skew-macro-test``); sign-off
+                  ``clk``, and the wrapper's ``ICGx1`` drives a 25 fF pin      and taps it up to three levels above the nearest ungated     timing at SS and FF of both outlines; the
+                  alone: about 190 ps of delay and 370 ps of slew at SS, over  leaf, where its macros clock closest to the copy's mean      run record's worst compare path and macro
+                  the 320 ps limit. The macros launch about 150 ps late, so    register latency. The clock-skew check's macro rule walks    clock arrivals
+                  the compare into ``rob_index`` falls from +115.4 and +132.1  up to the copy's branch head, and the check gains the macro
+                  ps to about -40 and -25 ps, and hold at the macro inputs     insertion target. The budget's compare row takes the gate's
+                  moves by about 60 ps at FF. The clock-skew check fails on a  delay in the launch.
+                  driver without pin A.
+DR-35   minor     The primary's entry 5 of bank 0 holds micro-op A (ROB 40),   The interface states the case under "Kill". With one copy's  ``tests/power/port_upset_tb.sv`` (``make
+                  bound to port 1, so only the port 1 replica's row 5 holds    port bit upset, the kill and the rollback still come on      power-port-upset``): kill in G+5, rollback
+                  A. The port 0 replica's row 5 holds an earlier occupant      time, but ``rob_index`` can be that of the stale row, and    on the reissue, ``rob_index`` 12; the same
+                  (ROB 12) with good parity. An upset sets the primary's port  the stale payload reaches ``issue_`` before the kill.        bench fails on the release 1.2 RTL (``make
+                  bit of entry 5 to 0. The primary grants it on port 0 and                                                                  power-port-upset-test``)
+                  reads ROB 12, the grant vectors differ, and ``rob_kill``
+                  and the later rollback name 12. Release 1.2 names 40.
+DR-36   minor     The first plan allowed registering the write a cycle later   The fallback is dropped and no cycle is added. The budget    sign-off timing at SS of both outlines;
+                  if the gate enable could not meet setup from the west pins.  table gets the row from the shared flush and rollback        the run record's worst path into a macro
+                  ``bank_write`` comes only from registers, so that case       registers through ``allow_write``, ``bank_write`` and the    gate's enable
+                  never arises. The real enable path, from the shared flush    bound-port select to a write gate's enable, timed at the
+                  and rollback registers with the 30 ps charge between         gate's clock pin with 66 ps of setup.
+                  branches and about 57 to 70 ps of gate setup at an edge
+                  about 40 ps earlier, was not budgeted.
+DR-37   minor     A mutant that sticks the port match of a write enable at 1   If the sign-off draws it, the project proves it equivalent   the mutant proofs, if the sign-off draws
+                  writes both replicas, as release 1.2 does, and changes no    at the block's outputs with its own proof, as for the        that mutant. Whether it was drawn is known
+                  output. The sign-off's analysis sets aside only idle-pin     ``lane_payload[86]`` mutant.                                 after the sign-off run.
+                  changes, and the draw's proof cuts the macros out, so the
+                  extra write survives the locked bench.
+DR-38   minor     The first plan said that the whole 77.5 mW of macro clock    The specification gives the split of the clock power         the power figures of both sign-off runs
+                  power is spent in cycles without an access. Only about 19.4  ("Power of release 1.2"), and the estimate stands.
+                  mW is, on idle read edges. The write clocks run in almost
+                  every cycle, and half of those writes go to a replica that
+                  is never read.
+======  ========  ===========================================================  ===========================================================  ==========================================
+
+Release 1.3 differs from the plan on DR-34 in two points. The plan offered
+a gate followed by a strong buffer, or a gate strong enough for the pins.
+Release 1.3 uses the library's strongest gate in SLVT, because it is one
+cell where the ``BUFx12f`` stood, at nearly its delay (40.7 ps against
+37.3 ps into 55 fF at SS). The plan also fed each gate from a fixed point
+of the tree. Release 1.3 chooses the tap by measured latency, up to three
+levels above the leaf, because the leaf nearest the macros can be among
+the copy's latest. The specification gives the first layout's figures
+(section "Release 1.3: power recovery of the 900 MHz grade", "Macro clock
+structure").

@@ -23,6 +23,11 @@ on the same dies with the same pins. What changes for you at that grade is
 in the section "Release 1.2: the 900 MHz grade" below. Its figures are from
 the sign-off record ``runs/signoff_15_16.rst`` (commit ``4420a64``).
 
+Release 1.3 gates the clocks of the 900 MHz grade's payload macros, which
+lowers its power, and keeps every port, pin and die of release 1.2. What
+changes for you is in the section "Release 1.3: power recovery of the 900
+MHz grade" below. Its figures are from the sign-off runs ``signoff_17`` and ``signoff_18`` (``runs/signoff_17_18.rst``, commit ``5880bab``).
+
 What you connect
 ----------------
 
@@ -353,6 +358,70 @@ mode. The functional SDC is written from the grade's constraints
 ``constraints/shift.sdc``, as in release 1.0. The advice on the model's
 derates holds unchanged. The models differ from the routed block by at most
 2.32 ps (base) and 2.36 ps (narrowed) at any port.
+
+Release 1.3: power recovery of the 900 MHz grade
+------------------------------------------------
+
+Release 1.3 is the 900 MHz grade with gated payload macro clocks. A
+dispatch writes its payload only into the macros of the port to which the
+micro-op is bound, and in functional mode each macro clocks only in the
+cycles in which it is written or read. Function, ports, pipeline cycles, clocks, outside delays,
+pins and dies are those of release 1.2, and so are the rules under "What
+the neighbours must do" and the 10 ps hold margin. The pin comparison
+(``make power-compare-pins``) holds the pins of each layout to release
+1.2's layout of its outline. The one difference you can see at the ports
+is the ``rob_index`` given after an upset of a stored port bit, which the
+interface description states under "Kill".
+
+Power
+~~~~~
+
+Power on the sustained workload may be at most 110 mW at TT in both
+outlines, where release 1.2 drew 138.0 mW. The drop analysis still counts
+every payload macro at its Liberty power plus 2.12 mW, and the block alone
+must stay under 2% of drop per rail.
+
+=================================  ===========  ===========  ========================  ========================
+Figure                             Release 1.2  Release 1.2  Release 1.3,              Release 1.3,
+                                   base         narrowed     base                      narrowed
+=================================  ===========  ===========  ========================  ========================
+Power on the workload at TT,       138.0 mW     137.6 mW     95.0 mW         94.3 mW
+``clk`` at 1111 ps
+Of which in the 16 payload macros  113.7 mW     113.7 mW     70.5 mW   70.5 mW
+Static drop, VDD                   1.29%        1.27%        0.80%          0.78%
+Static drop, VSS                   1.20%        1.23%        0.75%          0.77%
+=================================  ===========  ===========  ========================  ========================
+
+Clocks
+~~~~~~
+
+The tree is built again, with 16 macro clock gates where each macro had a
+clock buffer of its own, so its latency figures are new. It keeps the grade's targets
+of 300 ps insertion at SS and 60 ps of skew, and the port budgets still
+count from the mean arrival of ``clk`` at the block's registers.
+
+==========================  ================================  ================================
+Figure                      Base                              Narrowed
+==========================  ================================  ================================
+Insertion at SS, min to     240.3 to         231.2 to
+max, mean                   282.7 ps,        283.5 ps,
+                            260.1 ps        257.7 ps
+Skew at SS across branches  42.4 ps           52.3 ps
+Port registers, farthest    +22.5 ps at SS    +25.5 ps at SS
+from the mean
+==========================  ================================  ================================
+
+Views
+~~~~~
+
+``make views FLOW_VARIANT=base_900_power`` (or ``narrow_900_power``)
+writes the views of release 1.3 into ``build/views/base_900_power/`` (or
+``build/views/narrow_900_power/``), made as for the grade from the final
+database, with the functional SDC from ``constraints/func_900.sdc`` and
+the shift SDC from ``constraints/shift.sdc``. The advice on the model's
+derates holds unchanged. The models differ from the routed block by at
+most 2.31 ps (base) and 2.43 ps
+(narrowed) at any port.
 
 What was not run
 ----------------

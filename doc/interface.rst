@@ -325,6 +325,18 @@ has failed before, ``rob_kill`` is 1 in cycle K = G+5, for one cycle.
   When the primary's row is the faulty one, the index can be wrong, since
   it comes from the same row. The ROB does not restart from ``rob_index``
   after a rollback, so this affects only what is reported.
+* Each copy stores an entry's payload in one row for each issue port. From
+  release 1.3 a micro-op's payload is written only into the row for the port
+  to which it is bound, and the row for the other port keeps the payload of
+  an earlier micro-op, with good parity. When an upset changes one copy's
+  port bit of an entry, that copy grants the entry on the other port and
+  reads that stale row. The grant vectors differ, so ``rob_kill`` still
+  comes in G+5, and ``rob_rollback`` five cycles after the reissue's grant.
+  ``rob_index``, chosen by the rule above, can then be the stale row's ROB
+  index instead of the granted micro-op's. When the upset copy is the
+  primary, the stale payload is shown on ``issue_payload`` in G+3, before
+  the kill cancels it. A row that was never written since reset holds
+  whatever the SRAM powered up with.
 
 Rollback
 ~~~~~~~~

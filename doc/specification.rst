@@ -9,7 +9,8 @@ logic between them compares both copies' grants every cycle. A mismatch kills
 the unchecked issues and both copies reissue them. A second mismatch of the
 same entry rolls the core back. The block is one flat level with about 50,000
 cells and 16 payload SRAM macros. Release 1.2 adds a 900 MHz grade of the
-same function.
+same function, and release 1.3 gates the payload macros' clocks of that
+grade to lower its power.
 
 What you see at the ports is given in the interface description. This page
 gives the structure behind it, the pipeline, the floorplan and clocking, and
@@ -44,6 +45,8 @@ Module                      Where      Function
 ``fault_report``            shared     ``fault_clk`` domain: synchronizer and outputs
 ``payload_ram``             wrapper    ``fakeregfile_32x46`` (1R1W, 32 x 46)
 ``clock_gate``              wrapper    ``ICGx1_ASAP7_75t_R``, test enable on ``scan_enable``
+``macro_clock_gate``        wrapper    from release 1.3: ``ICGx8DC_ASAP7_75t_R`` for a payload
+                                       macro clock, test enable on ``scan_enable``
 ``synchronizer``            wrapper    two-stage synchronizer
 ==========================  =========  ===================================================
 
@@ -671,17 +674,17 @@ Outline
 The grade's synthesis (run ``synth_g900``) gives 49,319 cells, 9,257 of
 them registers, with SLVT on 14.13% of the cells:
 
-================================  ==========  ======================  ===============
-Unit                              Cells       Standard cells (um2)    Macros (um2)
-================================  ==========  ======================  ===============
-``u_primary``                     23,261      3,221.0                 8, 817.2
-``u_checker``                     23,989      3,349.5                 8, 817.2
-Shared logic                      2,069       316.2                   none
+================================  ==========  ======================  ======  ==================
+Unit                              Cells       Standard cells (um2)    Macros  Macro area (um2)
+================================  ==========  ======================  ======  ==================
+``u_primary``                     23,261      3,221.0                 8       817.2
+``u_checker``                     23,989      3,349.5                 8       817.2
+Shared logic                      2,069       316.2                   0       0
 Shared, ``u_lockstep_compare``    949         162.2
 Shared, ``u_rollback_control``    285         36.1
 Shared, ``u_payload_compare``     123         23.9
-Total                             49,319      6,886.7                 16, 1,634.3
-================================  ==========  ======================  ===============
+Total                             49,319      6,886.7                 16      1,634.3
+================================  ==========  ======================  ======  ==================
 
 Cells and macros come to 8,521.0 um2, 1.1% more than release 1.0's
 8,431.8 um2. The grade may exceed release 1.0's synthesized area by at most
@@ -802,9 +805,403 @@ Scan ports                    shift  530 ps
 Every other port              shift  470 ps
 ============================  =====  ================================
 
-``make signoff`` builds and signs off the grade in both outlines with every
-own check. ``make signoff-1.1`` and ``make signoff-1.0`` rebuild and sign
-off the 850 MHz releases.
+``make signoff-1.2`` builds and signs off the grade in both outlines with
+every own check. ``make signoff-1.1`` and ``make signoff-1.0`` rebuild and
+sign off the 850 MHz releases.
+
+Release 1.3: power recovery of the 900 MHz grade
+------------------------------------------------
+
+Release 1.3 lowers the power of the 900 MHz grade. Each payload macro's
+write and read clocks pass through clock gates that the macro's own enables
+open, and a dispatch writes its payload only into the replica of the port
+to which the micro-op is bound. Function, ports, pipeline cycles, the kill
+bound and the two issues per cycle are those of release 1.2, and no cycle
+is added on any path. The changed RTL is synthesized again at 1111 ps, and
+both outlines are laid out again on the dies and with the pins of release
+1.2.
+
+Power of release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 draws 138.0 mW at TT on the sustained workload at 1111 ps in
+the base outline (run ``signoff_15``), and 113.7 mW of it is in the 16
+payload macros. The macro's Liberty view charges 1.345 pJ on every rising
+and every falling edge of each of its two clock pins, whatever its enables.
+The sign-off's instance table of that layout splits the macros' power as
+follows:
+
+============================================  ==========  ==========
+Part                                          Per macro   16 macros
+============================================  ==========  ==========
+Internal power, all of it on the clock pins   4.84 mW     77.5 mW
+Leakage                                       0.13 mW     2.1 mW
+Added by this specification                   2.12 mW     33.9 mW
+Total, with the switching power at the pins               113.7 mW
+============================================  ==========  ==========
+
+Half of the clock pin power, 38.7 mW, is on the read clocks and half on the
+write clocks. Each port reads one of its two banks per issue, so each
+macro's read clock runs idle in about half the cycles, about 19.4 mW
+together. In release 1.2 each dispatch writes both port replicas of its
+bank, although only the replica of the micro-op's bound port is ever read.
+Half of the write clock power, another 19.4 mW, thus goes into rows that are
+never read. The write clocks run in almost every cycle. Only about 19.4 mW
+of the 77.5 mW is therefore spent in cycles with no access at all, on the
+idle read edges (DR-38 of the design review).
+
+Targets
+~~~~~~~
+
+The grade's limits hold unchanged, with one goal added, in
+``signoff/kapuas_isq_900_power.limits.toml``:
+
+==================================  ==========================  ==========================
+Item                                Release 1.2                 Release 1.3
+==================================  ==========================  ==========================
+``power_mw`` at TT, workload at     138.0 mW base,              at most 110 mW in both
+1111 ps, with 2.12 mW per macro     137.6 mW narrowed           outlines
+Every other limit of the grade      as locked for the grade     the same
+Ports, pipeline cycles, kill        two issues per cycle,       the same, with no cycle
+bound                               ``rob_`` in G+5             added on any path
+==================================  ==========================  ==========================
+
+Gating each macro's read clock with its read enable saves about half of the
+38.7 mW of read clock power. Writing only the bound port's replica, through
+a gated write clock, saves about half of the other 38.7 mW. Before the
+gates' own power the estimate is:
+
+=============================================  ==============
+Change                                         Power at TT
+=============================================  ==============
+None (release 1.2, base outline)               138.0 mW
+Read clocks gated                              about 119 mW
+Read clocks gated and bound-port writes        about 99 mW
+=============================================  ==============
+
+The read gates alone miss the goal, so release 1.3 makes both changes. The
+signed-off power of both outlines is given in the integration notes,
+section "Release 1.3: power recovery of the 900 MHz grade".
+
+Gated macro clocks
+~~~~~~~~~~~~~~~~~~
+
+``payload_ram`` takes a write clock and a read clock of its own
+(``write_clk`` and ``read_clk``). The new wrapper ``macro_clock_gate``
+holds one ``ICGx8DC_ASAP7_75t_R``, the strongest clock gate of the library,
+and the layout gives it the clock tree's SLVT flavor,
+``ICGx8DC_ASAP7_75t_SL``. In ``payload_store`` each bank b and port p of a
+copy has a write gate and a read gate (``g_bank[b].g_clock[p]``):
+
+=====  ======================================================  ===============================
+Gate   Enable                                                  Clocks
+=====  ======================================================  ===============================
+Write  ``port_write = bank_write[b] &``                        ``wclk`` of both halves of
+       ``(lane_port[bank_lane[b]] == p)``                      port p's replica of bank b
+Read   ``port_read = read_enable[p] & (read_bank[p] == b)``    ``rclk`` of the same two macros
+=====  ======================================================  ===============================
+
+The macros' ``wen_in`` and ``ren_in`` take the same enables. Each gate
+drives one clock pin on each of two macros, so 16 gates, 8 in each copy,
+serve the 32 macro clock pins. ``issue_queue`` passes ``lane_port`` and
+``scan_enable`` to ``payload_store``.
+
+The write enables come from registers only: ``lane_valid``, the split
+state, the free counts, the reset register, and the shared flush and
+rollback registers through ``allow_write``. The bound port comes from the
+beat's input register ``lane_port``, and the read enables from the
+``grant_vector`` registers in G+1. The enables from the shared flush and
+rollback registers cross from the shared branch of the clock tree into a
+copy's, which the budget below counts.
+
+The test input of each macro gate is ``scan_enable``, as for the 96 entry
+clock gates, so that scan shift works as in release 1.2. In shift the
+macros clock on every edge, and the shift mode times them as before.
+
+The change is ``eco/power.patch``, which ``make`` applies after
+``eco/rtl.patch`` to a copy of the sources (``make power-sources``). The
+sources of releases 1.0 to 1.2 are left as they are, so all three still
+build from the same checkout.
+
+Replicas that are not written
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A port's replica of a bank now holds only the rows of micro-ops bound to
+that port. Its other rows keep the payload of an earlier micro-op, or
+whatever the SRAM powered up with. In fault-free operation such a row is
+never read. A port grants only entries whose port bit names it, the port bit
+is written at dispatch from the same ``lane_port`` that selects the written
+replica, and the port reads its own replica at that entry's row. A row's
+write and its first read are still at least one edge apart (see "Issue
+pipeline").
+
+An upset of one copy's port bit breaks this rule. That copy grants the
+entry on the other port and reads a stale row with good parity. The grant
+vectors differ, so the check still kills and then rolls back on time, but
+``rob_index`` can name the stale row's ROB index (DR-35). The interface
+description states the case under "Kill". The bench
+``tests/power/port_upset_tb.sv`` (``make power-port-upset``) forces it in
+the primary. Entry 5 of the primary's bank 0 holds micro-op A (ROB 40,
+port 1), written after B (ROB 12, port 0), and the port bit of entry 5 is
+forced to 0:
+
+=======  ===========================================================
+Cycle    Event
+=======  ===========================================================
+48 (G)   the primary grants entry 5 on port 0
+50       the checker grants entry 5 on port 1
+51       B's stale row on ``issue_payload`` of port 0 (G+3)
+53       ``rob_kill`` with ``rob_index`` 12 (G+5)
+54       the primary grants entry 5 again on port 0
+59       ``rob_rollback`` with ``rob_index`` 12
+=======  ===========================================================
+
+The same bench fails on the release 1.2 RTL, whose primary reads A's own
+row on port 0 and names ROB 40 (``make power-port-upset-test``).
+
+Checks of the RTL
+~~~~~~~~~~~~~~~~~
+
+==================================================  ===========================================
+Check on the release 1.3 RTL                        Result
+==================================================  ===========================================
+Locked testbench (``make power-bench``)             12 runs pass, ``issues_per_kcycle`` 2000
+Known outputs after reset                           pass
+(``make power-reset-known``)
+Upset of a free entry (``make power-upset``)        pass
+Port bit upset (``make power-port-upset``)          pass, and fails on the release 1.2 RTL
+Payload fault bench, four-state, unknown start      26 passed, 13 failed
+(``make power-payload-faults``)
+The same with every register and macro row          39 passed, 0 failed
+starting at 0 (``make power-payload-faults-zero``)
+==================================================  ===========================================
+
+The payload fault bench fails 13 cases because of what it assumes, not
+because of a fault. Its warm-up checks that every row of both replicas was
+written, which release 1.3 no longer does by design, and the cases that
+make a copy read a row never written since reset see unknowns in the
+compare. The bench is locked with the testbench, so it stays as it is and
+its failures are listed here.
+
+Macro clock structure
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 took the macro clock pins off ``clk`` before the tree was
+built, and hung each macro on a ``BUFx12f`` of its own, fed from the net
+above the nearest ungated leaf buffer of its copy. Release 1.3 takes the 16
+gates' clock pins off ``clk`` instead and builds the trees. Each gate is
+then placed west of its two macros, midway between their clock pins, in its
+copy's region. The write and the read gate of a pair of halves share a
+``BUFx12f`` of their own, placed west of them, which takes its clock from
+the net above the nearest ungated leaf buffer of the copy. The leaf nearest
+the macros can be among the copy's latest, and the buffer, the gate and the
+two pins take longer than a leaf buffer, so the flow then moves the
+buffer's tap up that leaf's tree, one buffer at a time up to three levels
+(``CTS_MACRO_GATE_LEVELS``). It keeps the tap at which the macro pins clock
+closest to the copy's mean register latency at the slow corner, on
+estimated wires.
+
+The buffer is there for the tree's sake. The gate's clock pin loads its
+net with 5.9 fF. With the gates tapped directly, all eight of the
+primary's went to one net of its tree, and after routing the registers
+under that net clocked up to 326 ps, over the 300 ps target, with no cell
+left for the routed balance to swap (``runs/power_1.rst``, layout 2).
+
+The gate cell is chosen for its drive. One gate carries two macro clock
+pins, about 55 fF with their wire:
+
+==========================  ======  =============  =============  =============
+Cell                        Load    Delay at SS    Slew at SS     Slew at TT
+==========================  ======  =============  =============  =============
+``ICGx1_ASAP7_75t_R``       25 fF   about 190 ps   about 370 ps   about 220 ps
+``ICGx8DC_ASAP7_75t_R``     55 fF   64.4 ps        72.2 ps
+``ICGx8DC_ASAP7_75t_SL``    55 fF   40.7 ps        52.7 ps        39.0 ps
+``BUFx12f_ASAP7_75t_SL``    55 fF   37.3 ps
+(release 1.2)
+==========================  ======  =============  =============  =============
+
+The wrapper's own ``ICGx1`` would launch the macros about 150 ps late, with
+a clock slew over the 320 ps limit at SS (DR-34). The SLVT ``ICGx8DC`` is
+one cell where the ``BUFx12f`` stood, at nearly its delay. In the layouts
+of ``runs/power_1.rst`` the moved taps brought the macro pins to the copy's
+register latency:
+
+=========  ==========================  ==========================  ===============
+Copy       Macro pins, tap at the      Macro pins, tap moved up    Mean register
+           leaf's input                the tree                    latency
+=========  ==========================  ==========================  ===============
+Primary    338 to 350 ps               255 to 300 ps               263 ps
+Checker    289 to 317 ps               251 to 277 ps               260 ps
+=========  ==========================  ==========================  ===============
+
+These are the tree stage's estimates in the base outline, with each gate
+tapped directly (layout 2).
+
+The project's clock-skew check (``make clock-skew``) changes with the
+structure. Its macro rule walks up from each macro clock pin's driver,
+through buffers and clock gates, to a branch head, which must be the head
+of the macro's own copy. It used to look only at the driver's neighbours.
+The check gains a target: at the slow corner, each copy's macro clock pins
+and registers together may spread over at most the 60 ps skew target. It
+also names the sinks with the earliest and the latest arrival in each
+branch. It fails on ``tests/cases/clock_skew_weak_macro_gate.tcl``, which
+gives one primary gate the cell ``ICGx1_ASAP7_75t_R``
+(``make clock-skew-macro-test``). On the routed layouts at SS, the macro
+pins and registers of a copy spread over at most 40.2 ps in
+the base outline and 43.5 ps in the narrowed one.
+
+Timing budgets of the gated clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two rows change or join the grade's budgets. They are formed as in "Timing
+budgets at 1111 ps" of release 1.2, at SS with 5% OCV and 30 ps of
+uncertainty, and each crosses between branches of the tree.
+
+==================================  ==============================  ====================================
+Path                                Period less outside delay       Left for cells and wires
+                                    and uncertainty
+==================================  ==============================  ====================================
+Checker macro through signature     1081 ps                         (1081 - 30 - 1.10 x 218 - setup)
+and compare to ``rob_index`` and                                    / 1.05, about 750 ps, with the
+``broadcast_tag``, the launch                                       gate's delay in the launch
+clock through a macro gate
+Shared flush and rollback           1081 ps, captured at the        (1081 - 40 - 30 - clock-to-output - 66)
+registers through                   gate's clock pin about 40 ps    / 1.05, about 840 ps
+``allow_write``, ``bank_write``     before the macro pins
+and the bound-port select to a
+write gate's enable
+==================================  ==============================  ====================================
+
+In the compare row the launch clock now passes the gate, about 41 ps,
+where it passed a ``BUFx12f``, about 37 ps. The tap puts the macro pins at
+the copy's leaf latency, so the row is release 1.2's compare row with the
+gate's delay in the launch.
+
+The enable row is timed at the gate's own clock pin, which the clock
+reaches one gate delay, about 40 ps, before the macro pins. The
+``ICGx8DC`` needs about 66 ps of enable setup at SS, against 50 ps for the
+macro's ``wen_in``. The shared registers sit on the shared branch and the
+gate on its copy's, so the path also pays the 30 ps between branches. The
+enables come from registers only, so the write needs no extra cycle to meet
+this setup, and none is added (DR-36).
+
+At sign-off the worst compare path has +145.9 ps at SS in
+the base outline and +124.5 ps in the narrowed one. The
+worst path into a macro gate's enable has +192.8 ps and
++150.9 ps.
+
+Outline and synthesis
+~~~~~~~~~~~~~~~~~~~~~
+
+The patched RTL is synthesized at 1111 ps (``make power-synth``) into
+49,780 cells, 9,257 of them registers, with SLVT on 13.48% of the cells:
+
+================================  ==========  ======================  ======  ==================
+Unit                              Cells       Standard cells (um2)    Macros  Macro area (um2)
+================================  ==========  ======================  ======  ==================
+``u_primary``                     23,475      3,269.8                 8       817.2
+``u_checker``                     24,246      3,378.4                 8       817.2
+Shared logic                      2,059       315.8                   0       0
+Primary, ``u_payload_store``      334         50.0                    8       817.2
+Checker, ``u_payload_store``      334         50.0                    8       817.2
+Shared, ``u_lockstep_compare``    946         162.0
+Shared, ``u_rollback_control``    277         36.0
+Shared, ``u_payload_compare``     120         23.7
+Total                             49,780      6,964.0                 16      1,634.3
+================================  ==========  ======================  ======  ==================
+
+Each ``u_payload_store`` grows from 318 or 319 cells and 43.8 um2 in
+release 1.2 by the 8 gates and their enables. Cells and macros come to
+8,598.3 um2, 0.9% more than release 1.2's 8,521.0 um2 and within the
+grade's bound of 8,853 um2.
+
+====================  ===============================  ===============================
+Item                  Base outline                     Narrowed outline
+====================  ===============================  ===============================
+Die and core          those of release 1.2             those of release 1.2
+Cells and macros      6964.0 + 1634.3 = 8598.3 um2     the same netlist
+Starting              8598.3 / 19,163.7 = 44.87%       8598.3 / 17,576.1 = 48.92%
+utilization
+Bound                 46.2%                            50.4%
+Release 1.2           44.46%                           48.48%
+====================  ===============================  ===============================
+
+Flow
+~~~~
+
+The flow variants are ``base_900_power`` and ``narrow_900_power``
+(``flow/config.mk``, section "Release 1.3"). They use the floorplan
+scripts, dies, pins, spare rule and repair margins of the grade, from the
+release 1.3 netlist.
+
+In every layout of the grade, placed timing read before detailed routing
+was negative (-165.8 ps and -105.8 ps in the base outline, -25.3 ps in the
+narrowed one), and in the base layouts more than 5% of the period short.
+The placement stage buffers nets over 90 um after its last setup repair, so
+that repair had judged nets that then changed. Release 1.3's variants
+repair setup again after that buffering, to 30 ps
+(``flow/place_repair.tcl``). At the tree stage the same buffering now runs
+ahead of the repair (``CTS_BUFFER_FIRST``). Behind the repair it had left
+the tree stage of the first base layout at -31.6 ps. The layouts that
+went to sign-off gave, at SS unless noted, in the flow's timer
+(``runs/power_1.rst``, layout 3):
+
+=================================  ============  ============
+Stage                              Base          Narrowed
+=================================  ============  ============
+Placed, register paths             +58.2 ps      +74.1 ps
+Placed, every path                 +58.2 ps      +54.1 ps
+                                                 (``wakeup_``)
+Tree stage, setup                  +19.5 ps      +18.4 ps
+Global route, setup                +36.2 ps      +19.9 ps
+Global route, hold at FF           +17.8 ps      +19.7 ps
+Global route overflow              none          none
+Routed, setup                      +45.2 ps      +34.2 ps
+=================================  ============  ============
+
+Placed timing now stays within about 15 ps of the routed result, and the
+layouts are judged at placement as planned.
+
+Sign-off
+~~~~~~~~
+
+The base outline is signed off by ``signoff/kapuas_isq_900_power.toml``
+and the narrowed one by ``signoff/kapuas_isq_narrow_900_power.toml``, which
+freezes the ports and pin order against release 1.3's base layout. Both
+include ``signoff/kapuas_isq_900_power.limits.toml``. The ``equiv`` check
+holds each routed netlist to release 1.3's own synthesized netlist, and the
+``rtl`` check to the RTL with both patches. The power workload runs at
+1111 ps.
+
+=================================  ====================  ====================
+Goal                               Base                  Narrowed
+=================================  ====================  ====================
+Die area                           at most 19,804 um2    at most 18,198 um2
+Starting utilization,              43.5 to 46.2%         47.5 to 50.4%
+100 x 8598.3 / core area
+Worst hold slack                   at least 10 ps        at least 10 ps
+=================================  ====================  ====================
+
+The port budgets that the configurations set are those of release 1.2.
+
+``make signoff`` builds and signs off release 1.3 in both outlines, with
+every own check: those of each layout as for the grade, the payload fault,
+reset, upset and port upset checks above, and the pin comparison of the two
+layouts with each other and of each with release 1.2's layout of its
+outline. The four-state payload fault run fails as listed above, so ``make
+signoff`` reports ``power-payload-faults`` as failed. Its run from zero must
+pass. You rebuild and sign off the earlier releases with ``make
+signoff-1.2``, ``make signoff-1.1`` and ``make signoff-1.0``. A dry run of
+any of these targets (``make -n``) starts no tool. ``make dry-run`` checks
+this (``scripts/check_dry_run.sh``) and fails on
+``tests/cases/dry_run_mixed_line.mk``, where a sign-off run shares a recipe
+line with a call of ``make``.
+
+``make signoff`` from a clean checkout of ``5880bab`` gave ``SIGNOFF PASS``
+on both configurations (``signoff_17``, 28 checks passed, and
+``signoff_18``, 29 passed), with 95.0 mW and 94.3 mW on the workload
+(``runs/signoff_17_18.rst``). Every own check passed but the four-state
+payload fault run.
 
 Change history
 --------------
@@ -821,6 +1218,10 @@ Release  Change
          out again in both outlines on release 1.0's dies, with setup
          repaired to a 30 ps margin and spare cells on a grid in every
          region; findings DR-31 to DR-33 of the design review
+1.3      gated payload macro clocks and writes into the bound port's
+         replica only, which lower the 900 MHz grade's power, synthesized
+         and laid out again in both outlines on the same dies; findings
+         DR-34 to DR-38 of the design review
 =======  ===================================================================
 
 Verification

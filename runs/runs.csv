@@ -60,3 +60,7 @@ route_power_2,e3934ec,detailed route,+39.2,0,+17.0,0,0,,"base; taps moved up the
 route_power_3,4ae62a8,detailed route,+45.2,0,+17.0,0,0,10318.0,"base; a clock buffer for each pair of gates; registers 240.3 to 282.7 ps, 42.4 across; placed +58.2, global route +36.2"
 route_narrow_power_3,4ae62a8,detailed route,+34.2,0,+14.5,0,0,10250.0,"narrowed; registers 231.2 to 283.5 ps, 52.3 across; placed +54.1 (wakeup), global route +19.9"
 trial_power_base,4ae62a8,sign-off,+44.2,0,+15.2,,0,8567.4,"signoff run on route_power_3 (base); SIGNOFF FAIL on record alone (no row in runs/signoff.csv yet), 28 passed; power 95.0 mW (macros 70.5), IR 0.79%, skew 42.4 ps"
+signoff_17,5880bab,sign-off,+44.2,0,+15.2,,0,8567.4,"make signoff from a clean checkout, release 1.3, base outline; SIGNOFF PASS with 28 passed; power 95.0 mW (138.0 in release 1.2), IR 0.80%; own checks pass but the four-state payload fault bench (listed); 42.4 ps across branches, macro pins within 40.2 ps of their copy's registers"
+signoff_18,5880bab,sign-off,+50.0,0,+15.4,,0,8504.6,"the same run, narrowed outline; SIGNOFF PASS with 29 passed, frozen ports and pin order held; power 94.3 mW; 52.3 ps across branches"
+signoff_19,8cacaba,sign-off,+37.8,0,+14.9,,0,8521.3,"make signoff-1.2 from a clean checkout after release 1.3's script changes; SIGNOFF PASS with 28 passed; layout byte for byte that of signoff_15; every own check passes"
+signoff_20,8cacaba,sign-off,+44.1,0,+13.5,,0,8473.0,"the same run, narrowed grade; SIGNOFF PASS with 29 passed; layout byte for byte that of signoff_16"

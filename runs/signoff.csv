@@ -34,6 +34,24 @@ kapuas_isq_900,starting_utilization_pct,44.4629
 kapuas_isq_900,synth_cells,49319
 kapuas_isq_900,timed_endpoints,39860
 kapuas_isq_900,wire_length_um,577651
+kapuas_isq_900_power,bench_cycles,3661
+kapuas_isq_900_power,bench_issues_per_kcycle,2000
+kapuas_isq_900_power,bench_workload_end_ns,4282
+kapuas_isq_900_power,bench_workload_start_ns,754
+kapuas_isq_900_power,cell_area_um2,8567.44
+kapuas_isq_900_power,core_area_um2,19164.3
+kapuas_isq_900_power,die_area_um2,19803.6
+kapuas_isq_900_power,excepted_endpoints,10
+kapuas_isq_900_power,exceptions,4
+kapuas_isq_900_power,hold_slack_ns,0.015167
+kapuas_isq_900_power,max_delays_ns,1.111
+kapuas_isq_900_power,period_ns,1.111
+kapuas_isq_900_power,power_mw,95.0078
+kapuas_isq_900_power,setup_slack_ns,0.044169
+kapuas_isq_900_power,starting_utilization_pct,44.8663
+kapuas_isq_900_power,synth_cells,49780
+kapuas_isq_900_power,timed_endpoints,39892
+kapuas_isq_900_power,wire_length_um,577110
 kapuas_isq_eco1,bench_cycles,3661
 kapuas_isq_eco1,bench_issues_per_kcycle,2000
 kapuas_isq_eco1,bench_workload_end_ns,4282
@@ -87,6 +105,24 @@ kapuas_isq_narrow_900,starting_utilization_pct,48.4807
 kapuas_isq_narrow_900,synth_cells,49319
 kapuas_isq_narrow_900,timed_endpoints,39828
 kapuas_isq_narrow_900,wire_length_um,545724
+kapuas_isq_narrow_900_power,bench_cycles,3661
+kapuas_isq_narrow_900_power,bench_issues_per_kcycle,2000
+kapuas_isq_narrow_900_power,bench_workload_end_ns,4282
+kapuas_isq_narrow_900_power,bench_workload_start_ns,754
+kapuas_isq_narrow_900_power,cell_area_um2,8504.6
+kapuas_isq_narrow_900_power,core_area_um2,17576.1
+kapuas_isq_narrow_900_power,die_area_um2,18197.9
+kapuas_isq_narrow_900_power,excepted_endpoints,10
+kapuas_isq_narrow_900_power,exceptions,4
+kapuas_isq_narrow_900_power,hold_slack_ns,0.015409
+kapuas_isq_narrow_900_power,max_delays_ns,1.111
+kapuas_isq_narrow_900_power,period_ns,1.111
+kapuas_isq_narrow_900_power,power_mw,94.3133
+kapuas_isq_narrow_900_power,setup_slack_ns,0.049975
+kapuas_isq_narrow_900_power,starting_utilization_pct,48.9205
+kapuas_isq_narrow_900_power,synth_cells,49780
+kapuas_isq_narrow_900_power,timed_endpoints,39860
+kapuas_isq_narrow_900_power,wire_length_um,568965
 kapuas_isq_narrow_eco1,bench_cycles,3661
 kapuas_isq_narrow_eco1,bench_issues_per_kcycle,2000
 kapuas_isq_narrow_eco1,bench_workload_end_ns,4282

@@ -1,0 +1,36 @@
+Earlier releases rebuilt with release 1.3's scripts
+===================================================
+
+Release 1.3 changed scripts that the earlier releases share with it
+(``flow/clock_tree.tcl``, ``flow/clock_skew.tcl``, ``flow/config.mk``,
+``flow/flow.mk``, ``flow/grade.mk``, ``flow/eco.mk``, ``flow/views.mk``,
+``flow/group_paths.tcl``, ``flow/mutants.mk`` and the ``Makefile``). Each
+earlier release's target was therefore run once from a clean clone of
+commit ``8cacaba``, beside the lock folder. In each clone the target's own
+build steps were run first, while another release's sign-off runs used the
+machine, and the target was then started and found them up to date, so
+that only one whole sign-off run went at a time.
+
+Release 1.2 (``make signoff-1.2``)
+----------------------------------
+
+The build (synthesis, patches, grade synthesis, both grade layouts to GDS
+and views, both release-1.0 layouts to their final DEF) took 10 minutes;
+the target then ran both sign-off runs with ``--record`` and every own
+check in 46 minutes, and ended with exit 0.
+
+.. code-block:: text
+
+   SIGNOFF PASS kapuas_isq_900: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kapuas_isq_narrow_900: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Both grade layouts' final DEF files are byte for byte those that the work
+folder held from release 1.2, and ``--record`` left ``runs/signoff.csv``
+unchanged, so every recorded figure of ``signoff_15`` and ``signoff_16``
+came out the same. Power (138.0 / 137.6 mW), setup (+37.8 /
++44.1 ps), hold (+14.9 / +13.5 ps), IR drop (1.29% / 1.27%) and clock
+skew (57.1 / 30.4 ps) read as before. Every own check passed: clock skew,
+floorplan and spares with the spare-flop case, model check, views test,
+group report, scan shift, equivalence, reset-known and upset on the
+patched RTL, and the three pin comparisons. These runs are ``signoff_19``
+(base) and ``signoff_20`` (narrowed).

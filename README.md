@@ -8,7 +8,7 @@ which both copies then reissue; a second mismatch of the same entry rolls the
 core back. A decayed count of divergences raises a fault report on its own
 200 MHz clock. The block is one flat level in ASAP7, built for 850 MHz at the
 slow corner, with about 50,000 cells and 16 payload SRAM macros, and in
-release 1.2 for a 900 MHz grade.
+release 1.2 for a 900 MHz grade, whose power release 1.3 cuts by a third.
 
 It is delivered in two revisions: `base`, and `narrow`, which gives the
 vector unit to the north a full-width strip of 8.1 um along the north edge.
@@ -16,18 +16,43 @@ Release 1.1 adds a compare of the two copies' payloads and spare cells, made
 as an ECO on both routed layouts of release 1.0. Release 1.2 is the 900 MHz
 grade: the release 1.1 function synthesized and laid out again at 1111 ps
 in both outlines, on the same dies and pins, with spare cells and spare
-flops in every region.
+flops in every region. Release 1.3 is the grade with each payload macro's
+read and write clocks gated by its enables, and each dispatch writing only
+the macros of its micro-op's bound port: 95.0 mW on the workload where
+release 1.2 drew 138.0 mW.
 
-![Placement of the narrowed outline of the 900 MHz grade, north up: copy regions, loop fences, macros, spare clusters with their spare flops, and the strip given up](runs/placement_narrow_900.png)
+![Placement of the narrowed outline of release 1.3, north up: copy regions, loop fences, macros with their clock gates, spare clusters with their spare flops, and the strip given up](runs/placement_narrow_900_power.png)
 
 The design is described in `doc/`: the specification (`doc/specification.rst`,
 with floorplan, clocking and budgets of both revisions, the release 1.1
-change and the 900 MHz grade), the interface (`doc/interface.rst`, every port and register), the
+change, the 900 MHz grade and release 1.3), the interface (`doc/interface.rst`, every port and register), the
 design review (`doc/design_review.rst`), the testbench (`doc/testbench.rst`),
 the protocol model (`doc/protocol_model.rst`) and the integration notes
 (`doc/integration.rst`). Run records are in `runs/`.
 
 ## Status
+
+**Release 1.3**, the 900 MHz grade with gated payload macro clocks, is
+signed off in both outlines. `make signoff` from a clean checkout of
+`5880bab` built release 1.3 in both outlines and ran the whole sign-off
+command on both of its configurations (`runs/signoff_17_18.rst`):
+`SIGNOFF PASS` on the base outline (`signoff_17`, 28 checks passed) and on
+the narrowed one (`signoff_18`, 29 passed), with 95.0 mW and 94.3 mW on the
+workload against the goal of 110 mW. Every own check passed but one: the
+payload fault bench, locked with the testbench, fails 13 of its 39 cases in
+four-state simulation because its warm-up expects both port replicas of
+every row to be written, which release 1.3 no longer does; with every
+register and macro row starting at 0 it passes all 39. That run is listed
+as a miss, and `make signoff` exits non-zero on it. The first layouts and
+the choice of the macro clock structure are in `runs/power_1.rst`.
+
+The scripts that the earlier releases share with release 1.3 changed, so
+each earlier release's target was run again from a clean checkout of
+`8cacaba` (`runs/signoff_19_24.rst`). `make signoff-1.2` gave `SIGNOFF
+PASS` on both grade configurations (28 and 29 checks passed) with every
+recorded figure of `signoff_15` and `signoff_16`, and every own check
+passed; both grade layouts came out byte for byte as before. The release 1.1
+and 1.0 targets follow in the same record.
 
 **Release 1.2**, the 900 MHz grade, is signed off in both outlines.
 `make signoff` from a clean checkout of `4420a64` built the grade in both
@@ -80,31 +105,46 @@ floorplan check and that check's spare-flop case, the equivalence of the
 placed netlist and the early sign-off; it no longer places the narrowed
 outline of release 1.0, whose sources have not changed since that release.
 
-The table gives the state of release 1.2; release 1.1's figures follow
-under "Targets".
+The table gives the state of release 1.3; the figures of releases 1.2, 1.1
+and 1.0 follow under "Targets".
 
 | Item | State |
 | --- | --- |
-| Specification, interface, design review | written; `doc/`; grade findings DR-31 to DR-33 with their coverage, and where the grade differs from the plan (DR-32) |
-| RTL, full size, `ENTRIES` = 48 | release 1.0 frozen at `f511e3a`; release 1.1 as `eco/rtl.patch`; the grade builds the release 1.1 sources unchanged |
-| Synthesis of the grade | 49,319 cells, 8,521.0 um2 with the macros (1.1% over release 1.0, bound 5%), 14.13% SLVT (`runs/grade_1.rst`) |
-| Testbench, coverage, mutants | every run passes on the patched RTL and both grade netlists; 100% of lines and branches; mutants 28 of 30, control 20 of 20 |
-| Mutant survivors | proved against the patched RTL at the outputs (`make mutant-proofs`, `runs/mutant_proofs.rst`): `lane_payload[86]` hold stuck at 1 is equivalent; the primary macro's read enable stuck at 1 is not, and shows only in `issue_payload` of an idle port; the bench is locked, so it stays a survivor with the case that would catch it |
-| Equivalence | both grade layouts proved equal to the grade's synthesized netlist (equiv, every point) and to the patched RTL (rtl) but for 20 points, the allocators' free counts, on 64 random runs of 20,000 cycles; both proved equal to the patched RTL with the scan enable off (own check) |
-| Floorplan, spares, scan | floorplan, spare and spare-flop checks, the spare-flop case and scan shift through every chain pass on both grade layouts; spare cells 256 / 256 / 80 (base) and 192 / 192 / 80 (narrowed) in primary / checker / gap, with 32 / 32 / 10 and 24 / 24 / 10 spare flops, each on its own copy's branch and chains |
-| Clock tree (own targets) | both grade layouts pass: insertion at most 283.5 ps (base) and 267.7 ps (narrowed) against 300, 57.1 and 30.4 ps across branches against 60 |
-| Routing, GDS | 0 router violations, 0 opens or shorts in both |
-| Hand-off views | built for both grade outlines; models within 2.32 ps (base) and 2.36 ps (narrowed) of the block |
-| Pin comparison | 603 ports: the two grade layouts (west, east and south the same, north in order on the new edge), and each grade layout against release 1.0's of its outline (every port the same) (`make grade-compare-pins`) |
+| Specification, interface, design review | written; `doc/`; release 1.3 findings DR-34 to DR-38 with their coverage, and where release 1.3 differs from the plan (DR-34) |
+| RTL, full size, `ENTRIES` = 48 | release 1.0 frozen at `f511e3a`; release 1.1 as `eco/rtl.patch`; release 1.3 as `eco/power.patch` on top: 16 macro clock gates (`rtl/macro_clock_gate.sv` in the patch), bound-port writes |
+| Synthesis of release 1.3 | 49,780 cells, 8,598.3 um2 with the macros (release 1.2: 8,521.0, bound 8,853), 13.48% SLVT (`runs/power_1.rst`) |
+| Testbench, coverage, mutants | the locked testbench passes on the release 1.3 RTL and both netlists, `issues_per_kcycle` 2000; 100% of lines and branches; mutants 29 of 30, control 20 of 20 |
+| Mutant survivor | `lane_payload[86]` hold stuck at 1, proved equivalent at the outputs on release 1.3's RTL (`make power-mutant-proofs`); the port-match mutant of DR-37 was not drawn |
+| Own RTL checks | reset-known, upset and the port-bit upset (DR-35, with its case on release 1.2's RTL) pass; the payload fault bench fails 13 of 39 in four-state simulation (listed miss, above) and passes 39 of 39 from zero |
+| Equivalence | both layouts proved equal to release 1.3's synthesized netlist (equiv, every point) and to its RTL (rtl) but for 20 and 19 points, the allocators' free counts, on random runs; both proved equal to the RTL with the scan enable off (own check) |
+| Macro clock structure | 16 `ICGx8DC` gates in SLVT, a clock buffer for each pair, tapped up the tree to the copy's mean latency; macro pins within 40.2 / 43.5 ps of their copy's registers at SS (60), 0 of 32 off their copy's tree; failing case `make power-clock-skew-macro-test` |
+| Placed timing | +58.2 ps (base) and +54.1 ps (narrowed) at SS, within 15 ps of the routed result; setup is repaired again after the long-net buffering at placement |
+| Floorplan, spares, scan | floorplan, spare and spare-flop checks and scan shift through every chain pass on both layouts; spares 256 / 256 / 80 and 192 / 192 / 80 cells, 32 / 32 / 10 and 24 / 24 / 10 flops |
+| Clock tree (own targets) | insertion at most 282.7 ps (base) and 283.5 ps (narrowed) against 300; 42.4 and 52.3 ps across branches against 60 |
+| Routing, GDS, views | 0 router violations, 0 opens or shorts; views of both outlines, models within 2.31 / 2.43 ps of the block |
+| Pin comparison | 603 ports: the two layouts against each other, and each against release 1.2's of its outline (every port the same) (`make power-compare-pins`) |
+| Dry runs | `make -n` of `signoff`, `signoff-1.2`, `signoff-1.1` and `signoff-1.0` starts no tool (`make dry-run`, with its failing case) |
 
-Open: the read-enable mutant survives on the patched RTL and is not
-equivalent (above). Release 1.1's spare cells are 0.2% of its cells (122 in
-58,000), and no copy of release 1.1 has a spare flop of its own: its two
-spare flops are in the gap. The DRC deck judges only 40 of the 200 windows
-that the sign-off command draws, and LVS traces metal without device
-extraction. The payload macros have a typical timing view only, so paths
-through them are estimates. The release-1.0 and release-1.1 configurations
-were not run again for release 1.2. `signoff/pending` is empty.
+Open: the payload fault bench's four-state run fails as described above.
+The DRC deck judges only 40 of the 200 windows that the sign-off command
+draws, and LVS traces metal without device extraction. The payload macros
+have a typical timing view only, so paths through them are estimates. The
+release 1.1 read-enable mutant, not equivalent on release 1.1's RTL, stays
+a survivor there. Release 1.1's spare cells are 0.2% of its cells, with no
+spare flop in either copy. `signoff/pending` is empty.
+
+## What changed in release 1.3
+
+Each port's replica of each bank in each copy clocks its writes and its
+reads through a clock gate of its own (16 gates for the 32 macro clock
+pins), which the macro's write or read enable opens, and a dispatch writes
+only the replica of the port to which its micro-op is bound. A port grants
+only entries bound to it, so a replica that is not written is never read
+in fault-free operation. With one copy's port bit upset, the kill and
+rollback still come on time, but `rob_index` can name a stale row's index
+(the interface, "Kill"). No port, pipeline cycle or die changes. The macro
+clocks of the workload now run in 43 to 45% of the cycles, where release
+1.2's ran in every one.
 
 ## What changed in release 1.1
 
@@ -130,6 +170,33 @@ registers; registers whose next state changes get a gate in front of their
 D pins (`runs/release_1_1_eco.rst`).
 
 ## Targets
+
+Release 1.3 figures come from the `make signoff` run at commit `5880bab`:
+`signoff_17` for the base outline and `signoff_18` for the narrowed one
+(`runs/signoff_17_18.rst`), and from the project's own checks of the same
+run. The limits are the grade's with a goal on power
+(`signoff/kapuas_isq_900_power.limits.toml`).
+
+| Target | Limit | Base (`signoff_17`) | Narrowed (`signoff_18`) |
+| --- | --- | --- | --- |
+| Verdict | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed | **SIGNOFF PASS**, 29 passed |
+| Power, workload at 1111 ps, TT, macros at +2.12 mW | at most 110 mW | **95.0 mW** (release 1.2: 138.0), 70.5 in the macros | **94.3 mW** (137.6), 70.5 in the macros |
+| `clk` setup, SS, 5% OCV, extracted | slack >= 0 at 1111 ps | +44.2 ps (func), +7507 ps (shift) | +50.0 ps (func), +7472 ps (shift) |
+| Hold, FF, both modes | slack >= 0; 10 ps kept | +15.2 ps | +15.4 ps |
+| Port budgets | as constrained | met; port skew 22.5 ps at SS (55.6) | met; 25.5 ps (55.6) |
+| Worst path at SS by group (flow timer) | slack >= 0 | south +45.2, loop +82.0, kill +86.8, compare +145.9, west +103.3, issue +156.7, rob +159.2, gate enables +192.8 ps | south +34.2, loop +76.2, kill +92.3, compare +124.5, west +102.4, issue +139.3, rob +246.3, gate enables +150.9 ps |
+| Slew and load | Liberty and SDC limits | 0.229 ns (0.32), 10.6 fF (23.0) | 0.226 ns (0.32), 10.4 fF (23.0) |
+| Clock slew at TT | 60 ps | 49.1 ps | 48.6 ps |
+| Clock tree (own targets) | 60 ps per branch and across, 300 ps at SS | 42.4 ps across, 282.7 ps | 52.3 ps across, 283.5 ps |
+| Macro pins with their copy's registers (own target) | 60 ps at SS | 40.2 ps | 43.5 ps |
+| Throughput | 2 issues per cycle | `issues_per_kcycle` 2000 | 2000 |
+| SLVT share | at most 35% of cells | 19.39% of 59,938 | 19.62% of 59,568 |
+| Die area (goal) | 19,804 / 18,198 um2 | 19,804 um2 | 18,198 um2 |
+| Starting utilization (goal, from release 1.3's synthesis) | at most 46.2% / 50.4% | 44.87% | 48.92% |
+| Static IR drop, macros at 2.12 mW | under 2% per rail | 0.80% VDD, 0.75% VSS | 0.78% VDD, 0.77% VSS |
+| DRC, the kit's deck | no class of error beyond a stock block's | 0 judged, on 40 of the 200 windows drawn | 0 judged, the same |
+| LVS | every pin and port on its net | pass, metal traced, no device extraction | pass, the same way |
+| Size | about 50,000 cells | 49,780 synthesized, 59,938 placed | 49,780, 59,568 placed |
 
 Release 1.2 figures come from the `make signoff` run at commit `4420a64`:
 `signoff_15` for the base outline and `signoff_16` for the narrowed one
@@ -273,7 +340,14 @@ runs.
 | `make group-report` | the worst path of each group at SS and the kill registers' clock arrival, on extracted wires |
 | `make grade-compare-pins` | the pins of the two grade layouts, and of each against release 1.0's layout of its outline |
 | `make mutant-proofs` | proves each mutant survivor of `tests/mutants/` against the patched RTL at the outputs (`mutant-proofs-test` shows the proof failing on an observable mutant) |
-| `make signoff` | release 1.2: the 900 MHz grade of both outlines to GDS and views, the sign-off command on both grade configurations, and every own check (outside CI) |
+| `make power-sources`, `make power-synth` | applies `eco/power.patch` on top of the release 1.1 sources in `build/power/src`, and synthesizes them at 1111 ps into `build/power/synth/` |
+| `make power-base`, `make power-narrow` | release 1.3 of one outline to GDS, views and placement picture (flow variants `base_900_power` and `narrow_900_power`) |
+| `make power-bench`, `make power-port-upset`, `make power-payload-faults`, `make power-payload-faults-zero` | the locked testbench, the port-bit upset bench (`power-port-upset-test` shows it failing on release 1.2's RTL), and the payload fault bench from unknown and from zero starts, on release 1.3's RTL |
+| `make power-mutant-proofs` | proves the mutant survivor on release 1.3's RTL |
+| `make clock-skew-macro-test FLOW_VARIANT=base_900_power` | shows the clock-skew check failing on a weak macro clock gate |
+| `make dry-run` | checks that a dry run of each whole-build target starts no tool (`dry-run-test` shows the check failing) |
+| `make signoff` | release 1.3: both outlines to GDS and views, the sign-off command on both configurations, and every own check (outside CI) |
+| `make signoff-1.2` | release 1.2: the 900 MHz grade of both outlines, the sign-off command on both grade configurations, and every own check |
 | `make signoff-1.1` | release 1.1: both release-1.0 revisions to their routed databases, both ECOs to GDS and views, the sign-off command on both ECO configurations, and every own check |
 | `make signoff-1.0` | the same for release 1.0 alone |
 
