@@ -215,8 +215,8 @@ DR-36   minor     The first plan allowed registering the write a cycle later   T
                   branches and about 57 to 70 ps of gate setup at an edge
                   about 40 ps earlier, was not budgeted.
 DR-37   minor     A mutant that sticks the port match of a write enable at 1   If the sign-off draws it, the project proves it equivalent   the mutant proofs, if the sign-off draws
-                  writes both replicas, as release 1.2 does, and changes no    at the block's outputs with its own proof, as for the        that mutant. Whether it was drawn is known
-                  output. The sign-off's analysis sets aside only idle-pin     ``lane_payload[86]`` mutant.                                 after the sign-off run.
+                  writes both replicas, as release 1.2 does, and changes no    at the block's outputs with its own proof, as for the        that mutant. The draws of ``signoff_17`` and
+                  output. The sign-off's analysis sets aside only idle-pin     ``lane_payload[86]`` mutant.                                 ``signoff_18`` did not include it.
                   changes, and the draw's proof cuts the macros out, so the
                   extra write survives the locked bench.
 DR-38   minor     The first plan said that the whole 77.5 mW of macro clock    The specification gives the split of the clock power         the power figures of both sign-off runs

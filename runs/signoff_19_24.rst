@@ -34,3 +34,23 @@ floorplan and spares with the spare-flop case, model check, views test,
 group report, scan shift, equivalence, reset-known and upset on the
 patched RTL, and the three pin comparisons. These runs are ``signoff_19``
 (base) and ``signoff_20`` (narrowed).
+
+Release 1.0 (``make signoff-1.0``)
+----------------------------------
+
+The build (synthesis and both revisions to GDS and views) took about five
+minutes; the target then ran both sign-off runs with ``--record`` and every
+own check in 52 minutes, and ended with exit 0.
+
+.. code-block:: text
+
+   SIGNOFF PASS kapuas_isq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kapuas_isq_narrow: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``--record`` left ``runs/signoff.csv`` unchanged, so every recorded figure
+of ``signoff_6`` and ``signoff_7`` came out the same: setup +15.2 / +22.5
+ps, hold +12.9 / +16.0 ps, power 129.4 / 129.2 mW, IR drop 1.22% / 1.20%,
+clock skew 43.2 / 37.4 ps (sign-off's figure). Every own check passed:
+clock skew, floorplan, model check (2.27 / 2.16 ps), views test, scan
+shift, equivalence, reset-known, upset and the pin comparison. These runs
+are ``signoff_21`` (base) and ``signoff_22`` (narrowed).

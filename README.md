@@ -43,16 +43,22 @@ payload fault bench, locked with the testbench, fails 13 of its 39 cases in
 four-state simulation because its warm-up expects both port replicas of
 every row to be written, which release 1.3 no longer does; with every
 register and macro row starting at 0 it passes all 39. That run is listed
-as a miss, and `make signoff` exits non-zero on it. The first layouts and
-the choice of the macro clock structure are in `runs/power_1.rst`.
+as a miss, and `make signoff` exits non-zero on it. Release 1.3 is commit
+`82102bd`, which adds records, documents and the mutant proofs on a named
+release's RTL: on the same build at that commit, `signoff run --release`
+gave `SIGNOFF PASS` on both configurations (29 and 30 checks passed,
+`runs/release_1_3.rst`). The first layouts and the choice of the macro
+clock structure are in `runs/power_1.rst`.
 
 The scripts that the earlier releases share with release 1.3 changed, so
 each earlier release's target was run again from a clean checkout of
 `8cacaba` (`runs/signoff_19_24.rst`). `make signoff-1.2` gave `SIGNOFF
 PASS` on both grade configurations (28 and 29 checks passed) with every
 recorded figure of `signoff_15` and `signoff_16`, and every own check
-passed; both grade layouts came out byte for byte as before. The release 1.1
-and 1.0 targets follow in the same record.
+passed; both grade layouts came out byte for byte as before. `make
+signoff-1.0` gave `SIGNOFF PASS` on both release-1.0 configurations (28 and
+29 checks passed) with every recorded figure of `signoff_6` and
+`signoff_7`, and every own check passed.
 
 **Release 1.2**, the 900 MHz grade, is signed off in both outlines.
 `make signoff` from a clean checkout of `4420a64` built the grade in both
@@ -97,13 +103,14 @@ compares the project's copy of the locked limits with the lock folder beside
 the checkout. In a checkout without that folder the compare reads not
 applicable, and each verdict counts one check fewer.
 
-CI (`make ci`) passed on a clean clone of commit `1648a40`: 29 steps
-passed, 0 failed, in 11 minutes at eight threads (and on `0925ed8`, the
-release commit, the same at six threads). For release 1.2 it
-synthesizes the grade, places its base outline and runs its guards, its
-floorplan check and that check's spare-flop case, the equivalence of the
-placed netlist and the early sign-off; it no longer places the narrowed
-outline of release 1.0, whose sources have not changed since that release.
+CI (`make ci`) passed on a clean clone of commit `82102bd`: 40 steps
+passed, 0 failed, in 19 minutes at four sign-off threads. For release 1.3
+it applies the power patch, runs the sign-off command's lock, design and
+bench checks on the patched design, the port-bit upset bench with its
+failing case and the payload fault bench from zero, synthesizes release
+1.3, places its base outline, runs its floorplan check and the early
+sign-off, and checks that dry runs of the whole-build targets start no
+tool. The grade's and earlier releases' steps are kept.
 
 The table gives the state of release 1.3; the figures of releases 1.2, 1.1
 and 1.0 follow under "Targets".
