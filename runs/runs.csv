@@ -66,4 +66,6 @@ signoff_19,8cacaba,sign-off,+37.8,0,+14.9,,0,8521.3,"make signoff-1.2 from a cle
 signoff_20,8cacaba,sign-off,+44.1,0,+13.5,,0,8473.0,"the same run, narrowed grade; SIGNOFF PASS with 29 passed; layout byte for byte that of signoff_16"
 signoff_21,8cacaba,sign-off,+15.2,0,+12.9,,0,,"make signoff-1.0 from a clean checkout after release 1.3's script changes; SIGNOFF PASS with 28 passed; runs/signoff.csv unchanged (every recorded figure of signoff_6); every own check passes"
 signoff_22,8cacaba,sign-off,+22.5,0,+16.0,,0,,"the same run, narrowed revision; SIGNOFF PASS with 29 passed; every recorded figure of signoff_7"
+signoff_23,b8ce1ba,sign-off,+16.3,0,+12.9,0,0,8388.2,"make signoff-1.1 from a clean checkout after release 1.3's script changes; SIGNOFF PASS with 29 passed; runs/signoff.csv unchanged (every recorded figure of signoff_10); every own check passes"
+signoff_24,b8ce1ba,sign-off,+22.7,0,+16.3,0,0,8346.3,"the same run, narrowed revision; SIGNOFF PASS with 29 passed; every recorded figure of signoff_11"
 release_1_3,82102bd,release,+44.2,0,+15.2,,0,8567.4,"signoff run --release on both release 1.3 configurations after make signoff at 5880bab of the same clean clone; base SIGNOFF PASS with 29 passed, narrowed SIGNOFF PASS with 30 passed; record check 20 items each; narrowed +50.0 / +15.4, 94.3 mW"

@@ -51,14 +51,18 @@ gave `SIGNOFF PASS` on both configurations (29 and 30 checks passed,
 clock structure are in `runs/power_1.rst`.
 
 The scripts that the earlier releases share with release 1.3 changed, so
-each earlier release's target was run again from a clean checkout of
-`8cacaba` (`runs/signoff_19_24.rst`). `make signoff-1.2` gave `SIGNOFF
+each earlier release's target was run again from a clean checkout, of
+`8cacaba` for releases 1.2 and 1.0 and of `b8ce1ba` for release 1.1
+(`runs/signoff_19_24.rst`). `make signoff-1.2` gave `SIGNOFF
 PASS` on both grade configurations (28 and 29 checks passed) with every
 recorded figure of `signoff_15` and `signoff_16`, and every own check
 passed; both grade layouts came out byte for byte as before. `make
 signoff-1.0` gave `SIGNOFF PASS` on both release-1.0 configurations (28 and
 29 checks passed) with every recorded figure of `signoff_6` and
-`signoff_7`, and every own check passed.
+`signoff_7`, and every own check passed. `make signoff-1.1` gave `SIGNOFF
+PASS` on both release 1.1 configurations (29 checks passed in each,
+`signoff_23`, `signoff_24`) with every recorded figure of `signoff_10` and
+`signoff_11`, and every own check passed.
 
 **Release 1.2**, the 900 MHz grade, is signed off in both outlines.
 `make signoff` from a clean checkout of `4420a64` built the grade in both
@@ -96,15 +100,17 @@ flow scripts and sign-off configurations are unchanged in release 1.1, so
 release 1.1. Neither release-1.0 nor release-1.1 sign-off was run again for
 release 1.2; their sources and configurations are unchanged, and the
 scripts that they share with the grade changed only for the grade's
-variants (`runs/signoff_15_16.rst`, "Not run").
+variants (`runs/signoff_15_16.rst`, "Not run"). Both were run again
+after release 1.3's script changes, and passed (above).
 
 The counts of checks passed in this README include the lock compare, which
 compares the project's copy of the locked limits with the lock folder beside
 the checkout. In a checkout without that folder the compare reads not
 applicable, and each verdict counts one check fewer.
 
-CI (`make ci`) passed on a clean clone of commit `82102bd`: 40 steps
-passed, 0 failed, in 19 minutes at four sign-off threads. For release 1.3
+CI (`make ci`) passed on a clean clone of commit `b8ce1ba`: 40 steps
+passed, 0 failed, in 17 minutes at four sign-off threads (19 minutes on
+`82102bd`). For release 1.3
 it applies the power patch, runs the sign-off command's lock, design and
 bench checks on the patched design, the port-bit upset bench with its
 failing case and the payload fault bench from zero, synthesizes release
