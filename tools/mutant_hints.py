@@ -13,7 +13,8 @@ state.
 The mutant's hints are eqcheck's hint lines, where {A:name} stands for the
 golden register bit and {B:name} for the candidate's stored value of the
 register bit of that source name (`u_primary/lane_payload[86]`); a line
-`free NAME` leaves that bit out of the map.
+`free NAME` leaves that bit out of the map. A line `repeat LO HI TEXT` stands
+for the line TEXT once for each bit from LO to HI, with `@` replaced by the bit.
 """
 
 import argparse
@@ -130,10 +131,18 @@ def main():
                 text = line.strip()
                 if not text or text.startswith('#'):
                     continue
-                if text.startswith('free '):
-                    free.add(text.split(None, 1)[1])
-                    continue
-                mutant_lines.append(text)
+                texts = [text]
+                if text.startswith('repeat '):
+                    parts = text.split(None, 3)
+                    if len(parts) != 4 or not parts[1].isdigit() or not parts[2].isdigit():
+                        sys.exit(f'mutant_hints: a repeat line needs LO HI TEXT: {text}')
+                    low, high = int(parts[1]), int(parts[2])
+                    texts = [parts[3].replace('@', str(bit)) for bit in range(low, high + 1)]
+                for text in texts:
+                    if text.startswith('free '):
+                        free.add(text.split(None, 1)[1])
+                        continue
+                    mutant_lines.append(text)
 
     out = ['# Hints of a mutant proof, written by tools/mutant_hints.py',
            '# Register bits paired by name: golden (A) against the candidate (B)']

@@ -25,7 +25,8 @@ VERILATE = poppy verilate
 # model written as a reference without the macro's Liberty, the job template,
 # the hints of a mutant's own relation, the reading of a proof's verdict, and
 # the simulation options of a replay from registers at 0
-MUTANT_REFERENCE = gatesyn ref --top $(TOP) $(addprefix --lib ,$(LIB_FILES)) $(addprefix -I ,$(RTL_INCLUDES))
+MUTANT_REFERENCE_TOP ?= $(TOP)
+MUTANT_REFERENCE = gatesyn ref --top $(MUTANT_REFERENCE_TOP) $(addprefix --lib ,$(LIB_FILES)) $(addprefix -I ,$(RTL_INCLUDES))
 MUTANT_EQUIV_JOB = tools/mutant_equiv.yaml
 MUTANT_HINTS_DIR = tools/mutant_hints
 MUTANT_HINTS = python3 tools/mutant_hints.py
