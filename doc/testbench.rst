@@ -566,10 +566,11 @@ path of the input register (``issue_queue.sv``)        payload store only in the
                                                        block's outputs by the equivalence tool.
 ``u_primary`` read enable of the bank 0, half 1,       As in release 1.0: an idle read changes only the macro's
 port 0 macro stuck at 1 (``payload_store.sv``)         output, which neither the issue registers nor the primary's
-                                                       signature take while another bank is read. Not equivalent:
-                                                       an idle port 0 reads bank 0 too, and the issue registers
-                                                       show its row 0 on ``issue_payload[89:45]`` while
-                                                       ``issue_valid[0]`` is 0.
+                                                       signature take while another bank is read. Not equivalent
+                                                       at every output: an idle port 0 reads bank 0 too, and the
+                                                       issue registers show its row 0 on ``issue_payload[89:45]``
+                                                       while ``issue_valid[0]`` is 0. Proved equivalent at the
+                                                       outputs as the interface defines them.
 =====================================================  ==========================================================
 
 ``make mutant-proofs`` proves each survivor against the patched RTL with the
@@ -577,9 +578,12 @@ equivalence tool, sequentially at the block's outputs and with the payload
 macros modelled (``runs/mutant_proofs.rst``). The input-register mutant is
 equivalent to the design: it can never be caught, and it stays listed only
 because the draw's own proof did not settle it. The read-enable mutant is
-not equivalent: it shows in ``issue_payload`` of port 0, but only in cycles
-where ``issue_valid[0]`` is 0, where the interface says the payload means
-nothing and the bench does not look. A check of an idle port's payload
-(issue from bank 0 on port 0, keep the port idle, write bank 0 row 0, and
-expect the last payload to stay) would catch it; the bench is locked, so no
-test is written and it stays a survivor.
+not equivalent at every output: it shows in ``issue_payload`` of port 0, but
+only in cycles where ``issue_valid[0]`` is 0, where the interface says the
+tags and payload mean nothing. A second proof wraps both designs so that
+each issue port's tags and payload are masked with its valid
+(``tests/mutants/qualified_outputs.sv``) and proves the mutant equivalent at
+those outputs. No test that keeps to the interface can catch it, so it
+stays listed only because the draw counts it. ``make mutant-proofs`` runs
+both proofs, and ``make mutant-proofs-qualified-test`` shows the wrapped
+proof still failing on the issue tag mutant of the failing case.

@@ -16,7 +16,8 @@
 # prints PROVED EQUIVALENT, or NOT EQUIVALENT with the counterexample, for
 # each. A proof that ends undecided, times out or crashes fails the target.
 # mutant-proofs-test runs the same proof on a mutant that the outputs plainly
-# show (MUTANT_CASE) and passes only if it ends NOT EQUIVALENT.
+# show (MUTANT_CASE) and passes only if it ends NOT EQUIVALENT, and
+# mutant-proofs-qualified-test does so under the wrapper of the outputs.
 
 MUTANT_DIR      ?= $(BUILD)/mutant_proofs
 MUTANTS         ?= $(sort $(basename $(notdir $(wildcard tests/mutants/*.patch))))
@@ -30,6 +31,22 @@ MUTANT_CASE     := issue_dest_tag_3_stuck_1
 MUTANT_CASE_PATCH := tests/cases/$(MUTANT_CASE).patch
 MUTANT_MODEL     = $(MUTANT_SOURCES)/sim/fakeregfile_32x46.sv
 MUTANT_REFERENCE_DIR := $(MUTANT_DIR)/reference
+
+# Proofs at the outputs as the interface defines them: a wrapper masks each
+# issue port's tags and payload with its valid, in both designs. Each mutant
+# listed has hints of its own for this proof (NAME.qualified.lec).
+MUTANTS_QUALIFIED ?= primary_read_enable_b0h1p0_stuck_1
+QUALIFIED_TOP     := kapuas_isq_qualified
+QUALIFIED_WRAPPER := tests/mutants/qualified_outputs.sv
+MUTANT_QUALIFIED_REFERENCE_DIR := $(MUTANT_DIR)/reference_qualified
+
+# What a proof compares: the top, the reference, the wrapper, and the prefix
+# of its folder and suffix of its hints; the plain proof by default
+PROOF_TOP           = $(TOP)
+PROOF_REFERENCE_DIR = $(MUTANT_REFERENCE_DIR)
+PROOF_WRAPPER       =
+PROOF_FOLDER        =
+PROOF_HINTS         =
 
 # The tool's own budget, and the wall clock at which the proof is stopped
 MUTANT_WALL_S    ?= 1500
@@ -46,33 +63,39 @@ $(MUTANT_REFERENCE_DIR)/reference.v: $(MUTANT_DESIGN) $(MUTANT_MODEL)
 	mkdir -p $(@D)
 	$(MUTANT_REFERENCE) -o $@ --findings $(@D)/findings.txt $(MUTANT_RTL) $(MUTANT_MODEL)
 
+# The same under the wrapper of the outputs
+$(MUTANT_QUALIFIED_REFERENCE_DIR)/reference.v: MUTANT_REFERENCE_TOP = $(QUALIFIED_TOP)
+$(MUTANT_QUALIFIED_REFERENCE_DIR)/reference.v: $(MUTANT_DESIGN) $(MUTANT_MODEL) $(QUALIFIED_WRAPPER)
+	mkdir -p $(@D)
+	$(MUTANT_REFERENCE) -o $@ --findings $(@D)/findings.txt $(MUTANT_RTL) $(MUTANT_MODEL) $(QUALIFIED_WRAPPER)
+
 # One mutant: copy, patch, synthesize, prove. Arguments: name, patch, expected
 # verdict (empty: either). The proof runs in the real path of its folder, with
 # every input one folder below; its last line is the verdict.
 define mutant_proof
-	@name=$(1); patch=$(2); dir=$(MUTANT_DIR)/$$name; start=$$(date +%s); \
-	echo "mutant $$name: $$patch on the patched RTL, in $$dir"; \
+	@name=$(1); patch=$(2); dir=$(MUTANT_DIR)/$(PROOF_FOLDER)$$name; start=$$(date +%s); \
+	echo "mutant $$name: $$patch on the patched RTL, top $(PROOF_TOP), in $$dir"; \
 	rm -rf $$dir; mkdir -p $$dir/src $$dir/proof/in; \
 	cp -r $(MUTANT_SOURCES)/rtl $(MUTANT_SOURCES)/sim $$dir/src/; \
 	patch -p1 -d $$dir/src --batch --forward --dry-run < $$patch > /dev/null \
 	  || { echo "$$name: FAIL $$patch does not apply to the patched RTL"; exit 1; }; \
 	patch -p1 -d $$dir/src --batch --forward < $$patch > $$dir/patch.log; \
-	$(MAKE) --no-print-directory $$dir/synth/$(TOP).v BUILD=$$dir MACRO_LIB_FILES= \
-	  RTL_FILES="$(call mutant_rtl_files,$$dir/src)" > $$dir/synth_make.log 2>&1 \
+	$(MAKE) --no-print-directory $$dir/synth/$(PROOF_TOP).v BUILD=$$dir TOP=$(PROOF_TOP) MACRO_LIB_FILES= \
+	  RTL_FILES="$(call mutant_rtl_files,$$dir/src) $(PROOF_WRAPPER)" > $$dir/synth_make.log 2>&1 \
 	  || { echo "$$name: FAIL the synthesis of the mutant (see $$dir/synth_make.log)"; exit 1; }; \
 	real=$$(realpath $$dir/proof); \
-	cp $(MUTANT_REFERENCE_DIR)/reference.v $(MUTANT_REFERENCE_DIR)/reference.v.boxes $$real/in/; \
-	cp $$dir/synth/$(TOP).v $$real/in/netlist.v; \
+	cp $(PROOF_REFERENCE_DIR)/reference.v $(PROOF_REFERENCE_DIR)/reference.v.boxes $$real/in/; \
+	cp $$dir/synth/$(PROOF_TOP).v $$real/in/netlist.v; \
 	cp -r $$dir/synth/stages $$real/in/stages; \
 	hints="'in/stages'"; \
-	if [ -f $(MUTANT_HINTS_DIR)/$$name.lec ]; then \
+	if [ -f $(MUTANT_HINTS_DIR)/$$name$(PROOF_HINTS).lec ]; then \
 	  $(MUTANT_HINTS) --golden $$real/in/reference.v --netlist $$real/in/netlist.v \
-	    --record $$dir/synth/registers.tsv --mutant $(MUTANT_HINTS_DIR)/$$name.lec \
+	    --record $$dir/synth/registers.tsv --mutant $(MUTANT_HINTS_DIR)/$$name$(PROOF_HINTS).lec \
 	    --output $$real/in/hints.lec || exit 1; \
 	  hints="$$hints, 'in/hints.lec'"; \
 	fi; \
 	liberty=$$(printf "'%s', " $(LIB_FILES)); \
-	sed -e "s|@TOP@|$(TOP)|g" -e "s|@LIBERTY@|$${liberty%, }|" -e "s|@HINTS@|$$hints|" \
+	sed -e "s|@TOP@|$(PROOF_TOP)|g" -e "s|@LIBERTY@|$${liberty%, }|" -e "s|@HINTS@|$$hints|" \
 	  -e "s|@WALL@|$(MUTANT_WALL_S)|" -e "s|@THREADS@|$(MUTANT_THREADS)|" $(MUTANT_EQUIV_JOB) > $$real/job.yaml; \
 	proof_start=$$(date +%s); \
 	status=0; ( cd $$real && timeout $(MUTANT_TIMEOUT_S) $(PROVE) job.yaml > prove.log 2>&1 ) || status=$$?; \
@@ -84,16 +107,23 @@ define mutant_proof
 	exit $${PIPESTATUS[0]}
 endef
 
-# Each proof runs alone, at MUTANT_THREADS threads; the target fails if any
-# proof has no definite verdict
+# Each proof runs alone, at MUTANT_THREADS threads, first at every output and
+# then under the wrapper; the target fails if any proof has no definite verdict
 mutant-proofs: $(MUTANT_DESIGN) $(MUTANT_REFERENCE_DIR)/reference.v
 	@status=0; \
 	for name in $(MUTANTS); do \
 	  $(MAKE) --no-print-directory mutant-proof-$$name || status=1; \
 	done; \
+	for name in $(MUTANTS_QUALIFIED); do \
+	  $(MAKE) --no-print-directory mutant-proof-qualified-$$name || status=1; \
+	done; \
 	echo "mutant proofs:"; \
 	for name in $(MUTANTS); do \
 	  head -1 $(MUTANT_DIR)/$$name/verdict.txt 2>/dev/null || echo "$$name: FAIL no verdict"; \
+	done; \
+	echo "mutant proofs at the outputs as the interface defines them:"; \
+	for name in $(MUTANTS_QUALIFIED); do \
+	  head -1 $(MUTANT_DIR)/qualified_$$name/verdict.txt 2>/dev/null || echo "$$name: FAIL no verdict"; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "FAIL mutant-proofs: a proof has no definite verdict"; fi; \
 	exit $$status
@@ -107,6 +137,26 @@ mutant-proofs-test: $(MUTANT_DESIGN) $(MUTANT_REFERENCE_DIR)/reference.v
 	@echo "PASS mutant-proofs-test: $(MUTANT_CASE) ends NOT EQUIVALENT, as it must"
 
 .PHONY: $(addprefix mutant-proof-,$(MUTANTS))
+
+# Proofs under the wrapper of the outputs, and their failure case, which the
+# wrapper must still show
+QUALIFIED_PROOFS := $(addprefix mutant-proof-qualified-,$(MUTANTS_QUALIFIED)) mutant-proofs-qualified-test
+
+$(QUALIFIED_PROOFS): PROOF_TOP = $(QUALIFIED_TOP)
+$(QUALIFIED_PROOFS): PROOF_REFERENCE_DIR = $(MUTANT_QUALIFIED_REFERENCE_DIR)
+$(QUALIFIED_PROOFS): PROOF_WRAPPER = $(QUALIFIED_WRAPPER)
+$(QUALIFIED_PROOFS): PROOF_FOLDER = qualified_
+$(QUALIFIED_PROOFS): PROOF_HINTS = .qualified
+
+$(addprefix mutant-proof-qualified-,$(MUTANTS_QUALIFIED)): mutant-proof-qualified-%: \
+    $(MUTANT_DESIGN) $(MUTANT_QUALIFIED_REFERENCE_DIR)/reference.v $(QUALIFIED_WRAPPER)
+	$(call mutant_proof,$*,tests/mutants/$*.patch,)
+
+mutant-proofs-qualified-test: $(MUTANT_DESIGN) $(MUTANT_QUALIFIED_REFERENCE_DIR)/reference.v $(QUALIFIED_WRAPPER)
+	$(call mutant_proof,$(MUTANT_CASE),$(MUTANT_CASE_PATCH),not-equivalent)
+	@echo "PASS mutant-proofs-qualified-test: $(MUTANT_CASE) ends NOT EQUIVALENT under the wrapper, as it must"
+
+.PHONY: mutant-proofs-qualified-test $(addprefix mutant-proof-qualified-,$(MUTANTS_QUALIFIED))
 
 # Replay of a mutant (after its proof) against the patched RTL: the same
 # inputs, registers and memories from 0 in both, outputs compared cycle by

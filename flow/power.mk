@@ -132,7 +132,8 @@ power-signoff:
 # proof's failing case
 POWER_MUTANTS ?= lane_payload_86_hold_stuck_1
 POWER_MUTANT_SETTINGS = MUTANT_SOURCES=$(POWER_SOURCES) MUTANT_RTL_FILES="$(POWER_RTL_FILES)" \
-  MUTANT_DESIGN=$(POWER_DIR)/design.json MUTANT_DIR=$(BUILD)/mutant_proofs_power MUTANTS="$(POWER_MUTANTS)"
+  MUTANT_DESIGN=$(POWER_DIR)/design.json MUTANT_DIR=$(BUILD)/mutant_proofs_power MUTANTS="$(POWER_MUTANTS)" \
+  MUTANTS_QUALIFIED=
 
 .PHONY: power-mutant-proofs power-mutant-proofs-test
 

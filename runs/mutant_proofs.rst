@@ -101,6 +101,48 @@ the last payload issued. The bench is locked, so no test is added and the
 mutant stays listed as a survivor. The same replay of the first mutant
 differs in 0 of 400 cycles.
 
+The read-enable mutant at the outputs as the interface defines them
+--------------------------------------------------------------------
+
+The interface gives an issue port's tags and payload no meaning while its
+``issue_valid`` is 0, and the counterexample above differs only there. So
+the mutant was proved a second time, with both designs inside the wrapper
+``tests/mutants/qualified_outputs.sv``, which masks each port's payload,
+tags and tag valids with its ``issue_valid`` and passes every other output
+through. The reference of the patched RTL and the synthesis of the mutated
+RTL both take the wrapper as their top (``kapuas_isq_qualified``). Run on
+``89ed196`` plus the files of this change, four threads, each proof alone.
+
+The hints (``tools/mutant_hints/primary_read_enable_b0h1p0_stuck_1.qualified.lec``)
+leave 99 register bits out of the map of names, each starting equal:
+
+- the mutated macro's 46 read-data bits, which may differ unless port 0 has
+  a grant in flight that reads bank 0 (``issued_valid[0]`` set and
+  ``read_bank_q[0]`` at 0), because such a grant reads with the enable at 1
+  in both designs;
+- port 0's upper payload half in the issue registers (bits 45 to 89), which
+  may differ while both ``issue_valid[0]`` and the payload compare's first
+  record of the grant are 0;
+- the recorded signature of that half (``signature_record[15:8]``), which
+  may differ while the grant's second record is 0, since the compare then
+  ignores it.
+
+==================================================  =================  =======  ==========
+Proof under the wrapper                             Verdict            Proof    With synth
+==================================================  =================  =======  ==========
+``primary_read_enable_b0h1p0_stuck_1``              PROVED EQUIVALENT  136 s    158 s
+``issue_dest_tag_3_stuck_1`` (case)                 NOT EQUIVALENT     121 s    139 s
+==================================================  =================  =======  ==========
+
+The tool proved all 134,690 goals of the relation and compared 606 points
+(318 outputs of the wrapper). The failing case still differs at
+``issue_dest_tag[3]``, after 16 frames, because a stuck tag bit shows in
+cycles where the port is valid. ``make mutant-proofs`` now runs the plain
+proofs and then this one (7 min 24 s in all), and ``make
+mutant-proofs-qualified-test`` runs the case under the wrapper (2 min 21
+s). The mutant cannot be caught by any test that keeps to the interface.
+It stays in the draw's count of survivors, which no proof changes.
+
 What did not work
 -----------------
 
