@@ -32,8 +32,9 @@ the protocol model (`doc/protocol_model.rst`) and the integration notes
 
 ## Status
 
-**Release 1.3**, the 900 MHz grade with gated payload macro clocks, is
-signed off in both outlines. `make signoff` from a clean checkout of
+**Release 1.3**, the 900 MHz grade with gated payload macro clocks, passes
+the sign-off command in both outlines, with one own check missed (below), so
+it is not yet signed off. `make signoff` from a clean checkout of
 `5880bab` built release 1.3 in both outlines and ran the whole sign-off
 command on both of its configurations (`runs/signoff_17_18.rst`):
 `SIGNOFF PASS` on the base outline (`signoff_17`, 28 checks passed) and on
@@ -43,7 +44,9 @@ payload fault bench, locked with the testbench, fails 13 of its 39 cases in
 four-state simulation because its warm-up expects both port replicas of
 every row to be written, which release 1.3 no longer does; with every
 register and macro row starting at 0 it passes all 39. That run is listed
-as a miss, and `make signoff` exits non-zero on it. Release 1.3 is commit
+as a miss in `signoff/pending` (`payload_faults_power`), and `make signoff`
+exits non-zero on it. The bench is locked with the testbench, so the miss
+stays until the locked bench is changed for release 1.3. Release 1.3 is commit
 `82102bd`, which adds records, documents and the mutant proofs on a named
 release's RTL: on the same build at that commit, `signoff run --release`
 gave `SIGNOFF PASS` on both configurations (29 and 30 checks passed,
@@ -127,7 +130,7 @@ and 1.0 follow under "Targets".
 | RTL, full size, `ENTRIES` = 48 | release 1.0 frozen at `f511e3a`; release 1.1 as `eco/rtl.patch`; release 1.3 as `eco/power.patch` on top: 16 macro clock gates (`rtl/macro_clock_gate.sv` in the patch), bound-port writes |
 | Synthesis of release 1.3 | 49,780 cells, 8,598.3 um2 with the macros (release 1.2: 8,521.0, bound 8,853), 13.48% SLVT (`runs/power_1.rst`) |
 | Testbench, coverage, mutants | the locked testbench passes on the release 1.3 RTL and both netlists, `issues_per_kcycle` 2000; 100% of lines and branches; mutants 29 of 30, control 20 of 20 |
-| Mutant survivor | `lane_payload[86]` hold stuck at 1, proved equivalent at the outputs on release 1.3's RTL (`make power-mutant-proofs`); the port-match mutant of DR-37 was not drawn |
+| Mutant survivor | `lane_payload[86]` hold stuck at 1, proved equivalent at the outputs on release 1.3's RTL (`make power-mutant-proofs`); the port-match mutant of DR-37 was not drawn; release 1.1's read-enable survivor proved equivalent at the outputs as the interface defines them (`make mutant-proofs`, `runs/mutant_proofs.rst`) |
 | Own RTL checks | reset-known, upset and the port-bit upset (DR-35, with its case on release 1.2's RTL) pass; the payload fault bench fails 13 of 39 in four-state simulation (listed miss, above) and passes 39 of 39 from zero |
 | Equivalence | both layouts proved equal to release 1.3's synthesized netlist (equiv, every point) and to its RTL (rtl) but for 20 and 19 points, the allocators' free counts, on random runs; both proved equal to the RTL with the scan enable off (own check) |
 | Macro clock structure | 16 `ICGx8DC` gates in SLVT, a clock buffer for each pair, tapped up the tree to the copy's mean latency; macro pins within 40.2 / 43.5 ps of their copy's registers at SS (60), 0 of 32 off their copy's tree; failing case `make power-clock-skew-macro-test` |
@@ -138,13 +141,16 @@ and 1.0 follow under "Targets".
 | Pin comparison | 603 ports: the two layouts against each other, and each against release 1.2's of its outline (every port the same) (`make power-compare-pins`) |
 | Dry runs | `make -n` of `signoff`, `signoff-1.2`, `signoff-1.1` and `signoff-1.0` starts no tool (`make dry-run`, with its failing case) |
 
-Open: the payload fault bench's four-state run fails as described above.
+Open: the payload fault bench's four-state run fails as described above,
+and is the one row of `signoff/pending`.
 The DRC deck judges only 40 of the 200 windows that the sign-off command
 draws, and LVS traces metal without device extraction. The payload macros
 have a typical timing view only, so paths through them are estimates. The
-release 1.1 read-enable mutant, not equivalent on release 1.1's RTL, stays
-a survivor there. Release 1.1's spare cells are 0.2% of its cells, with no
-spare flop in either copy. `signoff/pending` is empty.
+release 1.1 read-enable mutant stays in the draw's count of survivors: it
+differs from the design only in an idle port's payload, and it is proved
+equivalent once each issue port's tags and payload are masked with its
+valid, as the interface defines them. Release 1.1's spare cells are 0.2% of
+its cells, with no spare flop in either copy.
 
 ## What changed in release 1.3
 
@@ -352,7 +358,7 @@ runs.
 | `make grade-own-checks FLOW_VARIANT=base_900` | skew, floorplan, spares and spare flops (with a failing case), views and model check, group report, scan shift and equivalence to the patched RTL, on a grade layout |
 | `make group-report` | the worst path of each group at SS and the kill registers' clock arrival, on extracted wires |
 | `make grade-compare-pins` | the pins of the two grade layouts, and of each against release 1.0's layout of its outline |
-| `make mutant-proofs` | proves each mutant survivor of `tests/mutants/` against the patched RTL at the outputs (`mutant-proofs-test` shows the proof failing on an observable mutant) |
+| `make mutant-proofs` | proves each mutant survivor of `tests/mutants/` against the patched RTL at the outputs, and the read-enable survivor again with each issue port's tags and payload masked by its valid (`mutant-proofs-test` and `mutant-proofs-qualified-test` show both proofs failing on an observable mutant) |
 | `make power-sources`, `make power-synth` | applies `eco/power.patch` on top of the release 1.1 sources in `build/power/src`, and synthesizes them at 1111 ps into `build/power/synth/` |
 | `make power-base`, `make power-narrow` | release 1.3 of one outline to GDS, views and placement picture (flow variants `base_900_power` and `narrow_900_power`) |
 | `make power-bench`, `make power-port-upset`, `make power-payload-faults`, `make power-payload-faults-zero` | the locked testbench, the port-bit upset bench (`power-port-upset-test` shows it failing on release 1.2's RTL), and the payload fault bench from unknown and from zero starts, on release 1.3's RTL |
