@@ -143,6 +143,10 @@ mutant-proofs-qualified-test`` runs the case under the wrapper (2 min 21
 s). The mutant cannot be caught by any test that keeps to the interface.
 It stays in the draw's count of survivors, which no proof changes.
 
+On a clean clone of ``48b5e43``, ``make mutant-proofs
+mutant-proofs-qualified-test`` gave the same four verdicts in 10 min 54 s
+(the wrapped proof 147 s, its case 143 s) and exit status 0.
+
 What did not work
 -----------------
 
@@ -153,3 +157,8 @@ hint language is undocumented here; its lines were learnt from the hints
 that the synthesis tool writes and from the equivalence tool's own viewer. A time-out (``MUTANT_TIMEOUT_S=20``) and an undecided
 proof (the first mutant without its hints, 120 s budget) both fail
 ``make mutant-proof-NAME``, as they must.
+
+Under the wrapper without its hints (the synthesis stages alone, 900 s
+budget), the read-enable mutant's proof ended INCONCLUSIVE (exit 2) after
+12 min 43 s: no relation between the registers was found, for the same
+reason.

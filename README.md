@@ -111,9 +111,9 @@ compares the project's copy of the locked limits with the lock folder beside
 the checkout. In a checkout without that folder the compare reads not
 applicable, and each verdict counts one check fewer.
 
-CI (`make ci`) passed on a clean clone of commit `b8ce1ba`: 40 steps
-passed, 0 failed, in 17 minutes at four sign-off threads (19 minutes on
-`82102bd`). For release 1.3
+CI (`make ci`) passed on a clean clone of commit `48b5e43`: 40 steps
+passed, 0 failed, in 21 minutes at four sign-off threads, beside a mutant
+proof run (17 minutes on `b8ce1ba`, 19 on `82102bd`). For release 1.3
 it applies the power patch, runs the sign-off command's lock, design and
 bench checks on the patched design, the port-bit upset bench with its
 failing case and the payload fault bench from zero, synthesizes release
