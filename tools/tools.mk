@@ -17,8 +17,6 @@ OPENROAD_EXE = /usr/local/bin/laypnr
 SIMULATE = poppy sim
 SIMULATE_BENCH_OPTIONS = --top $(BENCH_TOP) --timescale 1ns/1ps --seed $(BENCH_SEED) --cache $(abspath $(BENCH_DIR))/four_state \
   $(SIMULATE_EXTRA_OPTIONS)
-# Every register and memory row starts at 0 instead of unknown
-SIMULATE_ZERO_START = --x-initial 0
 VERILATE = poppy verilate
 
 # Mutant proofs (flow/mutants.mk): the patched RTL with the payload macro's
