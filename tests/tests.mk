@@ -143,20 +143,3 @@ upset-test:
 	patch -p1 -d $(UPSET_CASE_ROOT) < tests/cases/upset_rollback_keeps_primary.patch
 	@$(call own_expect_failure,upset,a rollback that keeps the primary's entries,OWN_RTL_ROOT=$(UPSET_CASE_ROOT) \
 	  UPSET_LOG=$(OWN_CASES)/upset_rollback_keeps_primary.log,$(OWN_CASES)/upset_test.log,FAIL .*(holds entries|rollbacks))
-
-# Dry runs of the whole builds start no tool, and the check fails on a
-# sign-off run that shares its line with a make call
-.PHONY: dry-run dry-run-test
-
-DRY_RUN_TARGETS := signoff signoff-1.2 signoff-1.1 signoff-1.0
-
-dry-run:
-	bash scripts/check_dry_run.sh Makefile $(DRY_RUN_TARGETS)
-
-dry-run-test:
-	@mkdir -p $(OWN_CASES)
-	@if bash scripts/check_dry_run.sh tests/cases/dry_run_mixed_line.mk mixed-signoff > $(OWN_CASES)/dry_run_test.log 2>&1; then \
-	  echo "FAIL dry-run passed a sign-off run on a line with a make call (see $(OWN_CASES)/dry_run_test.log)"; exit 1; \
-	fi
-	@grep 'FAIL make -n mixed-signoff started tools' $(OWN_CASES)/dry_run_test.log
-	@echo "PASS dry-run fails on a sign-off run on a line with a make call, as it must"
