@@ -502,6 +502,77 @@ a wrong row leaving the block unchecked:
 
    payload_fault: FAIL cycle 275: op 12 survived with payload 1c4b4acc880cfc300000c8c, sent 311ee6e2b7dafc300000c8c
 
+Release 1.3's bench
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 writes a dispatch only into the replica of its micro-op's bound
+port. The warm-up above binds the two micro-ops of each beat to opposite
+ports, so on that RTL it leaves half the rows of each replica unwritten, its
+own check fails, and cases that read such a row feed unknowns to the
+compare. The bench as locked passes 26 of its 39 cases there.
+``eco/power_bench.patch`` corrects the copy in ``build/power/src``, and
+``make power-sources`` applies it after ``eco/power.patch``. Cases a to f
+keep their checks, expected results and messages.
+
+The corrected warm-up fills the queue twice. The first fill is the one
+described above. When every one of its micro-ops has survived, a second
+fill sends the same beats with the ports of each beat swapped, so every row
+of every replica in both copies has been written through the dispatch path.
+The check that no row is unknown is unchanged. Payloads and ROB indices are
+now also drawn to differ from every macro's last read data, because a read
+gate that does not open returns that data.
+
+The new cases force the clock gates of bank 0 of copy C
+(``dut.C.u_payload_store.g_bank[0].g_clock[P]``). The forces are kept in
+``tests/unit/payload_gate_forces.sv``, so that the bench still compiles on
+RTL without gates. Each case runs once and stuck in each copy and on each
+port, which adds 16 cases to make 55. Both faults cover both halves of the
+port's replica, so the case names give no half.
+
+=======================  ==============================================  =============================================
+Case                     Forced net                                      Expected result of a transient fault
+=======================  ==============================================  =============================================
+g. wrong write replica   ``u_write_gate.enable`` of both ports of bank   kill, then rollback, because row r of P's
+                         0, each set to the other port's enable, in P's  replica keeps its stale content in both halves
+                         write cycle                                     for every grant of the entry
+h. closed read gate      ``u_read_gate.enable`` of port P held at 0 in   kill only, because the replica's outputs keep
+                         the grant's read cycle (G+1 of the copy)        their last read data, and the reissue reads
+                                                                         row r
+=======================  ==============================================  =============================================
+
+The stuck cases and the flag are checked as for cases a to d, and the
+cause must be 0010 in every case, since the stale or held data has good
+parity and the grant vectors agree. When the primary is the faulty copy,
+``rob_index`` is the index of the stale row (g) or of the held data (h), and
+the bench checks that it differs from P's. When the checker is faulty it
+must be P's.
+
+Note that the simulator applies a force on a gate's ``enable`` to the gate
+alone. The macros' ``wen_in`` still follow ``port_write``, so in case g the
+other port's replica takes a clock edge with ``wen_in`` at 0 and keeps its
+row. The compare sees only the bound replica, which is the one the port
+reads.
+
+You run the corrected bench with ``make power-payload-faults`` and its
+failing cases with ``make power-payload-faults-test``:
+
+=================================================  ============================================================
+Run                                                Result
+=================================================  ============================================================
+Release 1.3 RTL (``make power-payload-faults``)    55 passed, 0 failed in about 4,100 cycles and 2 seconds
+Release 1.3 RTL with ``payload_differ`` tied to 0  must fail, with a FAIL for each of the 16 gate cases (1 passed,
+(``tests/cases/payload_compare_tied.patch``, in    54 failed)
+``build/power/compare_tied``)
+Release 1.0 RTL                                    must fail with ``FAIL cycle``, with a FAIL for each of the 16
+                                                   gate cases (1 passed, 54 failed)
+=================================================  ============================================================
+
+The release 1.0 RTL has neither the payload compare nor the gates. Its run
+takes ``tests/cases/payload_gate_forces_ungated.sv`` in place of the gate
+force file, whose tasks force nothing, so the gate cases run without their
+fault and fail. The failing-case target checks each gate case's FAIL line
+in both logs and fails otherwise.
+
 What is not covered
 -------------------
 

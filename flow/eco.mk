@@ -166,6 +166,7 @@ eco-bench: $(ECO_DIR)/design.json
 # has no payload compare.
 PAYLOAD_FAULTS_LOG ?= $(OWN_DIR)/payload_faults.log
 PAYLOAD_FAULTS_RTL ?= $(ECO_RTL_FILES)
+PAYLOAD_FAULTS_BENCH ?= $(ECO_SOURCES)/tests/unit/payload_fault_tb.sv
 
 eco-payload-faults: BENCH_TOP = payload_fault_tb
 eco-payload-faults: BENCH_DIR = $(OWN_DIR)/payload_faults
@@ -176,7 +177,7 @@ eco-payload-faults: $(ECO_DIR)/design.json
 	  || { echo "FAIL payload-faults: no RTL list or no clock-gate model"; exit 1; }
 	@mkdir -p $(OWN_DIR)/payload_faults $(dir $(PAYLOAD_FAULTS_LOG))
 	@$(call own_simulate,payload-faults,$(PAYLOAD_FAULTS_LOG),^PAYLOAD FAULTS PASS,\
-	  $(OWN_CLOCK_GATE_MODEL) $(OWN_MACRO_MODEL) $(PAYLOAD_FAULTS_RTL) $(ECO_SOURCES)/tests/unit/payload_fault_tb.sv)
+	  $(OWN_CLOCK_GATE_MODEL) $(OWN_MACRO_MODEL) $(PAYLOAD_FAULTS_RTL) $(PAYLOAD_FAULTS_BENCH))
 
 eco-payload-faults-test: $(ECO_DIR)/design.json
 	@mkdir -p $(OWN_CASES)

@@ -20,15 +20,21 @@ POWER_RTL_FILES  = $(addprefix $(POWER_SOURCES)/,$(shell python3 -c 'import json
 
 power-sources: $(POWER_DIR)/design.json
 
-# Copy the release 1.1 sources and apply the power patch. A patch that no
-# longer applies stops the build.
-$(POWER_DIR)/design.json: $(ECO_DIR)/design.json $(POWER_PATCH)
+# Copy the release 1.1 sources, apply the power patch, then the payload
+# fault bench's patch for the gated macros. A patch that no longer applies
+# stops the build.
+POWER_BENCH_PATCH := eco/power_bench.patch
+
+$(POWER_DIR)/design.json: $(ECO_DIR)/design.json $(POWER_PATCH) $(POWER_BENCH_PATCH)
 	rm -rf $(POWER_SOURCES)
 	mkdir -p $(POWER_SOURCES)
 	cp -r $(ECO_SOURCES)/. $(POWER_SOURCES)/
 	patch -p1 -d $(POWER_SOURCES) --batch --forward --dry-run < $(POWER_PATCH) > /dev/null \
 	  || { echo "FAIL $(POWER_PATCH) does not apply to the release 1.1 sources"; exit 1; }
 	patch -p1 -d $(POWER_SOURCES) --batch --forward < $(POWER_PATCH)
+	patch -p1 -d $(POWER_SOURCES) --batch --forward --dry-run < $(POWER_BENCH_PATCH) > /dev/null \
+	  || { echo "FAIL $(POWER_BENCH_PATCH) does not apply to the release 1.3 sources"; exit 1; }
+	patch -p1 -d $(POWER_SOURCES) --batch --forward < $(POWER_BENCH_PATCH)
 	$(call write_design_json,$(POWER_SOURCES),$@)
 
 power-synth: $(POWER_DIR)/design.json
@@ -40,35 +46,93 @@ power-synth: $(POWER_DIR)/design.json
 power-bench: $(POWER_DIR)/design.json
 	$(MAKE) --no-print-directory -C $(POWER_SOURCES) -f tb/bench.mk bench BENCH_DIR=$(abspath $(POWER_DIR))/tb
 
+# The bench's random run over many seeds, four at a time, with a table of
+# verdicts and each failing seed's first failure
+.PHONY: power-random-seeds
+
+POWER_SEEDS ?= $(shell seq 1 200)
+POWER_SEEDS_DIR := $(POWER_DIR)/random_seeds
+
+power-random-seeds: $(POWER_DIR)/design.json
+	$(MAKE) --no-print-directory -C $(POWER_SOURCES) -f tb/bench.mk bench-build BENCH_DIR=$(abspath $(POWER_DIR))/tb
+	@rm -rf $(POWER_SEEDS_DIR)
+	@mkdir -p $(POWER_SEEDS_DIR)
+	@echo "random: $(words $(POWER_SEEDS)) seeds, four at a time"
+	@printf '%s\n' $(POWER_SEEDS) | xargs -P 4 -I{} sh -c \
+	  'timeout 120 $(abspath $(POWER_DIR))/tb/verilator/Vkapuas_isq_tb +test=random +seed={} +period_ns=1.176 \
+	   > $(POWER_SEEDS_DIR)/seed_{}.log 2>&1 || true'
+	@failed=0; \
+	for seed in $(POWER_SEEDS); do \
+	  log=$(POWER_SEEDS_DIR)/seed_$$seed.log; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "$$seed PASS"; \
+	  else \
+	    echo "$$seed FAIL $$(grep -m 1 'BENCH FAIL' $$log || echo "last line: $$last")"; failed=$$((failed + 1)); \
+	  fi; \
+	done > $(POWER_SEEDS_DIR)/verdicts.txt; \
+	grep ' FAIL' $(POWER_SEEDS_DIR)/verdicts.txt || true; \
+	echo "random: $$(grep -c ' PASS' $(POWER_SEEDS_DIR)/verdicts.txt) passed, $$failed failed (see $(POWER_SEEDS_DIR)/verdicts.txt)"; \
+	[ $$failed = 0 ]
+
 # Own RTL checks on the patched RTL: the payload fault bench, known control
 # outputs after reset, and the upset bench
 POWER_RTL_NAMES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
   $(POWER_SOURCES)/design.json 2>/dev/null)
 
-.PHONY: power-payload-faults power-reset-known power-upset
+.PHONY: power-payload-faults power-payload-faults-test power-reset-known power-upset
+
+# The payload fault bench of release 1.3, with the forces on the macro
+# clock gates in a file of its own
+POWER_PAYLOAD_FAULTS_BENCH = $(addprefix $(1)/tests/unit/,payload_gate_forces.sv payload_fault_tb.sv)
 
 power-payload-faults: $(POWER_DIR)/design.json
 	$(MAKE) --no-print-directory eco-payload-faults PAYLOAD_FAULTS_RTL="$(POWER_RTL_FILES)" \
-	  PAYLOAD_FAULTS_LOG=$(OWN_DIR)/payload_faults_power.log
+	  PAYLOAD_FAULTS_LOG=$(OWN_DIR)/payload_faults_power.log \
+	  PAYLOAD_FAULTS_BENCH="$(call POWER_PAYLOAD_FAULTS_BENCH,$(POWER_SOURCES))"
+
+# Show that the bench fails where the payload compare's difference is tied
+# to 0, and on the release 1.0 RTL, with a FAIL of every gate case in both.
+# That RTL has no gates, so the bench takes a module of empty gate forces
+# there.
+POWER_COMPARE_TIED := $(POWER_DIR)/compare_tied
+POWER_COMPARE_TIED_LOG = $(OWN_CASES)/payload_faults_power_compare_tied.log
+POWER_RELEASE_1_0_LOG = $(OWN_CASES)/payload_faults_power_release_1_0.log
+
+# Check that a log shows a FAIL for each of the 16 gate cases. Arguments:
+# log, case name.
+power_gate_cases_fail = status=0; \
+  for duration in once stuck; do \
+    for kind in "wrong write replica" "closed read gate"; do \
+      for copy in primary checker; do \
+        for port in 0 1; do \
+          name="$$duration $$kind, copy $$copy port $$port"; \
+          grep -qE "^payload_fault: FAIL $$name row [0-9]+$$" $(1) \
+            || { echo "FAIL power-payload-faults-test: $$name shows no FAIL on $(2) (see $(1))"; status=1; }; \
+        done; \
+      done; \
+    done; \
+  done; \
+  [ $$status = 0 ] && echo "PASS every gate case fails on $(2)"
+
+power-payload-faults-test: $(POWER_DIR)/design.json
+	@rm -rf $(POWER_COMPARE_TIED)
+	@mkdir -p $(POWER_COMPARE_TIED) $(OWN_CASES)
+	cp -r $(POWER_SOURCES)/. $(POWER_COMPARE_TIED)/
+	patch -p1 -d $(POWER_COMPARE_TIED) --batch --forward < tests/cases/payload_compare_tied.patch
+	@$(call own_expect_failure,eco-payload-faults,a tied payload compare,\
+	  PAYLOAD_FAULTS_RTL="$(addprefix $(POWER_COMPARE_TIED)/,$(POWER_RTL_NAMES))" \
+	  PAYLOAD_FAULTS_BENCH="$(call POWER_PAYLOAD_FAULTS_BENCH,$(POWER_COMPARE_TIED))" \
+	  PAYLOAD_FAULTS_LOG=$(POWER_COMPARE_TIED_LOG),$(OWN_CASES)/payload_faults_power_compare_tied_test.log,FAIL cycle)
+	@$(call power_gate_cases_fail,$(POWER_COMPARE_TIED_LOG),a tied payload compare)
+	@$(call own_expect_failure,eco-payload-faults,the release-1.0 RTL,PAYLOAD_FAULTS_RTL="$(RTL_FILES)" \
+	  PAYLOAD_FAULTS_BENCH="tests/cases/payload_gate_forces_ungated.sv $(POWER_SOURCES)/tests/unit/payload_fault_tb.sv" \
+	  PAYLOAD_FAULTS_LOG=$(POWER_RELEASE_1_0_LOG),$(OWN_CASES)/payload_faults_power_test.log,FAIL cycle)
+	@$(call power_gate_cases_fail,$(POWER_RELEASE_1_0_LOG),the release-1.0 RTL)
 
 power-reset-known power-upset: power-%: $(POWER_DIR)/design.json
 	$(MAKE) --no-print-directory $* OWN_RTL_ROOT=$(POWER_SOURCES) RTL_FILES="$(POWER_RTL_NAMES)" \
 	  RESET_KNOWN_LOG=$(OWN_DIR)/reset_known_power.log UPSET_LOG=$(OWN_DIR)/upset_power.log
-
-# The payload fault bench starts in the four-state simulator with unknown
-# macro contents. Release 1.3 writes a row only into the replica of its
-# micro-op's bound port, so the other replica's row stays unknown until a
-# micro-op bound to that port is written there, and a case that makes a
-# copy read such a row drives the compare with unknowns. The same bench is
-# also run with every register and macro row starting at 0, as in silicon
-# some known value stands there.
-.PHONY: power-payload-faults-zero
-
-power-payload-faults-zero: $(POWER_DIR)/design.json
-	$(MAKE) --no-print-directory eco-payload-faults PAYLOAD_FAULTS_RTL="$(POWER_RTL_FILES)" \
-	  PAYLOAD_FAULTS_LOG=$(OWN_DIR)/payload_faults_power_zero.log \
-	  SIMULATE_EXTRA_OPTIONS='$(SIMULATE_ZERO_START)' \
-	  OWN_DIR=$(OWN_DIR)/zero_start
 
 # Layouts of release 1.3: the routed database, GDS, views and placement
 # picture of each outline
@@ -123,7 +187,7 @@ power-signoff:
 	$(MAKE) -j 2 power-base power-narrow
 	$(MAKE) -j 2 release-1.2-base release-1.2-narrow
 	$(SIGNOFF_KEEP_GOING) $(addprefix signoff-run/,$(POWER_CONFIGS)) \
-	  power-own-checks-base power-own-checks-narrow power-payload-faults power-payload-faults-zero \
+	  power-own-checks-base power-own-checks-narrow power-payload-faults power-payload-faults-test \
 	  power-reset-known power-upset power-port-upset power-port-upset-test power-clock-skew-macro-test \
 	  power-compare-pins
 

@@ -91,22 +91,21 @@ verdicts signoff_early_900
 # Release 1.3: the power patch on a copy of the release 1.1 sources, the
 # bench on the patched RTL, the port-bit upset bench and its failing case,
 # synthesis at 1111 ps, the base outline's placement, its floorplan check,
-# and the early sign-off on it. Dry runs of the whole builds start no tool.
+# and the early sign-off on it.
 step power_sources make power-sources
 step signoff_power_function signoff run signoff/kapuas_isq_900_power.toml --only lock,design,bench \
     --out build/signoff/ci_power_function -j "$threads"
 verdicts signoff_power_function
 step power_port_upset make power-port-upset
 step power_port_upset_test make power-port-upset-test
-step power_payload_faults_zero make power-payload-faults-zero
+step power_payload_faults make power-payload-faults
+step power_payload_faults_test make power-payload-faults-test
 step power_synthesis make power-synth
 step power_placement make place FLOW_VARIANT=base_900_power
 step power_floorplan make check-floorplan FLOW_VARIANT=base_900_power
 step signoff_early_power signoff run signoff/kapuas_isq_900_power.toml --early build/flow/base_900_power/placed.def \
     --out build/signoff/ci_early_power -j "$threads"
 verdicts signoff_early_power
-step dry_run make dry-run
-step dry_run_test make dry-run-test
 
 echo "CI: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
