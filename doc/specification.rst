@@ -1098,6 +1098,23 @@ the base outline and +124.5 ps in the narrowed one. The
 worst path into a macro gate's enable has +192.8 ps and
 +150.9 ps.
 
+The worst write gate enable paths do not start at the budgeted flush and
+rollback registers. They start at these registers, each into the write
+gate of bank 1, port 1 of the primary:
+
+=========  ==========================================  ==================
+Outline    Start of the worst write gate enable path   Slack at SS
+=========  ==========================================  ==================
+Base       ``u_config_registers.opcode[1]``, the       +192.8 ps
+           shared packet register's opcode
+Narrowed   ``u_primary.u_allocator.free_count[1]``,    +197.6 ps
+           the primary's free count
+=========  ==========================================  ==================
+
+Both come from the group report of ``signoff_25`` and ``signoff_26``, the
+same as that of ``signoff_17`` and ``signoff_18``. The flush and rollback
+registers' paths into the same enables have more slack than these.
+
 Outline and synthesis
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -1204,7 +1221,11 @@ any of these targets (``make -n``) only prints the commands.
 on both configurations (``signoff_17``, 28 checks passed, and
 ``signoff_18``, 29 passed), with 95.0 mW and 94.3 mW on the workload
 (``runs/signoff_17_18.rst``). Every own check passed but the four-state
-payload fault run.
+payload fault run of the bench as first released. With the corrected
+benches, ``make signoff`` from a clean checkout of ``8362820`` built the
+same layouts byte for byte and gave ``SIGNOFF PASS`` on both
+configurations (``signoff_25``, ``signoff_26``) with every own check
+passing, which makes release 1.3.1 (``runs/signoff_25_26.rst``).
 
 Change history
 --------------

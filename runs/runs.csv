@@ -69,3 +69,5 @@ signoff_22,8cacaba,sign-off,+22.5,0,+16.0,,0,,"the same run, narrowed revision; 
 signoff_23,b8ce1ba,sign-off,+16.3,0,+12.9,0,0,8388.2,"make signoff-1.1 from a clean checkout after release 1.3's script changes; SIGNOFF PASS with 29 passed; runs/signoff.csv unchanged (every recorded figure of signoff_10); every own check passes"
 signoff_24,b8ce1ba,sign-off,+22.7,0,+16.3,0,0,8346.3,"the same run, narrowed revision; SIGNOFF PASS with 29 passed; every recorded figure of signoff_11"
 release_1_3,82102bd,release,+44.2,0,+15.2,,0,8567.4,"signoff run --release on both release 1.3 configurations after make signoff at 5880bab of the same clean clone; base SIGNOFF PASS with 29 passed, narrowed SIGNOFF PASS with 30 passed; record check 20 items each; narrowed +50.0 / +15.4, 94.3 mW"
+signoff_25,8362820,sign-off,+44.2,0,+15.2,,0,8567.4,"make signoff from a clean checkout, release 1.3.1 base outline (release 1.3's layouts, corrected benches); SIGNOFF PASS with 28 passed; final.def byte for byte that of a rebuild at 82102bd; runs/signoff.csv unchanged; every own check passes, payload fault bench 55 of 55"
+signoff_26,8362820,sign-off,+50.0,0,+15.4,,0,8504.6,"the same run, narrowed outline; SIGNOFF PASS with 29 passed; final.def byte for byte that of a rebuild at 82102bd; 94.3 mW"
