@@ -28,6 +28,10 @@ lowers its power, and keeps every port, pin and die of release 1.2. What
 changes for you is in the section "Release 1.3: power recovery of the 900
 MHz grade" below. Its figures are from the sign-off runs ``signoff_17`` and ``signoff_18`` (``runs/signoff_17_18.rst``, commit ``5880bab``).
 
+Release 1.3.1 is release 1.3 signed off with corrected benches. Its
+layouts, views and figures are those of release 1.3, byte for byte
+(``runs/signoff_25_26.rst``).
+
 What you connect
 ----------------
 

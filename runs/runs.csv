@@ -71,3 +71,4 @@ signoff_24,b8ce1ba,sign-off,+22.7,0,+16.3,0,0,8346.3,"the same run, narrowed rev
 release_1_3,82102bd,release,+44.2,0,+15.2,,0,8567.4,"signoff run --release on both release 1.3 configurations after make signoff at 5880bab of the same clean clone; base SIGNOFF PASS with 29 passed, narrowed SIGNOFF PASS with 30 passed; record check 20 items each; narrowed +50.0 / +15.4, 94.3 mW"
 signoff_25,8362820,sign-off,+44.2,0,+15.2,,0,8567.4,"make signoff from a clean checkout, release 1.3.1 base outline (release 1.3's layouts, corrected benches); SIGNOFF PASS with 28 passed; final.def byte for byte that of a rebuild at 82102bd; runs/signoff.csv unchanged; every own check passes, payload fault bench 55 of 55"
 signoff_26,8362820,sign-off,+50.0,0,+15.4,,0,8504.6,"the same run, narrowed outline; SIGNOFF PASS with 29 passed; final.def byte for byte that of a rebuild at 82102bd; 94.3 mW"
+release_1_3_1,a88b18b,release,+44.2,0,+15.2,,0,8567.4,"signoff run --release on both release 1.3 configurations after make signoff at 8362820 of the same clean clone; base SIGNOFF PASS with 29 passed, narrowed SIGNOFF PASS with 30 passed; record check 20 items each; narrowed +50.0 / +15.4, 94.3 mW"
