@@ -9,10 +9,25 @@ GRADE_DIR       := $(BUILD)/g900
 GRADE_SYNTH_DIR := $(GRADE_DIR)/synth
 GRADE_SDC       := constraints/func_900.sdc
 GRADE_NETLIST   := $(GRADE_SYNTH_DIR)/$(TOP).v
+GRADE_PERIOD_NS := 1.111
+
+# Write the design description of a copy of the sources for the grade: as
+# write_design_json, with clk at the grade's period and the grade's
+# functional constraints. Arguments: the copy, the output.
+write_grade_design_json = $(call write_design_json,$(1),$(2)); \
+  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+  clock = [c for c in d["clocks"] if c["port"] == "clk"][0]; \
+  clock["period_ns"] = clock["target_ns"] = float(sys.argv[2]); \
+  d["flow"]["sdc"] = [sys.argv[3]]; \
+  json.dump(d, open(sys.argv[1], "w"), indent=2)' $(2) $(GRADE_PERIOD_NS) $(GRADE_SDC)
 
 .PHONY: grade-synth
 
-grade-synth: $(ECO_DIR)/design.json
+$(GRADE_DIR)/design.json: $(ECO_DIR)/design.json
+	mkdir -p $(GRADE_DIR)
+	$(call write_grade_design_json,$(ECO_SOURCES),$@)
+
+grade-synth: $(GRADE_DIR)/design.json
 	$(MAKE) --no-print-directory synth BUILD=$(GRADE_DIR) RTL_FILES="$(ECO_RTL_FILES)" SYNTH_SDC=$(GRADE_SDC)
 
 # Worst path of each group and the kill registers' clock arrival, on

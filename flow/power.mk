@@ -35,7 +35,7 @@ $(POWER_DIR)/design.json: $(ECO_DIR)/design.json $(POWER_PATCH) $(POWER_BENCH_PA
 	patch -p1 -d $(POWER_SOURCES) --batch --forward --dry-run < $(POWER_BENCH_PATCH) > /dev/null \
 	  || { echo "FAIL $(POWER_BENCH_PATCH) does not apply to the release 1.3 sources"; exit 1; }
 	patch -p1 -d $(POWER_SOURCES) --batch --forward < $(POWER_BENCH_PATCH)
-	$(call write_design_json,$(POWER_SOURCES),$@)
+	$(call write_grade_design_json,$(POWER_SOURCES),$@)
 
 power-synth: $(POWER_DIR)/design.json
 	$(MAKE) --no-print-directory synth BUILD=$(POWER_DIR) RTL_FILES="$(POWER_RTL_FILES)" SYNTH_SDC=$(GRADE_SDC)
@@ -46,34 +46,36 @@ power-synth: $(POWER_DIR)/design.json
 power-bench: $(POWER_DIR)/design.json
 	$(MAKE) --no-print-directory -C $(POWER_SOURCES) -f tb/bench.mk bench BENCH_DIR=$(abspath $(POWER_DIR))/tb
 
-# The bench's random run over many seeds, four at a time, with a table of
-# verdicts and each failing seed's first failure
+# The bench's random run over many seeds, four at a time, at the grade's
+# clock, with a table of verdicts and each failing seed's first failure.
+# Arguments: sources, bench folder, output folder.
 .PHONY: power-random-seeds
 
 POWER_SEEDS ?= $(shell seq 1 200)
-POWER_SEEDS_DIR := $(POWER_DIR)/random_seeds
+
+random_seeds = $(MAKE) --no-print-directory -C $(1) -f tb/bench.mk bench-build BENCH_DIR=$(2); \
+  rm -rf $(3); \
+  mkdir -p $(3); \
+  echo "random: $(words $(POWER_SEEDS)) seeds, four at a time, $(GRADE_PERIOD_NS) ns"; \
+  printf '%s\n' $(POWER_SEEDS) | xargs -P 4 -I{} sh -c \
+    'timeout 120 $(2)/verilator/Vkapuas_isq_tb +test=random +seed={} +period_ns=$(GRADE_PERIOD_NS) \
+     > $(3)/seed_{}.log 2>&1 || true'; \
+  failed=0; \
+  for seed in $(POWER_SEEDS); do \
+    log=$(3)/seed_$$seed.log; \
+    last=$$(grep -v '^- ' $$log | tail -n 1); \
+    if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+      echo "$$seed PASS"; \
+    else \
+      echo "$$seed FAIL $$(grep -m 1 'BENCH FAIL' $$log || echo "last line: $$last")"; failed=$$((failed + 1)); \
+    fi; \
+  done > $(3)/verdicts.txt; \
+  grep ' FAIL' $(3)/verdicts.txt || true; \
+  echo "random: $$(grep -c ' PASS' $(3)/verdicts.txt) passed, $$failed failed (see $(3)/verdicts.txt)"; \
+  [ $$failed = 0 ]
 
 power-random-seeds: $(POWER_DIR)/design.json
-	$(MAKE) --no-print-directory -C $(POWER_SOURCES) -f tb/bench.mk bench-build BENCH_DIR=$(abspath $(POWER_DIR))/tb
-	@rm -rf $(POWER_SEEDS_DIR)
-	@mkdir -p $(POWER_SEEDS_DIR)
-	@echo "random: $(words $(POWER_SEEDS)) seeds, four at a time"
-	@printf '%s\n' $(POWER_SEEDS) | xargs -P 4 -I{} sh -c \
-	  'timeout 120 $(abspath $(POWER_DIR))/tb/verilator/Vkapuas_isq_tb +test=random +seed={} +period_ns=1.176 \
-	   > $(POWER_SEEDS_DIR)/seed_{}.log 2>&1 || true'
-	@failed=0; \
-	for seed in $(POWER_SEEDS); do \
-	  log=$(POWER_SEEDS_DIR)/seed_$$seed.log; \
-	  last=$$(grep -v '^- ' $$log | tail -n 1); \
-	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
-	    echo "$$seed PASS"; \
-	  else \
-	    echo "$$seed FAIL $$(grep -m 1 'BENCH FAIL' $$log || echo "last line: $$last")"; failed=$$((failed + 1)); \
-	  fi; \
-	done > $(POWER_SEEDS_DIR)/verdicts.txt; \
-	grep ' FAIL' $(POWER_SEEDS_DIR)/verdicts.txt || true; \
-	echo "random: $$(grep -c ' PASS' $(POWER_SEEDS_DIR)/verdicts.txt) passed, $$failed failed (see $(POWER_SEEDS_DIR)/verdicts.txt)"; \
-	[ $$failed = 0 ]
+	@$(call random_seeds,$(POWER_SOURCES),$(abspath $(POWER_DIR))/tb,$(POWER_DIR)/random_seeds)
 
 # Own RTL checks on the patched RTL: the payload fault bench, known control
 # outputs after reset, and the upset bench

@@ -1,5 +1,5 @@
 include = "signoff/kapuas_isq_900.limits.toml"
-design = "build/eco1/design.json"
+design = "build/g900/design.json"
 patience = 3
 
 [vars]
