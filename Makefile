@@ -121,6 +121,7 @@ clean-equiv:
 -include flow/eco.mk
 -include flow/grade.mk
 -include flow/power.mk
+-include flow/fix.mk
 -include flow/mutants.mk
 -include flow/spares.mk
 -include tb/bench.mk
@@ -135,8 +136,10 @@ ci:
 
 # Whole builds and sign-off, outside CI. Every step runs whatever the
 # others give, and the target fails if any failed. signoff builds release
-# 1.3, the 900 MHz grade with gated payload macro clocks, in both outlines
-# (flow/power.mk). signoff-1.2 builds the 900 MHz grade from the release
+# 1.4, release 1.3 with its register-interface fixes, laid out anew in both
+# outlines (flow/fix.mk). signoff-1.3 builds release 1.3, the 900 MHz grade
+# with gated payload macro clocks, in both outlines (flow/power.mk).
+# signoff-1.2 builds the 900 MHz grade from the release
 # 1.1 sources (flow/grade.mk). signoff-1.1 builds each release-1.0 revision
 # to its routed database, makes the release 1.1 ECO on it and signs off the
 # two ECO layouts. signoff-1.0 signs off release 1.0 alone.
@@ -153,7 +156,7 @@ SIGNOFF_1_1_CONFIGS := signoff/$(TOP)_eco1.toml signoff/$(TOP)_narrow_eco1.toml
 SIGNOFF_1_0_CONFIGS := signoff/$(TOP).toml signoff/$(TOP)_narrow.toml
 SIGNOFF_KEEP_GOING = $(MAKE) --no-print-directory -j 1 -k
 
-.PHONY: signoff signoff-1.2 signoff-1.1 signoff-1.0 check-final final-base final-narrow eco-base eco-narrow own-checks
+.PHONY: signoff signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0 check-final final-base final-narrow eco-base eco-narrow own-checks
 
 final-base final-narrow: final-%:
 	$(MAKE) final FLOW_VARIANT=$*
@@ -185,7 +188,9 @@ own-checks-base own-checks-narrow: own-checks-%:
 eco-own-checks-base eco-own-checks-narrow: eco-own-checks-%:
 	$(MAKE) eco-own-checks FLOW_VARIANT=$*
 
-signoff: power-signoff
+signoff: fix-signoff
+
+signoff-1.3: power-signoff
 
 signoff-1.2: grade-signoff
 

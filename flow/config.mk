@@ -45,7 +45,7 @@ export BASE_DIE_AREA       = 0 0 198.234 99.900
 # strip line at 1.080 + 97.740 x 44 / 48 = 90.675 um.
 export NARROW_UTILIZATION  = 48
 
-ifneq ($(filter narrow narrow_900 narrow_900_power,$(FLOW_VARIANT)),)
+ifneq ($(filter narrow narrow_900 narrow_900_power narrow_900_fix,$(FLOW_VARIANT)),)
 export OUTLINE_UTILIZATION = $(NARROW_UTILIZATION)
 export OUTLINE_ASPECT      = 2.19
 export CORE_AREA           = 1.080 1.080 197.154 90.720
@@ -199,7 +199,7 @@ export PORT_BUFFER_SKIP    = clk fault_clk scan_enable
 # netlist, synthesized at 1111 ps: 6886.7 um2 of standard cells and the
 # same 1634.3 um2 of macros, 8521.0 um2 together. That starts the base core
 # (19163.7 um2) at 44.46% and the narrowed core (17576.1 um2) at 48.48%.
-ifneq ($(filter base_900 narrow_900 base_900_power narrow_900_power,$(FLOW_VARIANT)),)
+ifneq ($(filter base_900 narrow_900 %_900_power %_900_fix,$(FLOW_VARIANT)),)
 export OUTLINE_CELL_AREA   = 6886.7
 ifeq ($(FLOW_VARIANT),narrow_900)
 export OUTLINE_UTILIZATION = 48.48
@@ -225,7 +225,7 @@ endif
 # standard cells and 1634.3 um2 of macros, 8598.3 um2 together. That starts
 # the base core (19163.7 um2) at 44.87% and the narrowed core (17576.1 um2)
 # at 48.92%.
-ifneq ($(filter base_900_power narrow_900_power,$(FLOW_VARIANT)),)
+ifneq ($(filter %_900_power %_900_fix,$(FLOW_VARIANT)),)
 export OUTLINE_CELL_AREA   = 6964.0
 ifeq ($(FLOW_VARIANT),narrow_900_power)
 export OUTLINE_UTILIZATION = 48.92
@@ -249,4 +249,19 @@ export PLACE_SETUP_MARGIN  = 30
 # left the first layout's tree stage at -31.6 ps from +48.5 ps. There the
 # long nets are buffered ahead of the repair.
 export CTS_BUFFER_FIRST    = 1
+endif
+
+# Release 1.4: release 1.3 with its register-interface fixes
+#
+# Release 1.3's settings, from the netlist of the fixed RTL, synthesized at
+# 1111 ps: 6901.2 um2 of standard cells and 1634.3 um2 of macros, 8535.5
+# um2 together. That starts the base core (19163.7 um2) at 44.54% and the
+# narrowed core (17576.1 um2) at 48.56%.
+ifneq ($(filter %_900_fix,$(FLOW_VARIANT)),)
+export OUTLINE_CELL_AREA   = 6901.2
+ifeq ($(FLOW_VARIANT),narrow_900_fix)
+export OUTLINE_UTILIZATION = 48.56
+else
+export OUTLINE_UTILIZATION = 44.54
+endif
 endif

@@ -10,7 +10,10 @@ FLOW_RESULTS := $(FLOW_WORK)/results/asap7/kapuas_isq/$(FLOW_VARIANT)
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/kapuas_isq/$(FLOW_VARIANT)
 FLOW_PLACED  := $(FLOW_WORK)/$(FLOW_VARIANT)/placed.def
 FLOW_PLACED_NETLIST := $(FLOW_WORK)/$(FLOW_VARIANT)/placed.v
-ifneq ($(filter %_900_power,$(FLOW_VARIANT)),)
+ifneq ($(filter %_900_fix,$(FLOW_VARIANT)),)
+FLOW_NETLIST ?= $(CURDIR)/build/fix/synth/kapuas_isq.v
+FLOW_SDC     ?= $(CURDIR)/build/fix/synth/kapuas_isq.sdc
+else ifneq ($(filter %_900_power,$(FLOW_VARIANT)),)
 FLOW_NETLIST ?= $(CURDIR)/build/power/synth/kapuas_isq.v
 FLOW_SDC     ?= $(CURDIR)/build/power/synth/kapuas_isq.sdc
 else ifneq ($(filter %_900,$(FLOW_VARIANT)),)
@@ -79,7 +82,7 @@ $(FLOW_RESULTS)/2_floorplan.def: $(FLOW_RESULTS)/2_floorplan.odb flow/write_def.
 
 # Scan swap, first placement and stitching
 $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_RESULTS)/2_floorplan.odb \
-    flow/scan_swap.tcl flow/scan_stitch.tcl $(if $(filter %_900 %_900_power,$(FLOW_VARIANT)),flow/spares.tcl)
+    flow/scan_swap.tcl flow/scan_stitch.tcl $(if $(filter %_900 %_900_power %_900_fix,$(FLOW_VARIANT)),flow/spares.tcl)
 	$(FLOW_MAKE) do-3_1_place_gp_skip_io
 
 # The pins are placed with the floorplan, so pin placement is skipped

@@ -48,7 +48,7 @@ $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_FINAL) $(VIEWS_DIR)/$(TOP).v flow/abstract.tcl 
 # The drivers lose their library, which is the slow corner's and missing
 # from a session at the fast corner.
 # The 900 MHz grade has functional constraints of its own
-views_mode_sdc = constraints/$(1)$(if $(and $(filter func,$(1)),$(filter %_900 %_900_power,$(FLOW_VARIANT))),_900).sdc
+views_mode_sdc = constraints/$(1)$(if $(and $(filter func,$(1)),$(filter %_900 %_900_power %_900_fix,$(FLOW_VARIANT))),_900).sdc
 
 $(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_FINAL) $(SDC_FILES) flow/mode_constraints.tcl
 	mkdir -p $(@D)
