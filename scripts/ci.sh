@@ -88,24 +88,38 @@ step signoff_early_900 signoff run signoff/kapuas_isq_900.toml --early build/flo
     --out build/signoff/ci_early_900 -j "$threads"
 verdicts signoff_early_900
 
-# Release 1.3: the power patch on a copy of the release 1.1 sources, the
-# bench on the patched RTL, the port-bit upset bench and its failing case,
-# synthesis at 1111 ps, the base outline's placement, its floorplan check,
-# and the early sign-off on it.
+# Release 1.3's bench checks that release 1.4 shares: the port-bit upset
+# bench's and the payload fault bench's failing cases. Release 1.3's own
+# synthesis, placement and function steps left CI with release 1.4, because
+# its sources no longer change.
 step power_sources make power-sources
-step signoff_power_function signoff run signoff/kapuas_isq_900_power.toml --only lock,design,bench \
-    --out build/signoff/ci_power_function -j "$threads"
-verdicts signoff_power_function
-step power_port_upset make power-port-upset
 step power_port_upset_test make power-port-upset-test
-step power_payload_faults make power-payload-faults
 step power_payload_faults_test make power-payload-faults-test
-step power_synthesis make power-synth
-step power_placement make place FLOW_VARIANT=base_900_power
-step power_floorplan make check-floorplan FLOW_VARIANT=base_900_power
-step signoff_early_power signoff run signoff/kapuas_isq_900_power.toml --early build/flow/base_900_power/placed.def \
-    --out build/signoff/ci_early_power -j "$threads"
-verdicts signoff_early_power
+
+# Release 1.4, the delivered release: the fixes on a copy of release 1.3's
+# sources, sign-off of the function with coverage and mutants, the register
+# cases' and unit test's failing run on release 1.3's RTL, the unit tests,
+# the own RTL checks, synthesis at 1111 ps, the base outline's placement
+# with its guards and floorplan check, equivalence of the placed netlist,
+# and the early sign-off on it
+step fix_sources make fix-sources
+step signoff_fix_function signoff run signoff/kapuas_isq_900_fix.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff/ci_fix_function -j "$threads"
+verdicts signoff_fix_function
+step fix_registers_test make fix-registers-test
+step fix_unit_tests make fix-unit-tests
+step fix_port_upset make fix-port-upset
+step fix_payload_faults make fix-payload-faults
+step fix_synthesis make fix-synth
+step fix_placement make place FLOW_VARIANT=base_900_fix
+step fix_placed_guards make check-placed FLOW_VARIANT=base_900_fix
+step fix_floorplan make check-floorplan FLOW_VARIANT=base_900_fix
+step fix_equivalence make equiv NETLIST=build/flow/base_900_fix/placed.v EQUIV_DIR=build/equiv_base_900_fix_placed \
+    RTL_FILES="$(python3 -c 'import json; print(" ".join(json.load(open("build/fix/design.json"))["files"]))')" \
+    SYNTH_DIR=build/fix/synth
+step signoff_early_fix signoff run signoff/kapuas_isq_900_fix.toml --early build/flow/base_900_fix/placed.def \
+    --out build/signoff/ci_early_fix -j "$threads"
+verdicts signoff_early_fix
 
 echo "CI: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
