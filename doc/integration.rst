@@ -77,6 +77,8 @@ under "Dispatch link" and "Assumptions about the neighbours". In short:
   transfer, and never a tag that was not shown there.
 * A tag is not given to a new producer within 16 cycles of its last
   appearance on those buses.
+* A tag must not be given to a new producer while a micro-op that names it
+  as a source is still in the queue.
 * The load unit and the other cluster never return the tag of a cancelled
   micro-op, and return no tag earlier than three cycles after its issue.
 * After ``rob_rollback`` rename sends ``RESTART`` before it resends.

@@ -169,6 +169,8 @@ c cancelled must not be given to a new producer before cycle c+6: a grant of
 the old producer that was open at the flush can still wake consumers until
 its check ends, five cycles after the flush takes effect. Rename's ready
 flag counts only appearances since the tag was last given to a producer.
+A tag must not be given to a new producer while a micro-op that names it as
+a source is still in the queue.
 
 When the block takes a beat
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -255,7 +257,8 @@ block accepted the micro-ops, lane 0 before lane 1 within a beat.
 
 A micro-op granted in cycle G appears on ``issue_`` in cycle G+3. The grant
 wakes this copy's own consumers at once, so a consumer can be granted in
-G+1, and issue back to back with its producer. A tag on ``wakeup_load`` or
+G+1, and issue back to back with its producer. A micro-op with
+``dispatch_dest_valid`` 0 wakes nothing. A tag on ``wakeup_load`` or
 ``wakeup_remote`` in cycle t wakes consumers that can be granted in cycle
 t + ``SOUTH_LATENCY``.
 
@@ -353,6 +356,9 @@ copy, was already marked as failed once, the block rolls back instead:
   sends a ``RESTART`` packet. Beats after the ``RESTART`` are kept. A
   ``RESTART`` transferred in cycle K itself is dropped as well, because it
   was sent before rename saw the rollback.
+* Packets are never dropped: a packet transferred in K-1, in K or while the
+  block discards takes effect, but a ``RESTART`` transferred in K does not
+  end the discard state.
 
 A rollback also counts as a divergence.
 
@@ -390,7 +396,8 @@ Registers
 ---------
 
 The registers are written and read by ``WRITE`` and ``READ`` packets. A
-register not listed reads 0 and ignores writes.
+register not listed reads 0 and ignores writes. Bits outside a register's
+fields read 0, and writes to them are ignored.
 
 =======  ==============  ====  ===========================================================
 Address  Name            R/W   Bits
@@ -411,7 +418,9 @@ Address  Name            R/W   Bits
 Entry e of the mask is bit e of the 64-bit value ``{MASK_HIGH, MASK_LOW}``.
 Entries 0 to ``ENTRIES/2``-1 form bank 0, the rest bank 1. A write to a mask
 register reaches the primary's allocator in cycle c+1 for a packet of cycle
-c, and the checker's two cycles later.
+c, and the checker's two cycles later. At least two entries must stay
+unmasked, one in each bank or two in one bank. With fewer, no micro-op beat
+is taken, and packets still are.
 
 Fault injection
 ~~~~~~~~~~~~~~~
@@ -425,9 +434,10 @@ reissue fails: the first failure kills, the second rolls back. In both modes
 the issued tag differs from the written one in bit 0 alone. A second write before the first fires replaces it.
 
 From release 1.1 a write with target 1 (payload) arms a payload injection in
-the chosen copy instead, and leaves an armed tag injection as it was. The
-next micro-op that the copy writes for the chosen port (lane 0 before lane 1
-within a beat) is stored with payload bit 44 inverted, together with the
+the chosen copy instead, and leaves an armed tag injection as it was. For a
+``WRITE`` transferred in cycle c, the first micro-op bound to the chosen port
+in a beat transferred from cycle c+2 on (lane 0 before lane 1) is stored
+with payload bit 44 inverted, together with the
 parity of that half, so its parity passes. Bit 44 is the top bit of the
 lower half. Every grant of that entry then issues the changed row, so the
 payload compare fails on each of them: the first failure kills, the second
@@ -447,8 +457,10 @@ end of the cycle in which ``rob_`` shows it. The count saturates at 255. It fall
 0. An increment and a decrement in the same cycle cancel. The decay timer
 restarts when ``DECAY`` is written.
 
-The fault is raised when an increment takes the count above ``THRESHOLD``.
-With ``THRESHOLD`` = 255 it is never raised. The cause records which
+The fault is raised by a divergence that leaves the count above
+``THRESHOLD``, also when the count stays at 255. With ``THRESHOLD`` = 255 it
+is never raised. A divergence in the cycle of a decrement cancels with it
+and raises nothing, at any count. The cause records which
 compares failed in that divergence:
 
 ====  ==========================================================
@@ -465,14 +477,16 @@ While the fault flag is set its cause stays fixed. Every level of the flag
 lasts at least 24 ``clk`` cycles, so that the 200 MHz side sees each change:
 
 * A clear (``FAULT`` write with bit 0 set) that comes less than 24 cycles
-  after the flag rose takes effect 24 cycles after the rise.
+  after the flag rose waits until 24 cycles after the rise. A divergence
+  that would raise the flag cancels a waiting clear, so the flag stays set
+  with its cause. Read ``FAULT`` after the 24 cycles and clear again.
 * A fault that comes less than 24 cycles after the flag fell, or after
   ``rst_n``, is held, and raises the flag 24 cycles after the fall. When
   several come, the latest one's cause is shown. A clear cancels a held
   fault.
-* A fault that comes while the flag is set, including in the cycle of a
-  clear, is counted but raises nothing. The next increment above the
-  threshold raises the flag again.
+* A fault that comes while the flag is set, or in the cycle in which a
+  clear takes effect, is counted but raises nothing. The next divergence
+  that leaves the count above the threshold raises the flag again.
 * Clearing the flag does not change the count.
 * A ``DECAY`` write in the cycle of a decrement keeps that decrement, then
   restarts the timer.
@@ -498,12 +512,13 @@ Each reset resets only its own domain.
   transferred then is kept. Ready stays 0 in s+1 because a tag shown on the
   buses in cycle s finds the block still in reset, and rename's flags of a
   beat transferred in s+1 need not cover it. Reset clears the
-  queue, the checks in flight, the count, the fault flag and the registers
+  queue, the checks in flight, the discard state after a rollback, the
+  count, the fault flag and the registers
   to their reset values. It does not touch the fault cause, which keeps its
   value, or ``fault_report_``. The flag falls at once, whatever its age,
   so a fault raised less than about 15 cycles before ``rst_n`` may never
-  reach ``fault_report_flag``. A new fault can raise the flag 24 cycles
-  after the registered reset releases. While ``rst_n`` is 0, ``issue_valid``,
+  reach ``fault_report_flag``. With ``rst_n`` 1 again in cycle s, a new
+  fault can set the flag from cycle s+26 on. While ``rst_n`` is 0, ``issue_valid``,
   ``broadcast_valid``, ``rob_kill``, ``rob_rollback`` and
   ``dispatch_status_valid`` are 0 from the cycle after the registered reset
   acts.
