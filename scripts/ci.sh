@@ -33,7 +33,9 @@ verdicts() {
     grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' "build/ci/$1.log" || true
 }
 
-step signoff_function signoff run signoff/kapuas_isq.toml --only lock,design,bench,coverage,mutants \
+# Release 1.0's function, without coverage and mutants, which run on the
+# delivered release below, because release 1.0's sources no longer change
+step signoff_function signoff run signoff/kapuas_isq.toml --only lock,design,bench \
     --out build/signoff/ci_function -j "$threads"
 verdicts signoff_function
 
@@ -72,21 +74,9 @@ step signoff_eco_function signoff run signoff/kapuas_isq_eco1.toml --only lock,d
     --out build/signoff/ci_eco1 -j "$threads"
 verdicts signoff_eco_function
 
-# 900 MHz grade: synthesis of the release 1.1 sources at 1111 ps, the base
-# outline's placement with its guards, its floorplan check and that check's
-# failing case for a misplaced spare flop, equivalence of
-# the placed netlist, and the early sign-off on it
-step grade_synthesis make grade-synth
-step grade_placement make place FLOW_VARIANT=base_900
-step grade_placed_guards make check-placed FLOW_VARIANT=base_900
-step grade_floorplan make check-floorplan FLOW_VARIANT=base_900
-step grade_floorplan_test make check-floorplan-spare-flop-test FLOW_VARIANT=base_900
-step grade_equivalence make equiv NETLIST=build/flow/base_900/placed.v EQUIV_DIR=build/equiv_base_900_placed \
-    RTL_FILES="$(python3 -c 'import json; print(" ".join(json.load(open("build/eco1/design.json"))["files"]))')" \
-    SYNTH_DIR=build/g900/synth
-step signoff_early_900 signoff run signoff/kapuas_isq_900.toml --early build/flow/base_900/placed.def \
-    --out build/signoff/ci_early_900 -j "$threads"
-verdicts signoff_early_900
+# Release 1.2, the 900 MHz grade of the release 1.1 sources, left CI with
+# release 1.4, because its sources no longer change. Its floorplan check's
+# failing case for a misplaced spare flop runs on release 1.4's placement.
 
 # Release 1.3's bench checks that release 1.4 shares: the port-bit upset
 # bench's and the payload fault bench's failing cases. Release 1.3's own
@@ -114,6 +104,7 @@ step fix_synthesis make fix-synth
 step fix_placement make place FLOW_VARIANT=base_900_fix
 step fix_placed_guards make check-placed FLOW_VARIANT=base_900_fix
 step fix_floorplan make check-floorplan FLOW_VARIANT=base_900_fix
+step fix_floorplan_test make check-floorplan-spare-flop-test FLOW_VARIANT=base_900_fix
 step fix_equivalence make equiv NETLIST=build/flow/base_900_fix/placed.v EQUIV_DIR=build/equiv_base_900_fix_placed \
     RTL_FILES="$(python3 -c 'import json; print(" ".join(json.load(open("build/fix/design.json"))["files"]))')" \
     SYNTH_DIR=build/fix/synth
