@@ -163,3 +163,14 @@ fix-signoff:
 	  fix-own-checks-base fix-own-checks-narrow fix-registers-test fix-unit-tests fix-random-seeds \
 	  fix-payload-faults power-payload-faults-test fix-reset-known fix-upset fix-port-upset power-port-upset-test \
 	  fix-clock-skew-macro-test fix-compare-pins
+
+# Proof of the sign-off draw's survivor on release 1.4's RTL, with the
+# mutant patch of the same survivor
+FIX_MUTANT_SETTINGS = MUTANT_SOURCES=$(FIX_SOURCES) MUTANT_RTL_FILES="$(FIX_RTL_FILES)" \
+  MUTANT_DESIGN=$(FIX_DIR)/design.json MUTANT_DIR=$(BUILD)/mutant_proofs_fix MUTANTS="$(POWER_MUTANTS)" \
+  MUTANTS_QUALIFIED=
+
+.PHONY: fix-mutant-proofs
+
+fix-mutant-proofs: $(FIX_DIR)/design.json
+	$(MAKE) --no-print-directory mutant-proofs $(FIX_MUTANT_SETTINGS)
