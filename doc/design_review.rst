@@ -236,3 +236,57 @@ levels above the leaf, because the leaf nearest the macros can be among
 the copy's latest. The specification gives the first layout's figures
 (section "Release 1.3: power recovery of the 900 MHz grade", "Macro clock
 structure").
+
+Review of release 1.4
+---------------------
+
+The three faults that release 1.4 fixes or documents were found by reading
+release 1.3's RTL against the interface description, and each was shown by
+a simulation driven only at the ports. The plan for release 1.4, a
+metal-only change on release 1.3's layouts, was reviewed once against the
+requirements and the plan. The packet decode with every opcode and address,
+the count at 254 and 255 with and without a decay tick, ``THRESHOLD`` at 0,
+254 and 255, ``fault_rst_n`` alone, scan shift, the separation rule, the
+clock tree and the pin comparison held. The findings and what release 1.4
+does about them are below.
+
+======  ========  ===========================================================  ===========================================================  ==========================================
+No.     Severity  Failing case                                                 Fix                                                          Covered by
+======  ========  ===========================================================  ===========================================================  ==========================================
+DR-39   serious   The resets are synchronous from the registered ``rst_n``,    Release 1.4 changes the RTL and is synthesized and laid out  unit case: a one-cycle reset at count 255
+                  so they sit inside each register's D logic. A term ORed in   again, so no term is added at a D pin. ``raise_request``     with a divergence in the same cycle leaves
+                  at a D pin bypasses them: with the count at 255,             itself changes, and every register that reads it keeps its   no flag (``make fix-unit-tests``);
+                  ``THRESHOLD`` 100 and ``DECAY`` 0, a one-cycle reset at the  reset branch. The address term is part of the packet         ``equiv`` of both layouts
+                  edge that registers a kill sets the flag while the count is  register's load.
+                  0, and a longer reset pulses it for one cycle.
+DR-40   serious   The saturated raise was planned only into the raise and the  The change is made in ``raise_request``, which the flag,     unit and ``registers`` cases t0, t0+12,
+                  cause. With the count at 255 the flag rises at t0, a clear   the held raise, the waiting clear, the held and reported     t0+24 at count 255; ``equiv`` of both
+                  at t0+5 waits, and a divergence comes at t0+12: a netlist    causes and the level timer all read, so each follows it.     layouts
+                  without the term in the waiting clear's logic clears the
+                  flag at t0+24, and the divergence is never reported.
+DR-41   serious   The unit test's case "saturated increment raises nothing"    ``eco/fix_bench.patch`` carries the case's new form, a       ``make fix-unit-tests``; the unit test
+                  fails on the fixed RTL and model unless its ``THRESHOLD``    raise at ``THRESHOLD`` 254 and nothing at 255. No erratum    fails on release 1.3's RTL (``make fix-
+                  is 255.                                                      was needed, since both faults are fixed.                     registers-test``)
+DR-42   minor     At 255 a divergence in the cycle of a decay tick would       The RTL raises on a divergence that no tick cancels, at      unit cases at 254 and 255 with a tick;
+                  raise under the plan's term, while at 254 the two cancel     every count. The interface states both outcomes under        unit case of a clear and a fault in one
+                  and raise nothing. The outcome of a clear decoded in the     "Divergence count and fault flag".                           cycle
+                  cycle of a raising divergence was not stated.
+DR-43   minor     "ORing bits 3, 2 and 0 into bit 1" maps 1 to 3, 4 to 6 and   Stored bit 1 is pin bit 1 OR pin bit 3, so 8 to 15 are       ``registers`` case over every address 8 to
+                  5 to 7.                                                      stored as 10, 11, 14 and 15.                                 15
+DR-44   minor     Requiring every new case to fail on release 1.3 drops        Only the two fault cases must fail on release 1.3, and the   ``make fix-registers-test``; the sign-
+                  needed boundary cases, and a three-input address term has    boundary cases stay. The two-input term leaves no such       off's mutant draw
+                  mutants that only move one unlisted address to another.      mutant.
+DR-45   minor     In a metal-only change a touched net that already uses M6    Release 1.4 is not a metal-only change, so the upper layers  the ``frozen`` check of both
+                  or above is rerouted whole, and the frozen comparison of     are not frozen. Its configurations keep release 1.3's        configurations
+                  the upper layers fails.                                      ports, pins, pin order and outline.
+DR-46   minor     A cut-and-OR on the existing path into stored address bit 1  Synthesis builds the term into the packet register's input   sign-off timing at SS of both layouts
+                  adds about 80 to 100 ps against the west group's +103.3 and  logic, and the layout repairs the path as any other.
+                  +102.4 ps.
+======  ========  ===========================================================  ===========================================================  ==========================================
+
+Release 1.4 is not the metal-only change that the plan described. The
+second fault needs 35 to 45 gates over seven to nine clusters, against 60
+shared spare gates, and every touched net that reaches M6 would have broken
+the frozen upper layers. The fixed RTL is therefore synthesized and laid
+out again on release 1.3's dies, pins and flow settings, which takes a few
+minutes per outline, and both layouts are signed off whole.

@@ -32,6 +32,12 @@ Release 1.3.1 is release 1.3 signed off with corrected benches. Its
 layouts, views and figures are those of release 1.3, byte for byte
 (``runs/signoff_25_26.rst``).
 
+Release 1.4 fixes two faults of release 1.3's register logic and is laid
+out again with release 1.3's ports, pins and dies. What changes for you is
+in the section "Release 1.4: register-interface fixes" below. Its figures
+are from the sign-off runs ``signoff_27`` and ``signoff_28``
+(``runs/signoff_27_28.rst``, commit ``388d15e``).
+
 What you connect
 ----------------
 
@@ -428,6 +434,39 @@ the shift SDC from ``constraints/shift.sdc``. The advice on the model's
 derates holds unchanged. The models differ from the routed block by at
 most 2.31 ps (base) and 2.43 ps
 (narrowed) at any port.
+
+Release 1.4: register-interface fixes
+-------------------------------------
+
+Release 1.4 changes two register behaviours, as the interface description
+states them. A ``WRITE`` to address 13, like every other unlisted address,
+has no effect, where releases 1.1 to 1.3 armed a payload injection. A
+divergence at the saturated count of 255 raises the fault flag when
+``THRESHOLD`` is below 255, where releases 1.0 to 1.3 raised nothing until
+a decrement had taken the count below 255. Software that clears the flag
+with ``DECAY`` at 0 therefore sees a permanent fault reported again. Ports,
+pins, dies, pipeline cycles, clocks, outside delays and the rules under
+"What the neighbours must do" are those of release 1.3.
+
+The layouts are new, so the figures that you take into the chip's timing
+and power are new too:
+
+=================================  ==========================  ==========================
+Figure                             Base                        Narrowed
+=================================  ==========================  ==========================
+Power on the workload at TT,       94.8 mW                     94.3 mW
+``clk`` at 1111 ps
+Static drop, VDD / VSS             0.80% / 0.75%               0.78% / 0.77%
+Insertion at SS, min to max,       238.1 to 274.8 ps,          236.9 to 278.0 ps,
+mean                               252.9 ps                    254.1 ps
+Skew at SS across branches         36.7 ps                     41.1 ps
+Port registers, farthest           +18.9 ps at SS              +18.5 ps at SS
+from the mean
+=================================  ==========================  ==========================
+
+``make views FLOW_VARIANT=base_900_fix`` (or ``narrow_900_fix``) writes the
+views of release 1.4 into ``build/views/base_900_fix/`` (or
+``build/views/narrow_900_fix/``), made as for release 1.3.
 
 What was not run
 ----------------

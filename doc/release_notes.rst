@@ -7,6 +7,23 @@ state in which it was released, and its sign-off figures, as the README gave
 them when that release was the newest. The README gives the newest release.
 Run records are in ``runs/``.
 
+Release 1.4
+-----------
+
+Release 1.4 fixes two faults of release 1.3's shared register logic
+(``eco/fix.patch``). A packet's address is stored with bit 1 set to pin bit
+1 OR pin bit 3, so a ``WRITE`` to the unlisted address 13 no longer arms a
+payload injection, and the fault flag is raised by a divergence that no
+decay tick cancels and that leaves the count above ``THRESHOLD``, also at
+the saturated count. The reference model, the divergence counter's unit
+test and the testbench's register cases follow (``eco/fix_bench.patch``,
+``runs/fix_1.rst``). The fixed RTL is synthesized and laid out again in
+both outlines with release 1.3's dies, pins and flow settings. The
+interface description states ten rules more plainly, among them that a
+raising divergence cancels a waiting clear. The design descriptions of the
+900 MHz releases now give ``clk`` at 1111 ps. The README gives its state
+and figures.
+
 Release 1.3.1
 -------------
 
@@ -18,8 +35,108 @@ payload fault bench's warm-up for bound-port writes, adds 16 cases on the
 macro clock gates, and corrects the testbench's tag bookkeeping behind a
 backlog on ``wakeup_remote`` (seed 14, ``runs/bench_1_3_1.rst``). The
 pending list is empty. The dry-run check of the whole-build targets and
-the zero-start run of the payload fault bench were removed. The README
-gives its state and figures.
+the zero-start run of the payload fault bench were removed.
+
+State at release
+~~~~~~~~~~~~~~~~
+
+Release 1.3.1 is release 1.3's layouts signed off. Its RTL, netlists,
+constraints and layouts are those of release 1.3; only its benches are
+corrected (``eco/power_bench.patch``). The payload fault bench now writes
+every row of both port replicas in its warm-up and gains 16 cases on the
+macro clock gates: 55 of 55 pass from unknown macro contents, where the
+bench as first released passed 26 of 39 (``runs/bench_1_3_1.rst``). The
+testbench's random run failed on seed 14 through its own tag bookkeeping,
+now corrected: seeds 1 to 200 pass (``make power-random-seeds``).
+
+``make signoff`` from a clean checkout of ``8362820`` gave ``SIGNOFF PASS`` on
+both outlines, with every own check passing and exit 0, in 45 minutes
+(``runs/signoff_25_26.rst``). Both ``final.def`` files are byte for byte those
+of a rebuild at release 1.3's commit ``82102bd``, and ``runs/signoff.csv``
+came out unchanged. On the same build at ``a88b18b``, ``signoff run
+--release`` gave ``SIGNOFF PASS`` on both (29 and 30 checks passed, record check 20 items each) (``runs/release_1_3_1.rst``). CI passed on a clean
+clone of ``a88b18b`` (39 steps, 0 failed, 15 minutes at four sign-off threads). The targets of releases 1.0 to 1.2 were not run
+again: of the files that this release changes, ``tools/tools.mk``,
+``tests/tests.mk`` and ``flow/eco.mk`` are read by them, but the lines that
+changed define only the removed dry-run check and zero-start option and a
+bench-file variable whose default keeps release 1.1's command (``make -n``
+of its own checks prints the same commands as at ``67c577d``).
+
+Figures of ``signoff_25`` and ``signoff_26`` (the same as release 1.3's
+``signoff_17`` and ``signoff_18``); the limits are the grade's with a goal on
+power (``signoff/kapuas_isq_900_power.limits.toml``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Base (``signoff_25``)
+     - Narrowed (``signoff_26``)
+   * - Verdict
+     - SIGNOFF PASS
+     - **SIGNOFF PASS**, 28 checks passed
+     - **SIGNOFF PASS**, 29 passed
+   * - Power, workload at 1111 ps, TT, macros at +2.12 mW
+     - at most 110 mW
+     - **95.0 mW**, 70.5 in the macros
+     - **94.3 mW**, 70.5 in the macros
+   * - ``clk`` setup, SS, 5% OCV, extracted
+     - slack >= 0 at 1111 ps
+     - +44.2 ps (func), +7507 ps (shift)
+     - +50.0 ps (func), +7472 ps (shift)
+   * - Hold, FF, both modes
+     - slack >= 0; 10 ps kept
+     - +15.2 ps
+     - +15.4 ps
+   * - Port budgets
+     - as constrained
+     - met; port skew 22.5 ps at SS (55.6)
+     - met; 25.5 ps (55.6)
+   * - Slew and load
+     - Liberty and SDC limits
+     - 0.229 ns (0.32), 10.6 fF (23.0)
+     - 0.226 ns (0.32), 10.4 fF (23.0)
+   * - Clock tree (own targets)
+     - 60 ps across, 300 ps at SS; macro pins within 60 ps
+     - 42.4 ps, 282.7 ps; 40.2 ps
+     - 52.3 ps, 283.5 ps; 43.5 ps
+   * - Throughput
+     - 2 issues per cycle
+     - ``issues_per_kcycle`` 2000
+     - 2000
+   * - SLVT share
+     - at most 35% of cells
+     - 19.39% of 59,938
+     - 19.62% of 59,568
+   * - Die, starting utilization
+     - 19,804 / 18,198 um2; at most 46.2% / 50.4%
+     - 19,804 um2, 44.87%
+     - 18,198 um2, 48.92%
+   * - Copy regions
+     - at least 10 um apart
+     - 10.8 um
+     - 10.8 um
+   * - Static IR drop
+     - under 2% per rail
+     - 0.80% VDD, 0.75% VSS
+     - 0.78% VDD, 0.77% VSS
+   * - DRC, LVS
+     - no class of error beyond a stock block's
+     - 0 judged on 40 of 200 windows; metal traced
+     - the same
+   * - Bench, coverage, mutants
+     - sign-off bars
+     - pass; 100% lines and branches; 29 of 30, control 20 of 20
+     - the same
+   * - Own RTL checks
+     - pass
+     - payload faults 55 of 55, reset-known, upsets
+     - the same RTL
+   * - Size
+     - about 50,000 cells
+     - 49,780 synthesized, 59,938 placed
+     - 49,780, 59,568 placed
 
 Release 1.3
 -----------

@@ -282,9 +282,10 @@ the timer reaches 24, and a later request of the opposite kind cancels a held
 one. The cause register has no reset, so a core reset can't change it while
 ``fault_clk`` samples it. It is loaded only when the flag rises. A
 ``READ`` of ``FAULT`` returns the cause only while the flag is set, and 0
-otherwise. The count is updated first: a fault is raised when the count after
-the cycle's update is above ``THRESHOLD`` and above the count before it, so
-an increment that a decrement cancels raises nothing.
+otherwise. A fault is raised by a divergence that no decay tick of the same
+cycle cancels and that leaves the count after the cycle's update above
+``THRESHOLD``. It is raised at the saturated count of 255 too, and an
+increment that a decrement cancels raises nothing.
 
 ``fault_report`` registers ``fault_rst_n`` once, passes the flag through a
 two-stage ``synchronizer`` and one more register to ``fault_report_flag``,
@@ -516,7 +517,10 @@ it is, over each half's own bits.
 ``INJECT`` gains a payload target in bit 3. ``config_registers`` holds
 such a write under address 13 instead of 5, so that the tag injection's
 decode never sees it, and passes a payload strobe to the chosen copy in
-cycle c+1. ``payload_inject`` in each copy arms on that strobe, delayed by
+cycle c+1. Every other packet is stored with address bit 1 set to pin bit 1
+OR pin bit 3, so a packet naming 8 to 15 is held as 10, 11, 14 or 15, which
+decode as unlisted registers, and no packet reaches address 13 by its own
+address. ``payload_inject`` in each copy arms on that strobe, delayed by
 two cycles in the checker like the copy's other inputs. The first lane of
 the next beat bound to the armed port (lane 0 before lane 1) is registered
 with payload bit 44 inverted. The payload store forms each half's parity
@@ -1209,11 +1213,11 @@ Worst hold slack                   at least 10 ps        at least 10 ps
 
 The port budgets that the configurations set are those of release 1.2.
 
-``make signoff`` builds and signs off release 1.3 in both outlines, with
-every own check: those of each layout as for the grade, the payload fault,
-reset, upset and port upset checks above, and the pin comparison of the two
-layouts with each other and of each with release 1.2's layout of its
-outline. You rebuild and sign off the earlier releases with ``make
+``make signoff-1.3`` builds and signs off release 1.3 in both outlines,
+with every own check: those of each layout as for the grade, the payload
+fault, reset, upset and port upset checks above, and the pin comparison of
+the two layouts with each other and of each with release 1.2's layout of
+its outline. You rebuild and sign off the earlier releases with ``make
 signoff-1.2``, ``make signoff-1.1`` and ``make signoff-1.0``. A dry run of
 any of these targets (``make -n``) only prints the commands.
 
@@ -1226,6 +1230,61 @@ benches, ``make signoff`` from a clean checkout of ``8362820`` built the
 same layouts byte for byte and gave ``SIGNOFF PASS`` on both
 configurations (``signoff_25``, ``signoff_26``) with every own check
 passing, which makes release 1.3.1 (``runs/signoff_25_26.rst``).
+
+Release 1.4: register-interface fixes
+-------------------------------------
+
+Release 1.4 is release 1.3 with two changes in the shared register logic,
+synthesized and laid out again in both outlines. No port, register,
+pipeline cycle or other behaviour changes.
+
+* ``config_registers`` stores every packet but an ``INJECT`` write with the
+  payload target with address bit 1 set to pin bit 1 OR pin bit 3 (see
+  "Payload signatures"). Only that write reaches the internal address 13.
+* ``divergence_counter`` raises the fault on a divergence that no decay
+  tick of the same cycle cancels and that leaves the count above
+  ``THRESHOLD`` (see "Fault state"), so a divergence at the saturated count
+  raises it too. The flag, the held raise, the waiting clear, the held and
+  reported causes and the level timer all read ``raise_request``, so each
+  follows the change, and each keeps its reset.
+
+``eco/fix.patch`` holds the RTL change, and ``eco/fix_bench.patch`` the
+reference model's raise rule, the divergence counter's unit test and the
+testbench's register cases. ``make fix-sources`` applies both, after
+release 1.3's patches, to a copy of the sources in ``build/fix/src``, so
+that the earlier releases still build from the same checkout.
+
+Outline and synthesis
+~~~~~~~~~~~~~~~~~~~~~
+
+The fixed RTL is synthesized at 1111 ps (``make fix-synth``) into 49,542
+cells, 9,257 of them registers, with SLVT on 13.26% of the cells. Cells and
+macros come to 6901.2 + 1634.3 = 8535.5 um2, which starts the base core at
+44.54% and the narrowed one at 48.56%, within the grade's bounds of 46.2%
+and 50.4%. Synthesis restructures the whole netlist, so release 1.4 has
+about 240 cells fewer than release 1.3, although its RTL adds a few gates.
+
+Flow and sign-off
+~~~~~~~~~~~~~~~~~
+
+The flow variants are ``base_900_fix`` and ``narrow_900_fix``
+(``flow/config.mk``, section "Release 1.4"), with release 1.3's floorplan
+scripts, dies, pins, spare rule, macro clock gates and repair margins. The
+base outline is signed off by ``signoff/kapuas_isq_900_fix.toml`` and the
+narrowed one by ``signoff/kapuas_isq_narrow_900_fix.toml``. Both include
+``signoff/kapuas_isq_900_power.limits.toml`` and keep release 1.3's goals,
+with starting utilization computed from 8535.5 um2. Each freezes the
+ports, pins, pin order and outline against release 1.3's layout of its
+outline. The ``equiv`` check holds each routed netlist to release 1.4's
+synthesized netlist, and the ``rtl`` check to the RTL with all three
+patches.
+
+``make signoff`` builds and signs off release 1.4 in both outlines, with
+release 1.3's own checks on the fixed RTL and on both layouts, the register
+cases' failing run on release 1.3's RTL (``make fix-registers-test``), the
+unit tests and the random run over 200 seeds, and the pin comparison of
+the two layouts with each other and of each with release 1.3's layout of
+its outline. ``make signoff-1.3`` builds and signs off release 1.3.
 
 Change history
 --------------
@@ -1246,6 +1305,11 @@ Release  Change
          replica only, which lower the 900 MHz grade's power, synthesized
          and laid out again in both outlines on the same dies; findings
          DR-34 to DR-38 of the design review
+1.4      the packet address stored so that no packet reaches the payload
+         injection's internal address, and the fault raised at the
+         saturated count; synthesized and laid out again in both outlines
+         on the same dies and pins; findings DR-39 to DR-46 of the design
+         review
 =======  ===================================================================
 
 Verification

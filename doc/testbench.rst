@@ -573,6 +573,105 @@ force file, whose tasks force nothing, so the gate cases run without their
 fault and fail. The failing-case target checks each gate case's FAIL line
 in both logs and fails otherwise.
 
+Register cases of release 1.4
+-----------------------------
+
+The ``registers`` run checks two rules of the interface description
+(sections "Registers" and "Divergence count and fault flag"): a ``WRITE``
+to an unlisted address has no effect, address 13 included, and a
+divergence still raises the fault flag when the count is saturated at 255.
+Release 1.3's RTL breaks both, and ``make fix-registers-test`` shows the
+run and the unit test failing there. The cases come with
+``eco/fix_bench.patch`` and take about 3,700 cycles. Because the sign-off
+allows twelve runs, release 1.4's design description runs them after the
+``fault`` run, in the same run (``+test=fault +then=registers``). You start
+them alone as follows:
+
+.. code-block:: sh
+
+   build/fix/tb/verilator/Vkapuas_isq_tb +test=registers +seed=1 +period_ns=1.111
+
+The reference model raises the flag on a divergence that no decay tick
+cancels and that leaves the count above ``THRESHOLD``, also when the count
+was already 255. Such a divergence also cancels a clear that waits for the
+flag's 24-cycle level.
+
+Each case starts with a ``BENCH registers:`` line that gives its first
+cycle, and each check of the run names its case when it fails. Because the
+bench prints only its first 20 failures, the run lists every failed check
+of its own again at the end, as ``BENCH registers: FAIL cycle N:`` lines.
+The model is compared in every cycle as in the other runs. The cycle
+counts below are those of seed 1 at 1.111 ns, and the last row includes the
+final drain.
+
+=====================  ======  ================================================  ==================================================
+Case                   Cycles  Stimulus                                          Expected result
+=====================  ======  ================================================  ==================================================
+Address 13             4 x 42  After a reset, ``WRITE`` to address 13 with data  The micro-op issues once with the payload that was
+                               0, 1, 2 and 3. Two cycles later one micro-op in   sent. Nothing is killed or rolled back, and
+                               lane 0, bound to the port that data bit 1 names,  ``COUNT``, ``EVENTS`` and address 13 read 0.
+                               with no sources, a destination and ROB index 6.
+Unlisted addresses     271     A ``WRITE`` of random data to each address from   Each micro-op issues once with its payload, with
+                               8 to 15, followed by one micro-op on each port.   no kill or rollback. The address reads 0 and
+                                                                                 ``COUNT`` stays 0. Afterwards every listed
+                                                                                 register reads its reset value.
+Payload target         136     ``INJECT`` with target 1 for each copy and port,  ``rob_kill`` in G+5 and ``rob_rollback`` in G+11,
+                               and one micro-op on that port.                    and the micro-op survives after the ``RESTART``.
+                                                                                 ``COUNT`` rises by 2 for each case.
+Saturated count        2633    ``THRESHOLD`` 8, ``DECAY`` 0, and 260 kills from  ``COUNT`` reads 255, ``FAULT`` 0x5 and ``EVENTS``
+                               ``once`` tag injections, ten cycles apart.        260 kills.
+Clear at 255           209     ``FAULT`` clear, then one kill in cycle K, 30     ``FAULT`` reads 0 for cycle K and 0x5 for K+1.
+                               cycles after the clear, then four more kills 40   ``fault_report_flag`` rises 2 to 4 ``fault_clk``
+                               cycles apart.                                     cycles after the core's flag, and both stay set.
+Held clear at 255      97      A kill at 255 raises the flag in t0. A clear      ``FAULT`` still reads 0x5 for t0+25 and t0+40, and
+                               takes effect in t0+5 and waits for the level,     ``fault_report_flag`` stays 1.
+                               and a second kill comes in t0+12.
+``THRESHOLD`` 255      126     ``FAULT`` clear and ``THRESHOLD`` 255, then four  ``FAULT`` reads 0, ``COUNT`` 255, and
+                               kills at 255.                                     ``fault_report_flag`` stays 0.
+=====================  ======  ================================================  ==================================================
+
+The unit test of the divergence counter covers the same rule at the
+counter's own ports, where the cause can differ between divergences and a
+divergence can be placed in the cycle of a decay tick:
+
+============================================  ==============================================================
+Case                                          Expected result
+============================================  ==============================================================
+Increment at 255, ``THRESHOLD`` 255           no flag
+Increment at 255, ``THRESHOLD`` 254           the flag rises in the next cycle with the divergence's cause
+Divergence in a decay tick cycle at 255       the count stays at 255 and no flag rises
+Divergence in a decay tick cycle at 254       the count stays at 254 and no flag rises, while a divergence
+                                              between ticks then raises the flag
+Clear held at 255                             the flag rises in t0, a clear comes in t0+5 and a divergence
+                                              with another cause in t0+12. The flag stays set after t0+24
+                                              with the cause of the rise.
+One-cycle ``rst_n`` at 255 with a divergence  the count is 0 after the reset, and the flag stays 0 in every
+                                              cycle of the next 60
+============================================  ==============================================================
+
+The run and the unit test gave these results (``runs/fix_1.rst``):
+
+==================================  ========================================================================
+RTL                                 Result
+==================================  ========================================================================
+Release 1.3 with the bench patch    ``registers`` fails with 35 failed checks of its own (133 failures in
+                                    all). Every address-13 case issues the micro-op twice with a kill and a
+                                    rollback, and ``COUNT`` reads 2. After the clear at 255, ``FAULT`` reads
+                                    0 for K+1 and ``fault_report_flag`` never rises. The unit test fails 4
+                                    of its 40 checks, the first being the increment at 255 with
+                                    ``THRESHOLD`` 254.
+Release 1.4                         Every run of the list passes at 1.111 and 1.176 ns, ``registers`` in
+                                    3,676 cycles. The random run passes with seeds 1 to 20 at both periods,
+                                    and both unit tests pass.
+==================================  ========================================================================
+
+A failure on release 1.3 looks like this:
+
+.. code-block:: text
+
+   BENCH registers: FAIL cycle 69: WRITE address 13 data 0: micro-op on port 0 issued 2 times, expected once
+   BENCH registers: FAIL cycle 3297: kill after the clear at 255: FAULT reads 00000000 in cycle K+1, expected 5
+
 What is not covered
 -------------------
 
@@ -588,6 +687,16 @@ What is not covered
 * ``SOUTH_LATENCY`` = 2 has not been run.
 * A payload injection whose micro-op is in a beat that a rollback drops or a
   flush clears is not aimed at, and the fault bench faults only bank 0.
+* The bench causes divergences with cause 0010 only, so a cause that
+  changes at the saturated count, and a divergence in the cycle of a decay
+  tick, are checked by the divergence counter's unit test alone. A counter
+  without the decay-tick term in its raise passes every run of the bench.
+* With release 1.3's reference model, the model agrees with release 1.3's
+  RTL on the saturated count, so at that count the ``registers`` run rests
+  on its own reads of ``FAULT`` and ``fault_report_flag``.
+* Some ``registers`` cases (addresses 8 to 12, 14 and 15, the payload
+  target and ``THRESHOLD`` 255) pass on release 1.3's RTL as well. They
+  guard the boundaries of the change.
 
 Mutant survivors
 ----------------
