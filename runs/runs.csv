@@ -72,3 +72,6 @@ release_1_3,82102bd,release,+44.2,0,+15.2,,0,8567.4,"signoff run --release on bo
 signoff_25,8362820,sign-off,+44.2,0,+15.2,,0,8567.4,"make signoff from a clean checkout, release 1.3.1 base outline (release 1.3's layouts, corrected benches); SIGNOFF PASS with 28 passed; final.def byte for byte that of a rebuild at 82102bd; runs/signoff.csv unchanged; every own check passes, payload fault bench 55 of 55"
 signoff_26,8362820,sign-off,+50.0,0,+15.4,,0,8504.6,"the same run, narrowed outline; SIGNOFF PASS with 29 passed; final.def byte for byte that of a rebuild at 82102bd; 94.3 mW"
 release_1_3_1,a88b18b,release,+44.2,0,+15.2,,0,8567.4,"signoff run --release on both release 1.3 configurations after make signoff at 8362820 of the same clean clone; base SIGNOFF PASS with 29 passed, narrowed SIGNOFF PASS with 30 passed; record check 20 items each; narrowed +50.0 / +15.4, 94.3 mW"
+fix_1,388d15e,simulation,,,,,,,"release 1.4's register cases and unit test on release 1.3's RTL (make fix-registers-test): both faults fail (address 13 micro-op issued twice with a kill and a rollback; FAULT 0 after a kill at count 255), unit test 36 of 40; on release 1.4's RTL every run passes, random seeds 1 to 200 pass"
+signoff_27,388d15e,sign-off,+43.2,0,+10.8,,0,8536.1,"make signoff from a clean checkout, release 1.4 base outline (fixed RTL synthesized and laid out again); SIGNOFF PASS with 29 passed; frozen ports, pins, pin order and outline unchanged against release 1.3; 94.8 mW; every own check passes"
+signoff_28,388d15e,sign-off,+46.6,0,+12.8,,0,8445.4,"the same run, narrowed outline; SIGNOFF PASS with 29 passed; 94.3 mW; pins unchanged against release 1.3's narrowed layout"

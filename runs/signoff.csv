@@ -34,6 +34,24 @@ kapuas_isq_900,starting_utilization_pct,44.4629
 kapuas_isq_900,synth_cells,49319
 kapuas_isq_900,timed_endpoints,39860
 kapuas_isq_900,wire_length_um,577651
+kapuas_isq_900_fix,bench_cycles,3661
+kapuas_isq_900_fix,bench_issues_per_kcycle,2000
+kapuas_isq_900_fix,bench_workload_end_ns,4049
+kapuas_isq_900_fix,bench_workload_start_ns,713
+kapuas_isq_900_fix,cell_area_um2,8536.11
+kapuas_isq_900_fix,core_area_um2,19164.3
+kapuas_isq_900_fix,die_area_um2,19803.6
+kapuas_isq_900_fix,excepted_endpoints,10
+kapuas_isq_900_fix,exceptions,4
+kapuas_isq_900_fix,hold_slack_ns,0.010849
+kapuas_isq_900_fix,max_delays_ns,1.111
+kapuas_isq_900_fix,period_ns,1.111
+kapuas_isq_900_fix,power_mw,94.7551
+kapuas_isq_900_fix,setup_slack_ns,0.043201
+kapuas_isq_900_fix,starting_utilization_pct,44.5386
+kapuas_isq_900_fix,synth_cells,49542
+kapuas_isq_900_fix,timed_endpoints,39892
+kapuas_isq_900_fix,wire_length_um,576487
 kapuas_isq_900_power,bench_cycles,3661
 kapuas_isq_900_power,bench_issues_per_kcycle,2000
 kapuas_isq_900_power,bench_workload_end_ns,4282
@@ -105,6 +123,24 @@ kapuas_isq_narrow_900,starting_utilization_pct,48.4807
 kapuas_isq_narrow_900,synth_cells,49319
 kapuas_isq_narrow_900,timed_endpoints,39828
 kapuas_isq_narrow_900,wire_length_um,545724
+kapuas_isq_narrow_900_fix,bench_cycles,3661
+kapuas_isq_narrow_900_fix,bench_issues_per_kcycle,2000
+kapuas_isq_narrow_900_fix,bench_workload_end_ns,4049
+kapuas_isq_narrow_900_fix,bench_workload_start_ns,713
+kapuas_isq_narrow_900_fix,cell_area_um2,8445.41
+kapuas_isq_narrow_900_fix,core_area_um2,17576.1
+kapuas_isq_narrow_900_fix,die_area_um2,18197.9
+kapuas_isq_narrow_900_fix,excepted_endpoints,10
+kapuas_isq_narrow_900_fix,exceptions,4
+kapuas_isq_narrow_900_fix,hold_slack_ns,0.012842
+kapuas_isq_narrow_900_fix,max_delays_ns,1.111
+kapuas_isq_narrow_900_fix,period_ns,1.111
+kapuas_isq_narrow_900_fix,power_mw,94.2746
+kapuas_isq_narrow_900_fix,setup_slack_ns,0.046642
+kapuas_isq_narrow_900_fix,starting_utilization_pct,48.5632
+kapuas_isq_narrow_900_fix,synth_cells,49542
+kapuas_isq_narrow_900_fix,timed_endpoints,39860
+kapuas_isq_narrow_900_fix,wire_length_um,549255
 kapuas_isq_narrow_900_power,bench_cycles,3661
 kapuas_isq_narrow_900_power,bench_issues_per_kcycle,2000
 kapuas_isq_narrow_900_power,bench_workload_end_ns,4282
