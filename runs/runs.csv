@@ -75,3 +75,4 @@ release_1_3_1,a88b18b,release,+44.2,0,+15.2,,0,8567.4,"signoff run --release on 
 fix_1,388d15e,simulation,,,,,,,"release 1.4's register cases and unit test on release 1.3's RTL (make fix-registers-test): both faults fail (address 13 micro-op issued twice with a kill and a rollback; FAULT 0 after a kill at count 255), unit test 36 of 40; on release 1.4's RTL every run passes, random seeds 1 to 200 pass"
 signoff_27,388d15e,sign-off,+43.2,0,+10.8,,0,8536.1,"make signoff from a clean checkout, release 1.4 base outline (fixed RTL synthesized and laid out again); SIGNOFF PASS with 29 passed; frozen ports, pins, pin order and outline unchanged against release 1.3; 94.8 mW; every own check passes"
 signoff_28,388d15e,sign-off,+46.6,0,+12.8,,0,8445.4,"the same run, narrowed outline; SIGNOFF PASS with 29 passed; 94.3 mW; pins unchanged against release 1.3's narrowed layout"
+release_1_4,7a8c9b0,release,+43.2,0,+10.8,,0,8536.1,"signoff run --release on both release 1.4 configurations after make signoff at 388d15e of the same clean clone; base SIGNOFF PASS with 30 passed, narrowed SIGNOFF PASS with 30 passed; record check 20 items each; narrowed +46.6 / +12.8, 94.3 mW"
